@@ -1,0 +1,10 @@
+Prefilter cluster
+=================
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   engine_ports
+   design_review
