@@ -178,7 +178,7 @@ The first byte of a flow pushes nothing, because a root is never a match state.
 
 This leaves the state entered by a flow's last byte unread.
 S4 learns from the target's match bit (in the transition entry, or in the node word for the default) whether that state is a match state.
-A flow that ends anywhere else ends at its last byte.
+A flow whose last state is not a match state ends at its last byte.
 A flow that ends in a match state needs one more node read, the final read, and it is done without a byte slot:
 
 * Contexts that need a final read wait for a single final-read slot, which holds one read at a time.
@@ -186,7 +186,7 @@ A flow that ends in a match state needs one more node read, the final read, and 
 * A final read that has waited 16 cycles makes P skip one byte issue, so that it can go alone.
 
 The table compiler spreads states over the four node banks so that a final read rarely waits.
-With states spread evenly, a waiting read finds another bank in each cycle with a probability of 3/4, so 16 cycles of waiting are very rare.
+With states spread evenly, a waiting read finds another bank in each cycle with a probability of 3/4, so a wait of 16 cycles has a probability of about 2 in 10^10.
 Note that every skip costs the engine one byte slot, which the workload's walk rate shows.
 
 Match queue
@@ -287,7 +287,7 @@ Each reset port clears a two-stage synchronizer in its own domain asynchronously
 The assertion then takes effect at a clock edge, never in the middle of a cycle:
 
 * At the first ``clk`` edge after ``rst_n`` falls, the ready registers (``hdr_ready``, ``pay_ready``) clear and a reset stage registers the reset.
-* The top's logic takes its synchronous reset from that stage, so it enters reset one cycle after the readies have fallen. No port can complete a transfer into logic that is already in reset.
+* The top's logic takes its synchronous reset from that stage, so it enters reset at least one cycle after the readies have fallen, and no port can complete a transfer into logic that is already in reset.
 * The engines' ``rst_n`` is the stage's output registered once more at the engine boundary, so an engine enters reset, and leaves it, one cycle after the top.
 * ``apb_pready`` and the APB side's logic follow the same rule on ``pclk`` after ``presetn`` falls.
 
@@ -295,7 +295,7 @@ Note that ``rst_n`` can fall inside the setup window of that first edge, and the
 Build the stage from two flops, and take the logic's reset from the second, so that the readies still fall at least one cycle before the logic enters reset.
 All other flops reset synchronously, because no ASAP7 scan flop has an asynchronous reset.
 
-Each domain learns of the other's reset by passing the other domain's reset stage through a two-stage synchronizer.
+Each domain learns of the other's reset by passing the other domain's reset synchronizer output through a two-stage synchronizer of its own.
 The held address, write data and read data of the handshake are not reset, so a read that the core had acknowledged before its reset still returns the right data.
 
 .. list-table:: What each reset does
@@ -332,26 +332,26 @@ The worst-case counts below allow one extra cycle wherever a synchronizer or sta
      - ``pclk``
      - ``clk``
      - a/8 + b/16
-   * - ``rst_n`` reaches every ``clk`` flop: reset stage (2), top logic (1), engine boundary register (1), engine logic (1)
+   * - ``rst_n`` reaches every ``clk`` flop: reset stage (3), then the top's logic and the engine boundary register (1), then the engine's logic (1)
      - 0
      - 5
      - 0.31
-   * - The core's reset stage (2) is seen by the APB side through its synchronizer (3), which returns its request to idle (1), and the idle request passes the ``clk`` synchronizer (3) before the core leaves reset
+   * - The APB side sees the core reset through its synchronizer (3) and returns its request to idle (1), and the idle request passes the ``clk`` synchronizer (3) before the core leaves reset
      - 4
-     - 5
-     - 0.81
-   * - ``presetn`` reaches every ``pclk`` flop: reset stage (2), logic (1)
      - 3
-     - 0
-     - 0.38
-   * - The APB reset stage (2) is seen by the core through its synchronizer (3), which finishes a write that it had received and drops its acknowledge (1), and the idle acknowledge passes the ``pclk`` synchronizer (3) before the APB side leaves reset
-     - 5
+     - 0.69
+   * - ``presetn`` reaches every ``pclk`` flop: reset stage (3), then the logic (1)
      - 4
-     - 0.88
+     - 0
+     - 0.50
+   * - The core sees the APB reset through its synchronizer (3), finishes a write that it had received and drops its acknowledge (1), and the idle acknowledge passes the ``pclk`` synchronizer (3) before the APB side leaves reset
+     - 3
+     - 4
+     - 0.63
 
 The ratio of the two clocks is free, so *Cluster interface* gives each reset two minimum lengths, 8 ``pclk`` cycles and 16 ``clk`` cycles, and the reset must meet both.
 A reset of length T that meets both covers any chain of a ``pclk`` and b ``clk`` cycles with a/8 + b/16 of at most 1, because a ``pclk`` cycles then take at most a/8 of T and b ``clk`` cycles at most b/16 of T.
-The worst chain above reaches 0.88.
+The worst chain above reaches 0.69, and no credit is taken for the cycles that the release itself takes.
 At the functional clocks the ``pclk`` figure binds, at 40 ns, and in shift mode the ``clk`` figure binds, at 160 ns.
 The testbench holds each reset for exactly the binding length.
 
@@ -470,7 +470,7 @@ The counts of the engine's own nets follow *Engine boundary*.
      - about 1,130
 
 Only layers that allow horizontal routing count toward the channel's density bound (*Efficient Multi-Layer Channel Routing*, section *Selecting Group Types*).
-In the spine these are M2, M4 and M6, and M2 is taken up by the cells' rails and pin access, so the bus has M4 and M6:
+Below the power layers these are M2, M4 and M6, and in the spine M2 is taken up by the cells' rails and pin access, so the bus has M4 and M6:
 
 .. code-block:: text
 
@@ -577,7 +577,7 @@ The static drop limit of 2% per rail is shared between the levels, because their
      - 0.5%
      - 3.5 mV
 
-The engine's share is small because its pins are fed every 20 um and its current travels only a short way on M5.
+The engine's share can be small because its pins are fed every 20 um and its current travels only a short way on M5.
 It holds only if the top's feeds also close over the SRAM columns.
 The SRAMs are assumed to take 2.0 mW per 256x64, 1.2 mW per 256x32, 0.9 mW per 64x64 and 0.5 mW per 64x21, which is 14.6 mW an engine and 116.8 mW for the cluster.
 The platform gives M8 and M9 no resistance, so set their resistance from the kit's extraction rules before you run the flow's own drop analysis.
