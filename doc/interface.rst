@@ -157,8 +157,8 @@ Beats of different flows may interleave freely, and the beats of one flow keep t
 The first byte of a beat is ``pay_data[7:0]``.
 Only the last beat of a flow may carry fewer than eight bytes, and ``pay_bytes`` is read only on the last beat.
 
-Each context buffers at most four beats that its engine has not yet walked.
-A beat whose flow has no free buffer waits, and so does every beat behind it, with ``pay_ready`` low, until the engine has walked a whole beat of that flow.
+Each context buffers at most four beats that its engine has not yet walked, and an engine buffers at most 64 beats in all.
+A beat whose flow has no free buffer waits, and so does every beat behind it, with ``pay_ready`` low, until its engine has walked a whole beat and freed a buffer for it.
 A beat whose tag matches a header that is waiting for its tag to be released also waits, since it belongs to the new flow.
 
 A beat whose tag is not live and is not held by a waiting header breaks these rules.
@@ -167,7 +167,7 @@ It is accepted, discarded and counted in ``UNKNOWN_BEATS``, and ``ERROR.UNKNOWN`
 Rated throughput
 ~~~~~~~~~~~~~~~~
 
-Each engine walks one byte in every cycle in which at least five of its contexts hold data (bytes received and not yet walked) and its match queue has room.
+Each engine walks one byte in every cycle in which at least five of its contexts hold data (bytes received and not yet walked), its match queue has room, and no final read (see "Walk") has waited 16 cycles for a free node bank.
 The cluster then walks 8 bytes per cycle, 8.48 GB/s or 67.8 Gb/s at 1.06 GHz.
 The input keeps every engine at that rate when it keeps at least five flows with data on every engine, interleaves the beats of different flows, and lets no flow run more than four beats ahead of its walk.
 A flow that runs further ahead stops the payload stream for every engine until its engine catches up.
@@ -191,6 +191,9 @@ Records of different flows, and of different engines, may interleave in any orde
 
 The match bit of each transition entry, and the default-target match bit of each node word, must equal the match flag of the state that they name.
 The engine reads them to know whether a flow's last byte entered a match state.
+Such a flow needs one more read of that state's node word, without a byte (the final read).
+The engine makes it beside a byte visit, on a node bank that the visit does not use, and gives up one byte slot for it only after it has waited 16 cycles.
+Spreading the states evenly over the four node banks keeps that rare.
 
 Table formats
 ~~~~~~~~~~~~~
@@ -264,7 +267,7 @@ Candidate records
 
 A context is released, and its tag stops being live, only after every record of its flow has been transferred on ``cand_``.
 While ``cand_ready`` is low, records collect inside the cluster.
-Once an engine's match queue is full it stops walking, and the payload stream stops when that engine's buffers are full.
+Once an engine's match queue has no room for the visits in flight, the engine stops walking, and the payload stream stops when that engine's buffers are full.
 No record is ever lost or repeated.
 
 Registers
@@ -436,14 +439,14 @@ Both clocks must run while either reset is low.
      - the APB slave and its side of the handshake
 
 A reset of ``clk`` alone drops every flow and every record in the cluster, and ``RUN_EN`` returns to 0, so that software must set it again.
-``hdr_ready`` and ``pay_ready`` fall at the first ``clk`` edge after ``rst_n`` falls, one cycle before the logic behind them enters reset, so no transfer is accepted into logic that is in reset.
-After ``rst_n`` rises, the logic leaves reset within four ``clk`` cycles, and the ready outputs rise no earlier than one cycle after it.
+``hdr_ready`` and ``pay_ready`` fall at the first or second ``clk`` edge after ``rst_n`` falls, and the logic behind them enters reset at least one cycle after that, so no transfer is accepted into logic that is in reset.
+After ``rst_n`` rises, the logic leaves reset within six ``clk`` cycles, and the ready outputs rise no earlier than one cycle after it.
 An APB access that is in progress when the core logic enters reset completes with ``apb_pslverr`` high, unless the core had already acknowledged it; an acknowledged read returns its data.
 Accesses during the core reset, and until the APB side has seen it end, complete with ``apb_pslverr`` high.
 
 A reset of ``pclk`` alone ends the access in progress without completing it, and leaves the registers of the ``clk`` domain as they are.
 A write whose request had already reached the core domain is carried out once.
-``apb_pready`` is low while ``presetn`` is low.
+``apb_pready`` is low from the first or second ``pclk`` edge after ``presetn`` falls until the slave is out of reset.
 
 The minimum lengths let the other clock domain see the reset through its synchronizer and return its side of the handshake to idle before the reset ends.
 
@@ -451,7 +454,8 @@ Pass-through bus
 ----------------
 
 ``ps_out`` equals ``ps_in`` delayed by exactly two ``clk`` cycles.
-The bus is not reset, and it runs in every mode.
+The bus is not reset.
+Its registers are on the scan chains like every other flop, so in ``shift`` mode the bus carries scan data.
 
 Test
 ----

@@ -358,10 +358,10 @@ The testbench holds each reset for exactly the binding length.
 Scan
 ~~~~
 
-Full scan covers every flop except the synchronizers and the pass-through stages.
+Full scan covers every flop except the synchronizers.
 Chains 0 to 7 run on ``clk``, and chain ``e`` passes through engine ``e`` and the top's ``clk`` flops placed nearest it.
 Chain 8 runs on ``pclk`` through the APB side.
-The 1,056 pass-through flops stay off the chains, because the bus must keep running in shift mode, and they are tested straight from ``ps_in`` and ``ps_out``.
+The 1,056 pass-through flops are on the chains too, so the bus carries scan data in shift mode.
 No chain starts or ends on a synchronizer.
 ``test_mode`` bypasses the reset synchronizers and stages, so ``rst_n`` and ``presetn`` reach the flops directly.
 Every clock gate is an ``ICGx*`` cell inside ``pf_clock_gate``, with its test enable on ``scan_en``.
