@@ -34,6 +34,24 @@ package pf_pkg;
   localparam logic [2:0] TBL_TRANS0 = 3'd5;
   localparam logic [2:0] TBL_RULE = 3'd7;
 
+  // node word fields
+  localparam int NODE_BASE_LSB = 32;
+  localparam int NODE_DEFAULT_LSB = 43;
+  localparam int NODE_MATCH = 53;
+  localparam int NODE_RULE_LSB = 54;
+  localparam int NODE_DEFAULT_MATCH = 62;
+
+  // transition entry and rule list fields
+  localparam int ENTRY_W = 16;
+  localparam int ENTRY_MATCH = 10;
+  localparam int RULE_LAST = 16;
+
+  // engine queues
+  localparam int MATCH_QUEUE_DEPTH = 8;
+  localparam int CAND_FIFO_DEPTH = 8;
+  localparam int FINAL_WAIT = 16;
+  localparam int FULL_CONTEXTS = 5;
+
   // top input buffer entries per engine
   localparam int CAND_CREDITS = 4;
 
