@@ -1,0 +1,90 @@
+// Payload buffer
+module pf_eng_payload
+  import pf_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // payload command
+  input  logic              pay_valid,
+  input  logic [CTX_W-1:0]  pay_ctx,
+  input  logic              pay_last,
+  input  logic [2:0]        pay_bytes,
+  input  logic [63:0]       pay_data,
+
+  // word freed by the issue stage
+  input  logic              free_valid,
+  input  logic [5:0]        free_word,
+
+  // read port of the issue stage
+  input  logic              rf_read,
+  input  logic [5:0]        rf_addr,
+  output logic [63:0]       rf_data,
+
+  // word appended to a context
+  output logic              append_valid,
+  output logic [CTX_W-1:0]  append_ctx,
+  output logic [5:0]        append_word,
+  output logic              append_last,
+  output logic [2:0]        append_last_byte,
+
+  output logic              empty
+);
+
+  logic [BUF_WORDS-1:0] free_map;
+  logic [BUF_WORDS-1:0] take_mask;
+  logic [BUF_WORDS-1:0] give_mask;
+  logic [5:0]           take_word;
+  logic                 found;
+
+  // find the lowest free word
+  always_comb begin
+    found = 1'b0;
+    take_word = '0;
+    for (int w = 0; w < BUF_WORDS; w++) begin
+      take_mask[w] = free_map[w] && !found && pay_valid;
+      if (free_map[w] && !found) begin
+        take_word = 6'(w);
+      end
+      found = found || free_map[w];
+    end
+  end
+
+  assign give_mask = {{(BUF_WORDS-1){1'b0}}, free_valid} << free_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_map <= '1;
+    end else begin
+      free_map <= (free_map & ~take_mask) | give_mask;
+    end
+  end
+
+  // The context sees the word one cycle after the write, so a read never meets its own write.
+  assign append_valid = pay_valid;
+  assign append_ctx = pay_ctx;
+  assign append_word = take_word;
+  assign append_last = pay_last;
+  assign append_last_byte = pay_bytes - 3'd1;
+
+  pf_rf_64x64 u_buffer (
+    .clk        (clk),
+    .read       (rf_read),
+    .read_addr  (rf_addr),
+    .read_data  (rf_data),
+    .write      (pay_valid),
+    .write_addr (take_word),
+    .write_data (pay_data)
+  );
+
+  assign empty = &free_map;
+
+  // check that the top kept to its word count
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(pay_valid && !found));
+      assert (!(free_valid && free_map[free_word]));
+    end
+  end
+
+endmodule
