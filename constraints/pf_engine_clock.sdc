@@ -1,0 +1,21 @@
+# Engine clock and environment
+
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 5 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM macros have one typical view for every corner, so their delays carry twice the design's derate.
+set sram_masters [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeram7_64x21 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_masters
+set_timing_derate -late -cell_delay 1.10 $sram_masters
+
+# Drive and load at the boundary
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Design limits
+set_max_transition 160 [current_design]

@@ -1,0 +1,55 @@
+# Engine partition flow settings
+
+export PLATFORM = asap7
+export DESIGN_NAME = pf_engine
+export DESIGN_NICKNAME = pf_engine
+
+ENGINE_SOURCES ?= rtl/lib/pf_pkg.sv $(filter-out rtl/lib/pf_pkg.sv,$(sort $(wildcard rtl/lib/*.sv))) $(sort $(wildcard rtl/engine/*.sv))
+export VERILOG_FILES = $(ENGINE_SOURCES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = constraints/pf_engine_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# SRAM macros
+SRAM_MASTERS = fakeram_256x64 fakeram7_256x32 fakeram7_64x21 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# Timing corners: slow for setup, fast for hold, SRAM views in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan: a fixed outline, checked against the cell area by the outline report of the tap stage
+export DIE_AREA = 0 0 85.05 174.96
+export CORE_AREA = 0 1.08 85.05 173.88
+export MACRO_PLACEMENT_TCL = flow/engine/macro_place.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 0.972
+export MACRO_ROWS_HALO_Y = 0.54
+export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
+export TAPCELL_TCL = flow/engine/tapcell.tcl
+export PDN_TCL = flow/engine/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# Placement
+export PLACE_DENSITY = 0.62
+export PRE_IO_PLACEMENT_TCL = flow/engine/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/engine/detail_place_post.tcl
+
+# Repair margins: data nets to 110 ps and hold to 10 ps, ahead of the B0 limits
+export SLEW_MARGIN = 32
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,21 @@
+# Engine power grid
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid: M1 and M2 rails under the rows, M5 straps over the whole block.
+# The straps are the block's supply pins, 5.4 um apart, which the top's grid drops onto.
+# Their offset keeps them clear of the clock pin at the centre of the south edge.
+define_pdn_grid -name engine -voltage_domains CORE -pins M5
+add_pdn_stripe -grid engine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid engine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
+add_pdn_connect -grid engine -layers {M1 M2}
+add_pdn_connect -grid engine -layers {M2 M5}
+
+# SRAM grid: the M5 straps land on each macro's M4 supply stripes
+define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_connect -grid sram -layers {M4 M5}

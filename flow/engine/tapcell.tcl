@@ -1,0 +1,11 @@
+# Engine taps and outline check
+
+# Place taps and row ends, cutting the rows back from the macros
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
+source flow/scripts/report_outline.tcl
