@@ -61,4 +61,13 @@ package pf_pkg;
   // scan chains at the top
   localparam int SCAN_CHAINS = 9;
 
+  // header rules
+  localparam int NUM_RANGES = 24;
+  localparam int NUM_GROUPS = 16;
+  localparam int GROUP_W = 4;
+
+  // top buses
+  localparam int ENGINE_W = 3;
+  localparam int RECORD_W = 48;
+
 endpackage
