@@ -24,12 +24,14 @@ foreach inst [$block getInsts] {
 set used [expr {$cell_area + $tap_area + $macro_area}]
 set utilization [expr {100.0 * $used / $core_area}]
 
-# Core height that the target utilization needs at this width
+# Core width or height that the target utilization needs with the other side kept
 set target [expr {[info exists ::env(OUTLINE_TARGET_UTILIZATION)] ? $::env(OUTLINE_TARGET_UTILIZATION) : 53}]
 set width [expr {double([$core dx]) / $dbu}]
-set height [expr {$used / ($target / 100.0) / $width}]
+set height [expr {double([$core dy]) / $dbu}]
+set needed [expr {$used / ($target / 100.0)}]
 
 puts [format "Outline: die %.2f x %.2f um, core %.2f x %.2f um" \
-  [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] $width [expr {double([$core dy]) / $dbu}]]
+  [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] $width $height]
 puts [format "Outline: cells %.1f um2, taps %.1f um2, macros %.1f um2, core %.1f um2" $cell_area $tap_area $macro_area $core_area]
-puts [format "Outline: utilization %.1f%%; %.0f%% needs a core %.2f um tall at this width" $utilization $target $height]
+puts [format "Outline: utilization %.1f%%; %.0f%% needs a core %.2f um wide at this height, or %.2f um tall at this width" \
+  $utilization $target [expr {$needed / $height}] [expr {$needed / $width}]]

@@ -146,9 +146,13 @@ say "Hold, worst over the corners, ideal clock"
 say [string trim [capture {report_wns -min}]]
 say [string trim [capture {report_tns -min}]]
 
-# Report slew against the repair target
+# Report slew against the SDC limit, then count the pins over the repair target
 say ""
 say [string trim [capture {report_check_types -max_slew -max_capacitance -max_fanout}]]
+set repair_slew 110
+set_max_transition $repair_slew [current_design]
+set over [regexp -all {VIOLATED} [capture {report_check_types -max_slew -violators}]]
+say "Slew: $over pins over the repair target of $repair_slew ps"
 
 close $output
 
