@@ -1,0 +1,238 @@
+// Header classification
+module pf_header
+  import pf_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  // header port
+  input  logic                hdr_valid,
+  input  logic                hdr_ready,
+  input  logic [FLOW_W-1:0]   hdr_flow,
+  input  logic [7:0]          hdr_proto,
+  input  logic [15:0]         hdr_dport,
+
+  // accepted headers
+  output logic                take,
+  output logic [FLOW_W-1:0]   take_flow,
+  output logic                root_valid,
+  output logic [STATE_W-1:0]  root,
+
+  // register port, word address bits 9:2
+  input  logic                cfg_write,
+  input  logic [7:0]          cfg_addr,
+  input  logic [31:0]         cfg_wdata,
+  output logic [31:0]         cfg_rdata
+);
+
+  localparam logic [7:0] ADDR_DEFAULT = 8'h05;
+  localparam logic [7:0] ADDR_RANGE = 8'h40;
+  localparam logic [7:0] ADDR_ROOT = 8'h80;
+
+  // rule registers
+  logic [NUM_RANGES-1:0]               range_enable;
+  logic [NUM_RANGES-1:0][GROUP_W-1:0]  range_group;
+  logic [NUM_RANGES-1:0][7:0]          range_proto;
+  logic [NUM_RANGES-1:0][15:0]         range_low;
+  logic [NUM_RANGES-1:0][15:0]         range_high;
+  logic [NUM_GROUPS-1:0][STATE_W-1:0]  root_state;
+  logic [GROUP_W-1:0]                  default_group;
+
+  // register writes
+  logic                                clear;
+  logic [31:0]                         load_data;
+  logic [NUM_RANGES-1:0]               cfg_load;
+  logic [NUM_RANGES-1:0]               ports_load;
+  logic [NUM_GROUPS-1:0]               root_load;
+  logic [NUM_RANGES-1:0]               cfg_clk;
+  logic [NUM_RANGES-1:0]               ports_clk;
+  logic [NUM_GROUPS-1:0]               root_clk;
+  logic [31:0]                         read_word;
+
+  // pipeline
+  logic                                take_q;
+  logic [FLOW_W-1:0]                   flow_q;
+  logic [7:0]                          proto_q;
+  logic [15:0]                         dport_q;
+  logic [NUM_RANGES-1:0]               hit;
+  logic                                hit_valid_q;
+  logic [NUM_RANGES-1:0]               hit_q;
+  logic [NUM_RANGES-1:0]               below;
+  logic                                first_valid_q;
+  logic [NUM_RANGES-1:0]               first_q;
+  logic                                none_q;
+  logic [GROUP_W-1:0]                  group;
+  logic                                root_valid_q;
+  logic [STATE_W-1:0]                  root_q;
+
+  // capture the port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_q <= 1'b0;
+    end else begin
+      take_q <= hdr_valid & hdr_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flow_q <= hdr_flow;
+    proto_q <= hdr_proto;
+    dport_q <= hdr_dport;
+  end
+
+  assign take = take_q;
+  assign take_flow = flow_q;
+
+  // compare with every range entry
+  always_comb begin
+    for (int n = 0; n < NUM_RANGES; n++) begin
+      hit[n] = range_enable[n] & (range_proto[n] == proto_q) & (dport_q >= range_low[n]) & (dport_q <= range_high[n]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_valid_q <= 1'b0;
+    end else begin
+      hit_valid_q <= take_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hit_q <= hit;
+  end
+
+  // keep the first hit in entry order
+  always_comb begin
+    for (int n = 0; n < NUM_RANGES; n++) begin
+      below[n] = |(hit_q & NUM_RANGES'((1 << n) - 1));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_valid_q <= 1'b0;
+    end else begin
+      first_valid_q <= hit_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_q <= hit_q & ~below;
+    none_q <= ~|hit_q;
+  end
+
+  // group, then its root state
+  always_comb begin
+    group = none_q ? default_group : '0;
+    for (int n = 0; n < NUM_RANGES; n++) begin
+      group = group | (first_q[n] ? range_group[n] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      root_valid_q <= 1'b0;
+    end else begin
+      root_valid_q <= first_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    root_q <= root_state[group];
+  end
+
+  assign root_valid = root_valid_q;
+  assign root = root_q;
+
+  // Rule registers sit behind clock gates. A reset opens every gate and loads zeros through the
+  // shared write data, so the registers themselves need neither enable nor reset logic.
+  assign clear = !rst_n;
+  assign load_data = clear ? '0 : cfg_wdata;
+
+  always_comb begin
+    for (int n = 0; n < NUM_RANGES; n++) begin
+      cfg_load[n] = clear | (cfg_write & (cfg_addr == ADDR_RANGE + 8'(2 * n)));
+      ports_load[n] = clear | (cfg_write & (cfg_addr == ADDR_RANGE + 8'(2 * n + 1)));
+    end
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      root_load[g] = clear | (cfg_write & (cfg_addr == ADDR_ROOT + 8'(g)));
+    end
+  end
+
+  for (genvar n = 0; n < NUM_RANGES; n++) begin : gen_range
+    pf_clock_gate u_cfg_gate (
+      .clk     (clk),
+      .enable  (cfg_load[n]),
+      .scan_en (scan_en),
+      .gclk    (cfg_clk[n])
+    );
+
+    pf_clock_gate u_ports_gate (
+      .clk     (clk),
+      .enable  (ports_load[n]),
+      .scan_en (scan_en),
+      .gclk    (ports_clk[n])
+    );
+
+    always_ff @(posedge cfg_clk[n]) begin
+      range_enable[n] <= load_data[0];
+      range_group[n] <= load_data[11:8];
+      range_proto[n] <= load_data[23:16];
+    end
+
+    always_ff @(posedge ports_clk[n]) begin
+      range_low[n] <= load_data[15:0];
+      range_high[n] <= load_data[31:16];
+    end
+  end
+
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : gen_root
+    pf_clock_gate u_root_gate (
+      .clk     (clk),
+      .enable  (root_load[g]),
+      .scan_en (scan_en),
+      .gclk    (root_clk[g])
+    );
+
+    always_ff @(posedge root_clk[g]) begin
+      root_state[g] <= load_data[STATE_W-1:0];
+    end
+  end
+
+  // default group
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      default_group <= '0;
+    end else if (cfg_write && cfg_addr == ADDR_DEFAULT) begin
+      default_group <= cfg_wdata[GROUP_W-1:0];
+    end
+  end
+
+  // read back
+  always_comb begin
+    read_word = '0;
+    if (cfg_addr == ADDR_DEFAULT) begin
+      read_word[GROUP_W-1:0] = default_group;
+    end
+    for (int n = 0; n < NUM_RANGES; n++) begin
+      if (cfg_addr == ADDR_RANGE + 8'(2 * n)) begin
+        read_word = read_word | {8'd0, range_proto[n], 4'd0, range_group[n], 7'd0, range_enable[n]};
+      end
+      if (cfg_addr == ADDR_RANGE + 8'(2 * n + 1)) begin
+        read_word = read_word | {range_high[n], range_low[n]};
+      end
+    end
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      if (cfg_addr == ADDR_ROOT + 8'(g)) begin
+        read_word = read_word | 32'(root_state[g]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_rdata <= read_word;
+  end
+
+endmodule

@@ -1,0 +1,94 @@
+// Reset synchronizers
+module pf_reset_sync
+  import pf_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   pclk,
+  input  logic                   rst_n,
+  input  logic                   presetn,
+  input  logic                   test_mode,
+
+  // clk domain
+  output logic                   core_sync_rst_n,
+  output logic                   core_rst_n,
+  output logic                   core_port_rst_n,
+  output logic [NUM_ENGINES-1:0] engine_rst_n,
+
+  // pclk domain
+  output logic                   apb_sync_rst_n,
+  output logic                   apb_rst_n,
+  output logic                   apb_port_rst_n
+);
+
+  logic                   core_sync_q;
+  logic                   core_stage_q;
+  logic                   core_logic_q;
+  logic                   core_port_q;
+  logic [NUM_ENGINES-1:0] engine_q;
+  logic                   apb_sync_q;
+  logic                   apb_stage_q;
+  logic                   apb_logic_q;
+  logic                   apb_port_q;
+
+  // release rst_n on clk
+  pf_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_core_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (core_sync_q)
+  );
+
+  assign core_sync_rst_n = test_mode ? rst_n : core_sync_q;
+
+  // The logic takes its reset two stages behind the port registers, so that the readies fall first
+  // even when rst_n falls inside the setup window of the first edge.
+  always_ff @(posedge clk) begin
+    core_stage_q <= core_sync_rst_n;
+    core_logic_q <= core_stage_q;
+  end
+
+  assign core_rst_n = test_mode ? rst_n : core_logic_q;
+
+  // hold the readies low one cycle past the logic's release
+  always_ff @(posedge clk) begin
+    core_port_q <= core_rst_n;
+  end
+
+  assign core_port_rst_n = test_mode ? rst_n : core_sync_rst_n & core_port_q;
+
+  // one boundary register per engine
+  always_ff @(posedge clk) begin
+    engine_q <= {NUM_ENGINES{core_rst_n}};
+  end
+
+  assign engine_rst_n = test_mode ? {NUM_ENGINES{rst_n}} : engine_q;
+
+  // release presetn on pclk
+  pf_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_apb_sync (
+    .clk   (pclk),
+    .rst_n (presetn),
+    .d     (1'b1),
+    .q     (apb_sync_q)
+  );
+
+  assign apb_sync_rst_n = test_mode ? presetn : apb_sync_q;
+
+  // same stages on pclk
+  always_ff @(posedge pclk) begin
+    apb_stage_q <= apb_sync_rst_n;
+    apb_logic_q <= apb_stage_q;
+  end
+
+  assign apb_rst_n = test_mode ? presetn : apb_logic_q;
+
+  always_ff @(posedge pclk) begin
+    apb_port_q <= apb_rst_n;
+  end
+
+  assign apb_port_rst_n = test_mode ? presetn : apb_sync_rst_n & apb_port_q;
+
+endmodule
