@@ -30,7 +30,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan: a fixed outline, checked against the cell area by the outline report of the tap stage
 export DIE_AREA = 0 0 85.05 174.96
-export CORE_AREA = 0 1.08 85.05 173.88
+export CORE_AREA = 0.216 1.08 84.834 173.88
 export MACRO_PLACEMENT_TCL = flow/engine/macro_place.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 0.972
@@ -44,7 +44,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
 # Placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.55
 export PRE_IO_PLACEMENT_TCL = flow/engine/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/engine/detail_place_post.tcl
