@@ -2,7 +2,7 @@
 package pf_pkg;
 
   // flow contexts per engine
-  localparam int NUM_CONTEXTS = 16;
+  localparam int NUM_CONTEXTS = 24;
   localparam int NUM_ENGINES = 8;
   localparam int CTX_W = 5;
 

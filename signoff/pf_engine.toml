@@ -1,0 +1,48 @@
+# DFA engine partition, revision A0
+include = "signoff/pf_engine.limits.toml"
+design = "designs/pf_engine.json"
+
+[files]
+synth = "build/engine/results/asap7/pf_engine/base/1_2_yosys.v"
+odb = "build/engine/results/asap7/pf_engine/base/6_final.odb"
+gds = "build/engine/results/asap7/pf_engine/base/6_final.gds"
+
+# Kit macros with the project's own behavioural models
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["rtl/models/fakeram7_64x21.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pf_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pf_engine_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
+
+# Boundary budgets: the top keeps 55% of the period on each side
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 55]
+output_pct = [0, 55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
