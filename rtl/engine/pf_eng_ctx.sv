@@ -24,9 +24,6 @@ module pf_eng_ctx
   // byte issued
   input  logic                                  issue_valid,
   input  logic [NUM_CONTEXTS-1:0]               issue_grant,
-  input  logic [2:0]                            issue_pointer,
-  input  logic [OFFSET_W-1:0]                   issue_offset,
-  input  logic                                  issue_pop,
 
   // state written by S4
   input  logic                                  write_valid,
@@ -47,6 +44,7 @@ module pf_eng_ctx
   output logic [NUM_CONTEXTS-1:0]               busy,
   output logic [NUM_CONTEXTS-1:0]               assigned,
   output logic [NUM_CONTEXTS-1:0]               has_data,
+  output logic [NUM_CONTEXTS-1:0]               ready_next,
   output logic [NUM_CONTEXTS-1:0]               started,
   output logic [NUM_CONTEXTS-1:0]               word_last,
   output logic [NUM_CONTEXTS-1:0]               flow_last,
@@ -84,11 +82,12 @@ module pf_eng_ctx
     logic [STATE_W-1:0]         state_q;
     logic [FLOW_W-1:0]          tag_q;
     logic                       head_last;
+    logic                       word_last_q;
 
     assign assign_hit = asg_valid && asg_ctx == CTX_W'(c);
     assign append_hit = append_valid && append_ctx == CTX_W'(c);
     assign issue_hit = issue_valid && issue_grant[c];
-    assign pop = issue_hit && issue_pop;
+    assign pop = issue_hit && word_last_q;
     assign write_hit = write_valid && write_ctx == CTX_W'(c);
     assign final_hit = final_done && final_done_ctx == CTX_W'(c);
     assign release_hit = release_valid && release_ctx == CTX_W'(c);
@@ -112,7 +111,7 @@ module pf_eng_ctx
         end
         if (issue_hit) begin
           started_q <= 1'b1;
-          pointer_q <= issue_pointer;
+          pointer_q <= word_last_q ? 3'd0 : pointer_q + 3'd1;
         end
         if (append_hit && append_last) begin
           last_seen <= 1'b1;
@@ -162,12 +161,12 @@ module pf_eng_ctx
       end
     end
 
-    // advance the offset and load the state
+    // Every context advances its own offset, so the issue stage only sends the grant.
     always_ff @(posedge clk) begin
       if (assign_hit) begin
         offset_q <= '0;
       end else if (issue_hit) begin
-        offset_q <= issue_offset;
+        offset_q <= offset_q + OFFSET_W'(1);
       end
     end
 
@@ -193,12 +192,14 @@ module pf_eng_ctx
 
     // derive the byte position flags
     assign head_last = last_seen && count == 3'd1;
+    assign word_last_q = pointer_q == 3'd7 || (head_last && pointer_q == last_byte);
 
     assign busy[c] = busy_q;
     assign assigned[c] = assigned_q;
     assign has_data[c] = count != 3'd0;
+    assign ready_next[c] = rst_n && !release_hit && (assigned_q || assign_hit) && (count != 3'd0 || append_hit);
     assign started[c] = started_q;
-    assign word_last[c] = pointer_q == 3'd7 || (head_last && pointer_q == last_byte);
+    assign word_last[c] = word_last_q;
     assign flow_last[c] = head_last && pointer_q == last_byte;
     assign final_pending[c] = final_q;
     assign end_pending[c] = end_q;

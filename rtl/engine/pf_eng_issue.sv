@@ -10,6 +10,7 @@ module pf_eng_issue
   // context view
   input  logic [NUM_CONTEXTS-1:0]               assigned,
   input  logic [NUM_CONTEXTS-1:0]               has_data,
+  input  logic [NUM_CONTEXTS-1:0]               ready_next,
   input  logic [NUM_CONTEXTS-1:0]               started,
   input  logic [NUM_CONTEXTS-1:0]               word_last,
   input  logic [NUM_CONTEXTS-1:0]               flow_last,
@@ -32,9 +33,6 @@ module pf_eng_issue
   // byte issue
   output logic                                  issue_valid,
   output logic [NUM_CONTEXTS-1:0]               issue_grant,
-  output logic [2:0]                            issue_pointer,
-  output logic [OFFSET_W-1:0]                   issue_offset,
-  output logic                                  issue_pop,
   output logic [CTX_W-1:0]                      p_ctx,
   output logic [2:0]                            p_pointer,
   output logic                                  p_first,
@@ -66,10 +64,13 @@ module pf_eng_issue
   logic [NUM_CONTEXTS-1:0]  leaving;
   logic [NUM_CONTEXTS-1:0]  eligible;
   logic [NUM_CONTEXTS-1:0]  masked;
-  logic [NUM_CONTEXTS-1:0]  candidates;
+  logic [NUM_CONTEXTS-1:0]  below_masked;
+  logic [NUM_CONTEXTS-1:0]  below_eligible;
+  logic [NUM_CONTEXTS-1:0]  first_masked;
+  logic [NUM_CONTEXTS-1:0]  first_eligible;
+  logic                     use_masked;
   logic [NUM_CONTEXTS-1:0]  grant;
   logic [NUM_CONTEXTS-1:0]  rr_mask;
-  logic                     seen;
   logic                     skip;
 
   logic [CTX_W-1:0]         pick;
@@ -82,7 +83,6 @@ module pf_eng_issue
 
   logic                     f_load;
   logic [NUM_CONTEXTS-1:0]  f_pick;
-  logic                     f_seen;
   logic [CTX_W-1:0]         f_pick_ctx;
   logic [STATE_W-1:0]       f_pick_state;
   logic [OFFSET_W-1:0]      f_pick_offset;
@@ -109,26 +109,45 @@ module pf_eng_issue
   end
 
   // A context in S4 is eligible again, because S4 writes its state before S0 reads it.
-  assign eligible = assigned & has_data & ~inflight;
-
-  // pick round robin, starting above the last grant
-  always_comb begin
-    masked = eligible & rr_mask;
-    candidates = (|masked) ? masked : eligible;
-    seen = 1'b0;
-    for (int c = 0; c < NUM_CONTEXTS; c++) begin
-      grant[c] = candidates[c] && !seen;
-      seen = seen || candidates[c];
+  // Eligibility is registered a cycle ahead to keep it out of the pick's path. Only the
+  // granted context can pop a word, and it is in flight in the next cycle anyway.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eligible <= '0;
+    end else begin
+      eligible <= ready_next & ~((inflight & ~leaving) | (grant & {NUM_CONTEXTS{issue_valid}}));
     end
   end
 
+  // Bit c of the result is set when any bit below c is set. The scan doubles its reach at
+  // every step, so that synthesis starts from a log-depth tree and not a ripple chain.
+  function automatic logic [NUM_CONTEXTS-1:0] any_below(input logic [NUM_CONTEXTS-1:0] bits);
+    logic [NUM_CONTEXTS-1:0] scan;
+    scan = bits << 1;
+    for (int reach = 1; reach < NUM_CONTEXTS; reach = reach * 2) begin
+      scan = scan | (scan << reach);
+    end
+    return scan;
+  endfunction
+
+  // pick round robin, starting above the last grant
+  // Both find-first searches run side by side, so that the pick is a shallow tree.
+  always_comb begin
+    masked = eligible & rr_mask;
+    below_masked = any_below(masked);
+    below_eligible = any_below(eligible);
+    first_masked = masked & ~below_masked;
+    first_eligible = eligible & ~below_eligible;
+    use_masked = |masked;
+    grant = use_masked ? first_masked : first_eligible;
+  end
+
+  // A context lies above the grant exactly when a request below it was found.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rr_mask <= '0;
     end else if (issue_valid) begin
-      for (int c = 0; c < NUM_CONTEXTS; c++) begin
-        rr_mask[c] <= |(grant & ((NUM_CONTEXTS'(1) << c) - NUM_CONTEXTS'(1)));
-      end
+      rr_mask <= use_masked ? below_masked : below_eligible;
     end
   end
 
@@ -156,11 +175,9 @@ module pf_eng_issue
     end
   end
 
-  // advance the read pointer and offset here, so that a pick in S4 never sees stale ones
+  // The grant advances the context's read pointer and offset in this cycle, so that a pick
+  // in its S4 cycle never sees stale ones.
   assign issue_grant = grant;
-  assign issue_pointer = pick_word_last ? 3'd0 : pick_pointer + 3'd1;
-  assign issue_offset = pick_offset + OFFSET_W'(1);
-  assign issue_pop = pick_word_last;
 
   assign p_ctx = pick;
   assign p_pointer = pick_pointer;
@@ -182,21 +199,22 @@ module pf_eng_issue
     end
   end
 
+  // Load the context only with a credit, which also keeps this port register apart from S0's copy.
   always_ff @(posedge clk) begin
-    rel_ctx <= pick;
+    if (free_valid) begin
+      rel_ctx <= pick;
+    end
   end
 
   // load the final read slot from the lowest pending context
   assign f_load = !f_valid && (|final_pending);
 
   always_comb begin
-    f_seen = 1'b0;
     f_pick_ctx = '0;
     f_pick_state = '0;
     f_pick_offset = '0;
+    f_pick = final_pending & ~any_below(final_pending);
     for (int c = 0; c < NUM_CONTEXTS; c++) begin
-      f_pick[c] = final_pending[c] && !f_seen;
-      f_seen = f_seen || final_pending[c];
       if (f_pick[c]) begin
         f_pick_ctx = f_pick_ctx | CTX_W'(c);
         f_pick_state = f_pick_state | state[c];
@@ -225,12 +243,11 @@ module pf_eng_issue
     end
   end
 
-  // The context's offset has already moved past its last byte.
   always_ff @(posedge clk) begin
     if (f_load) begin
       f_ctx <= f_pick_ctx;
       f_state <= f_pick_state;
-      f_offset <= f_pick_offset - OFFSET_W'(1);
+      f_offset <= f_pick_offset;
     end
   end
 
@@ -272,9 +289,10 @@ module pf_eng_issue
     end
   end
 
-  // check that the slot never loads over a waiting read
+  // check the registered eligibility and the final read slot
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (eligible == (assigned & has_data & ~inflight));
       assert (!(f_load && f_launch));
       assert (!(f_grant && !f_want));
     end

@@ -31,25 +31,38 @@ module pf_eng_payload
   output logic              empty
 );
 
+  localparam int GROUPS = BUF_WORDS / 8;
+
   logic [BUF_WORDS-1:0] free_map;
   logic [BUF_WORDS-1:0] take_mask;
   logic [BUF_WORDS-1:0] give_mask;
+  logic [GROUPS-1:0]    group_free;
+  logic [2:0]           group_low [GROUPS];
+  logic [2:0]           take_group;
   logic [5:0]           take_word;
   logic                 found;
 
-  // find the lowest free word
-  always_comb begin
-    found = 1'b0;
-    take_word = '0;
-    for (int w = 0; w < BUF_WORDS; w++) begin
-      take_mask[w] = free_map[w] && !found && pay_valid;
-      if (free_map[w] && !found) begin
-        take_word = 6'(w);
+  function automatic logic [2:0] lowest(input logic [7:0] bits);
+    lowest = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (bits[i]) begin
+        lowest = 3'(i);
       end
-      found = found || free_map[w];
     end
+  endfunction
+
+  // find the lowest free word in two steps of eight, to keep the search shallow
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_free[g] = |free_map[8*g +: 8];
+      group_low[g] = lowest(free_map[8*g +: 8]);
+    end
+    found = |group_free;
+    take_group = lowest(group_free);
+    take_word = {take_group, group_low[take_group]};
   end
 
+  assign take_mask = {{(BUF_WORDS-1){1'b0}}, pay_valid} << take_word;
   assign give_mask = {{(BUF_WORDS-1){1'b0}}, free_valid} << free_word;
 
   always_ff @(posedge clk) begin

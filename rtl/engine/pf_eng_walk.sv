@@ -227,7 +227,7 @@ module pf_eng_walk
     .rdata  (class_rdata)
   );
 
-  // S1: capture the visits
+  // S1: capture the visits; both offsets step back to the byte that entered the state
   always_ff @(posedge clk) begin
     s1_ctx <= s0_ctx;
     s1_first <= s0_first;
@@ -236,7 +236,7 @@ module pf_eng_walk
     s1_bank <= byte_bank;
     s1_byte_low <= s0_byte[1:0];
     s1_final_ctx <= f_ctx;
-    s1_final_offset <= f_offset;
+    s1_final_offset <= f_offset - OFFSET_W'(1);
     s1_final_bank <= final_bank;
   end
 

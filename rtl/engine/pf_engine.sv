@@ -67,6 +67,7 @@ module pf_engine
   logic [N-1:0]                ctx_busy;
   logic [N-1:0]                ctx_assigned;
   logic [N-1:0]                ctx_has_data;
+  logic [N-1:0]                ctx_ready_next;
   logic [N-1:0]                ctx_started;
   logic [N-1:0]                ctx_word_last;
   logic [N-1:0]                ctx_flow_last;
@@ -91,9 +92,6 @@ module pf_engine
   // issue
   logic                  issue_valid;
   logic [N-1:0]          issue_grant;
-  logic [2:0]            issue_pointer;
-  logic [OFFSET_W-1:0]   issue_offset;
-  logic                  issue_pop;
   logic [CTX_W-1:0]      p_ctx;
   logic [2:0]            p_pointer;
   logic                  p_first;
@@ -207,9 +205,6 @@ module pf_engine
     .append_last_byte (append_last_byte),
     .issue_valid      (issue_valid),
     .issue_grant      (issue_grant),
-    .issue_pointer    (issue_pointer),
-    .issue_offset     (issue_offset),
-    .issue_pop        (issue_pop),
     .write_valid      (write_valid),
     .write_ctx        (write_ctx),
     .write_state      (write_state),
@@ -224,6 +219,7 @@ module pf_engine
     .busy             (ctx_busy),
     .assigned         (ctx_assigned),
     .has_data         (ctx_has_data),
+    .ready_next       (ctx_ready_next),
     .started          (ctx_started),
     .word_last        (ctx_word_last),
     .flow_last        (ctx_flow_last),
@@ -264,6 +260,7 @@ module pf_engine
     .rst_n            (rst_n_q),
     .assigned         (ctx_assigned),
     .has_data         (ctx_has_data),
+    .ready_next       (ctx_ready_next),
     .started          (ctx_started),
     .word_last        (ctx_word_last),
     .flow_last        (ctx_flow_last),
@@ -280,9 +277,6 @@ module pf_engine
     .f_launch         (f_launch),
     .issue_valid      (issue_valid),
     .issue_grant      (issue_grant),
-    .issue_pointer    (issue_pointer),
-    .issue_offset     (issue_offset),
-    .issue_pop        (issue_pop),
     .p_ctx            (p_ctx),
     .p_pointer        (p_pointer),
     .p_first          (p_first),
