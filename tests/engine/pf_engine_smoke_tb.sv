@@ -98,6 +98,7 @@ module pf_engine_smoke_tb;
   int           ctx_flow [32];
   int           ctx_credits [32];
   int           free_words = BUF_WORDS;
+  int           fewest_words = BUF_WORDS;
   logic [47:0]  input_buffer [$];
   logic [1:0]   input_kind [$];
   bit           hold_credits = 1'b0;
@@ -502,6 +503,9 @@ module pf_engine_smoke_tb;
         bytes_sent += remaining <= 8 ? remaining : 8;
         ctx_credits[flow_ctx[beat_flow]]--;
         free_words--;
+        if (free_words < fewest_words) begin
+          fewest_words = free_words;
+        end
       end
 
       // assign the next waiting flow to the lowest free context
@@ -707,8 +711,8 @@ module pf_engine_smoke_tb;
     if (free_words != BUF_WORDS) begin
       fail($sformatf("%0d payload words home, not %0d", free_words, BUF_WORDS));
     end
-    $display("%0d flows, %0d bytes, %0d records in %0d cycles, record buffer peak %0d",
-             flow_count, bytes_sent, records, cycle, max_buffer);
+    $display("%0d flows, %0d bytes, %0d records in %0d cycles, record buffer peak %0d, fewest free words %0d",
+             flow_count, bytes_sent, records, cycle, max_buffer, fewest_words);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -10,7 +10,7 @@ mkdir -p "$out"
 cd "$root"
 
 echo "building the engine smoke bench in $out"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module pf_engine_smoke_tb --Mdir "$out/obj" \
   rtl/lib/pf_pkg.sv \
   rtl/lib/pf_sram_256x64.sv rtl/lib/pf_sram_256x32.sv rtl/lib/pf_sram_64x21.sv \
@@ -25,4 +25,4 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 
 echo "running with seed $seed"
 "$out/obj/Vpf_engine_smoke_tb" +seed="$seed" | tee "$out/run_$seed.log"
-tail -1 "$out/run_$seed.log" | grep -q "^BENCH PASS$"
+grep -q "^BENCH PASS$" "$out/run_$seed.log" && ! grep -q "BENCH FAIL" "$out/run_$seed.log"
