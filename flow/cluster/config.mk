@@ -1,0 +1,71 @@
+# Cluster top level, ORFS settings
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export CLUSTER_FLOW = $(PROJECT_ROOT)/flow/cluster
+
+export DESIGN_NAME = pf_cluster
+export DESIGN_NICKNAME = pf_cluster
+export PLATFORM = asap7
+
+# Sources and views
+# The engine is read as a hard block from its abstract and timing views, never from its RTL.
+TOP_RTL ?= $(addprefix $(PROJECT_ROOT)/rtl/lib/,pf_sync.sv pf_clock_gate.sv) $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+ENGINE_VIEWS ?= $(PROJECT_ROOT)/build/engine/results/asap7/pf_engine/base
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/lib/pf_pkg.sv $(TOP_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/pf_cluster_func.sdc
+export ADDITIONAL_LEFS = $(ENGINE_VIEWS)/pf_engine.lef
+export ADDITIONAL_LIBS = $(ENGINE_VIEWS)/pf_engine_slow.lib
+
+# Corners: synthesis at the slow corner, repair at slow and fast
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_VIEWS)/pf_engine_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_VIEWS)/pf_engine_fast.lib
+export ASAP7_USE_VT = RVT LVT
+
+# Synthesis
+# Unit boundaries are kept so that the placement stages can find each unit by its instance name.
+export SYNTH_HIERARCHICAL = 1
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# Outline: two rows of four engines about the spine, with a margin to the die edge
+# The core is made 0.2 um wider and 0.6 um taller than the engine array, because the floorplan shrinks it to whole
+# sites and rows. The engines then sit flush with its edges.
+export ENGINE_SIZE = 85.05 174.96
+export CHANNEL_WIDTH = 12
+export SPINE_HEIGHT ?= 55
+export EDGE_MARGIN = 7 5
+CORE_WIDTH := $(shell awk 'BEGIN { split("$(ENGINE_SIZE)", e, " "); print 4 * e[1] + 3 * $(CHANNEL_WIDTH) + 0.2 }')
+CORE_HEIGHT := $(shell awk 'BEGIN { split("$(ENGINE_SIZE)", e, " "); print 2 * e[2] + $(SPINE_HEIGHT) + 0.6 }')
+export CORE_AREA := $(EDGE_MARGIN) $(shell awk 'BEGIN { split("$(EDGE_MARGIN)", m, " "); print m[1] + $(CORE_WIDTH), m[2] + $(CORE_HEIGHT) }')
+export DIE_AREA := 0 0 $(shell awk 'BEGIN { split("$(EDGE_MARGIN)", m, " "); print 2 * m[1] + $(CORE_WIDTH), 2 * m[2] + $(CORE_HEIGHT) }')
+
+# Floorplan stages
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(CLUSTER_FLOW)/engines.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export IO_CONSTRAINTS = $(CLUSTER_FLOW)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# Power grid
+export PDN_TCL = $(CLUSTER_FLOW)/pdn.tcl
+export BUMP_PITCH = 50
+
+# Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CLUSTER_FLOW)/spine.tcl
+export PLACE_DENSITY = 0.50
+export UNIT_DENSITY = 0.55
+
+# Routing layers: signals to M7, M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Repair margins
+# The SDC keeps the 160 ps slew limit, but data nets are repaired to about 110 ps and hold to 10 ps of margin at
+# the fast corner, so that the later revision with tighter limits needs few changes.
+export SLEW_MARGIN = 32
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,144 @@
+# Spine placement: unit fences and pass-through registers
+
+source $::env(CLUSTER_FLOW)/outline.tcl
+
+set block [ord::get_db_block]
+set density $::env(UNIT_DENSITY)
+
+# Collect the rows that run the length of the spine, south to north. They stop short of the engines by their
+# halo, while the rows of the channels reach into it.
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [ord::dbu_to_microns [$box yMin]]
+  set long [expr {[ord::dbu_to_microns [$box dx]] > $outline::array_width / 2}]
+  if {$long && $y >= $outline::spine_low && $y < $outline::spine_high} {
+    lappend rows [list [$box yMin] $row]
+  }
+}
+set rows [lsort -integer -index 0 $rows]
+set spine_low [ord::dbu_to_microns [[[lindex $rows 0 1] getBBox] yMin]]
+set spine_high [ord::dbu_to_microns [[[lindex $rows end 1] getBBox] yMax]]
+
+# Return the area in um2 of a list of instances
+proc cell_area {cells} {
+  set area 0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# Fence a group of instances into a box given in um
+proc fence {name cells x_low y_low x_high y_high} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [ord::microns_to_dbu $x_low] [ord::microns_to_dbu $y_low] \
+    [ord::microns_to_dbu $x_high] [ord::microns_to_dbu $y_high]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  puts [format "spine: %s fenced, %d cells, %.0f um2, x %.1f to %.1f, y %.1f to %.1f" \
+    $name [llength $cells] [cell_area $cells] $x_low $x_high $y_low $y_high]
+}
+
+# Collect the cells of each unit by instance name
+set units {u_apb u_header u_dispatch u_collect}
+foreach unit $units {
+  dict set members $unit {}
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach unit $units {
+    if {[string match "$unit/*" $name] || [string match "$unit.*" $name]} {
+      dict lappend members $unit $inst
+    }
+  }
+}
+foreach unit $units {
+  if {![llength [dict get $members $unit]]} {
+    utl::error FLW 111 "no cells found for unit $unit"
+  }
+}
+
+# Fence the APB block at the west end of the spine, clear of the pass-through input buffers at the edge
+set apb [dict get $members u_apb]
+set apb_width [expr {[cell_area $apb] / ($density * ($spine_high - $spine_low))}]
+set apb_low [expr {$outline::core_low_x + 2.0}]
+fence apb $apb $apb_low $spine_low [expr {$apb_low + $apb_width}] $spine_high
+
+# Fence the header unit, dispatcher and collector together at the centre, below the north centre channel. The
+# pass-through columns may fall inside the fence, which holds them as fixed cells.
+set length $outline::array_width
+set centre [concat [dict get $members u_header] [dict get $members u_dispatch] [dict get $members u_collect]]
+set centre_width [expr {[cell_area $centre] / ($density * ($spine_high - $spine_low))}]
+set centre_low [expr {$outline::centre_x - $centre_width / 2.0}]
+set centre_high [expr {$outline::centre_x + $centre_width / 2.0}]
+fence centre $centre $centre_low $spine_low $centre_high $spine_high
+
+# Find the pass-through stages from the bus ports
+set bits [llength [get_ports {ps_in[*]}]]
+set stage_one {}
+set stage_two {}
+for {set bit 0} {$bit < $bits} {incr bit} {
+  set first [get_cells -of_objects [get_fanout -from [get_ports "ps_in\[$bit\]"] -endpoints_only -flat]]
+  set second [get_cells -of_objects [get_fanin -to [get_ports "ps_out\[$bit\]"] -startpoints_only -flat]]
+  if {[llength $first] != 1 || [llength $second] != 1} {
+    utl::error FLW 112 "pass-through bit $bit has [llength $first] first and [llength $second] second registers"
+  }
+  lappend stage_one [sta::sta_to_db_inst $first]
+  lappend stage_two [sta::sta_to_db_inst $second]
+}
+
+# Collect the sites that taps already hold
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+# Return the first free x at or east of x in a row, for a cell of the given width (all in dbu)
+proc free_x {row x width} {
+  upvar taken taken
+  set site [[$row getSite] getWidth]
+  set box [$row getBBox]
+  set x [expr {[$box xMin] + (($x - [$box xMin] + $site - 1) / $site) * $site}]
+  set y [$box yMin]
+  set busy [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach span $busy {
+      lassign $span low high
+      if {$x < $high && $x + $width > $low} {
+        set x [expr {[$box xMin] + (($high - [$box xMin] + $site - 1) / $site) * $site}]
+        set moved 1
+      }
+    }
+  }
+  dict lappend taken $y [list $x [expr {$x + $width}]]
+  return $x
+}
+
+# Place each stage as a narrow column at one third and two thirds of the spine, bit by bit from the south, so that
+# every bit keeps the row of its pins and the bus runs straight
+set per_row [expr {int(ceil(double($bits) / [llength $rows]))}]
+foreach stage [list $stage_one $stage_two] fraction {0.333333 0.666667} {
+  set column [ord::microns_to_dbu [expr {$outline::core_low_x + $fraction * $length}]]
+  set width [[[lindex $stage 0] getMaster] getWidth]
+  set start [expr {$column - ($per_row * $width) / 2}]
+  for {set bit 0} {$bit < $bits} {incr bit} {
+    set inst [lindex $stage $bit]
+    set row [lindex $rows [expr {$bit * [llength $rows] / $bits}] 1]
+    set x [free_x $row $start [[$inst getMaster] getWidth]]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+  }
+  puts [format "spine: pass-through stage at x %.1f um, %d bits in %d rows" \
+    [ord::dbu_to_microns $column] $bits [llength $rows]]
+}
