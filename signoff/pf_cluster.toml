@@ -1,0 +1,54 @@
+# Prefilter cluster top level, revision A0
+include = "signoff/pf_cluster.limits.toml"
+design = "designs/pf_cluster.json"
+patience = 4
+
+[files]
+synth = "build/cluster/results/asap7/pf_cluster/base/1_2_yosys.v"
+odb = "build/cluster/results/asap7/pf_cluster/base/6_final.odb"
+gds = "build/cluster/results/asap7/pf_cluster/base/6_final.gds"
+
+# Hardened engine, placed eight times
+[[macro]]
+name = "pf_engine"
+lef = "build/engine/views/pf_engine.lef"
+gds = "build/engine/results/asap7/pf_engine/base/6_final.gds"
+lib = { slow = "build/engine/views/pf_engine_slow.lib", fast = "build/engine/views/pf_engine_fast.lib", typical = "build/engine/views/pf_engine_typical.lib" }
+
+# Kit macros with the project's own behavioural models
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["rtl/models/fakeram7_64x21.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pf_cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pf_cluster_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-stage synchronizer in each domain"
