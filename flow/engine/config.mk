@@ -29,8 +29,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan: a fixed outline, checked against the cell area by the outline report of the tap stage
-export DIE_AREA = 0 0 85.05 174.96
-export CORE_AREA = 0.216 1.08 84.834 173.88
+export DIE_AREA = 0 0 82.62 174.96
+export CORE_AREA = 0.216 1.08 82.404 173.88
 export MACRO_PLACEMENT_TCL = flow/engine/macro_place.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 0.972
@@ -48,6 +48,16 @@ export PLACE_DENSITY = 0.55
 export PRE_IO_PLACEMENT_TCL = flow/engine/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/engine/detail_place_post.tcl
+
+# Clock tree: BUFx12 with M5 wire estimates; the SRAM clock pins are taken off for the
+# build and hung on the register tree after it. Timing repair runs in the POST hook, once
+# the port delays have been read again against the built tree.
+export LAYER_PARASITICS_FILE = flow/engine/parasitics.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = flow/engine/cts_pre.tcl
+export POST_CTS_TCL = flow/engine/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export ENGINE_SDC = constraints/pf_engine_flow.sdc
 
 # Repair margins: data nets to 110 ps and hold to 10 ps, ahead of the B0 limits
 export SLEW_MARGIN = 32

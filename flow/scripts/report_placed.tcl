@@ -1,11 +1,14 @@
-# Placed design report
+# Placed and routed design report
 
-# Settings from the environment: the stage's database, the mode's SDC and where to write.
+# Settings from the environment: the stage's database, the mode's SDC, where to write, and for a
+# stage after the clock tree, the tree flag and the extracted parasitics.
 # The run fails on an unconstrained endpoint, an SDC name that matches nothing, a macro that is
 # unplaced, overlapping or outside the core, or a cell without a supply.
 set odb_file [expr {[info exists ::env(REPORT_ODB)] ? $::env(REPORT_ODB) : "$::env(RESULTS_DIR)/3_place.odb"}]
 set sdc_file [expr {[info exists ::env(REPORT_SDC)] ? $::env(REPORT_SDC) : "constraints/$::env(DESIGN_NAME)_func.sdc"}]
 set report_file [expr {[info exists ::env(REPORT_FILE)] ? $::env(REPORT_FILE) : "$::env(REPORTS_DIR)/3_place_report.rpt"}]
+set spef_file [expr {[info exists ::env(REPORT_SPEF)] ? $::env(REPORT_SPEF) : ""}]
+set ::clock_tree_built [expr {[info exists ::env(REPORT_CLOCK_TREE)] ? $::env(REPORT_CLOCK_TREE) : 0}]
 set path_count 20
 set faults {}
 
@@ -15,6 +18,24 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $odb_file
+source [expr {[info exists ::env(LAYER_PARASITICS_FILE)] ? $::env(LAYER_PARASITICS_FILE) : $::env(SET_RC_TCL)}]
+
+# Read the extracted parasitics at each corner, or estimate them from placement. The SPEF is
+# read again after the SDC, because a load set later is timed wrongly until then.
+proc read_parasitics {spef_file} {
+  if {$spef_file eq ""} {
+    estimate_parasitics -placement
+    return
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef_file
+  }
+}
+if {$::clock_tree_built} {
+  read_parasitics $spef_file
+}
+
+# Read the mode's constraints, counting names that match nothing
 sta::redirect_string_begin
 read_sdc $sdc_file
 set sdc_log [sta::redirect_string_end]
@@ -24,8 +45,10 @@ foreach line [split $sdc_log "\n"] {
     lappend faults "SDC: $line"
   }
 }
-source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+read_parasitics $spef_file
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -41,7 +64,7 @@ proc capture {command} {
   return [sta::redirect_string_end]
 }
 
-say "Placed design report: $odb_file with $sdc_file"
+say "Design report: $odb_file with $sdc_file[expr {$spef_file eq "" ? ", placement parasitics" : ", $spef_file"}]"
 
 # Count cells, threshold flavours and area
 set cells 0
@@ -134,17 +157,18 @@ say "Constraints: $unconstrained_count unconstrained endpoints"
 
 # Report setup at the slow corner
 say ""
-say "Setup at the slow corner, placement parasitics"
+say "Setup at the slow corner"
 say [string trim [capture {report_wns -max}]]
 say [string trim [capture {report_tns -max}]]
 say ""
 say [capture {report_checks -path_delay max -scenes slow -group_path_count $path_count -endpoint_path_count 1 -format end}]
 say [capture {report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1}]
 
-# Report hold at the fast corner, before the clock tree
-say "Hold, worst over the corners, ideal clock"
+# Report hold, worst over the corners, then at the fast corner
+say "Hold, [expr {$::clock_tree_built ? "propagated" : "ideal"}] clock"
 say [string trim [capture {report_wns -min}]]
 say [string trim [capture {report_tns -min}]]
+say [capture {report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end}]
 
 # Report slew against the SDC limit, then count the pins over the repair target
 say ""
@@ -160,6 +184,6 @@ if {[llength $faults]} {
   foreach fault $faults {
     puts "FAULT: $fault"
   }
-  utl::error FLW 930 "Placed design report found [llength $faults] faults."
+  utl::error FLW 930 "Design report found [llength $faults] faults."
 }
-puts "Placed design report: no faults"
+puts "Design report: no faults"
