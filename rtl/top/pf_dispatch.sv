@@ -133,8 +133,10 @@ module pf_dispatch
   logic                              take_1_q;
   logic                              take_2_q;
   logic signed [AVAIL_W-1:0]         avail_q;
+  logic [COUNT_W+1:0]                half_free_0;
+  logic [COUNT_W+1:0]                half_free_1;
   logic signed [AVAIL_W-1:0]         avail_sum;
-  logic signed [AVAIL_W-1:0]         avail_left;
+  logic [2:0]                        recent_takes;
   logic                              hdr_ready_q;
 
   // beat input stage
@@ -161,14 +163,16 @@ module pf_dispatch
   logic                              head_clk;
   logic                              head_hit;
   logic                              head_pend;
-  logic [ENGINE_W-1:0]               head_engine;
+  logic [E-1:0][N-1:0]               head_match;
+  logic [E-1:0]                      head_onehot;
+  logic [E-1:0][N-1:0]               credit_left;
+  logic [E-1:0]                      words_left;
   logic [CTX_W-1:0]                  head_ctx;
   logic                              relook;
   logic                              position;
   logic [FLOW_W-1:0]                 lookup_flow;
   logic                              lookup_hit;
   logic                              lookup_pend;
-  logic [ENGINE_W-1:0]               lookup_engine;
   logic [CTX_W-1:0]                  lookup_ctx;
   logic                              credit_ok;
   logic                              words_ok;
@@ -289,11 +293,9 @@ module pf_dispatch
 
   always_comb begin
     lookup_hit = |beat_match;
-    lookup_engine = '0;
     lookup_ctx = '0;
     for (int e = 0; e < E; e++) begin
       for (int c = 0; c < N; c++) begin
-        lookup_engine = lookup_engine | (beat_match[e][c] ? ENGINE_W'(e) : '0);
         lookup_ctx = lookup_ctx | (beat_match[e][c] ? CTX_W'(c) : '0);
       end
     end
@@ -311,8 +313,18 @@ module pf_dispatch
   // -------------------------------------------------------------------
   // Head beat
 
-  assign credit_ok = credit[head_engine][head_ctx] != '0;
-  assign words_ok = words[head_engine] != '0;
+  // The head keeps its match as a one-hot vector, so the credit check is an AND-OR.
+  always_comb begin
+    for (int e = 0; e < E; e++) begin
+      for (int c = 0; c < N; c++) begin
+        credit_left[e][c] = credit[e][c] != '0;
+      end
+      words_left[e] = words[e] != '0;
+    end
+  end
+
+  assign credit_ok = |(head_match & credit_left);
+  assign words_ok = |(head_onehot & words_left);
   assign issue = head_valid & ~head_pend & head_hit & credit_ok & words_ok & ~tbl_go_q;
   assign discard = head_valid & ~head_pend & ~head_hit;
   assign leave = issue | discard;
@@ -330,8 +342,11 @@ module pf_dispatch
     if (advance || relook) begin
       head_hit <= lookup_hit;
       head_pend <= lookup_pend;
-      head_engine <= lookup_engine;
       head_ctx <= lookup_ctx;
+      head_match <= beat_match;
+      for (int e = 0; e < E; e++) begin
+        head_onehot[e] <= |beat_match[e];
+      end
     end
   end
 
@@ -366,7 +381,7 @@ module pf_dispatch
       logic refill;
 
       assign credit_in = rel_valid_q[e] & (rel_ctx_q[e] == CTX_W'(c));
-      assign credit_out = issue & (head_engine == ENGINE_W'(e)) & (head_ctx == CTX_W'(c));
+      assign credit_out = issue & head_match[e][c];
       assign refill = free_valid[e] & (free_ctx[e] == CTX_W'(c));
 
       always_ff @(posedge clk) begin
@@ -382,7 +397,7 @@ module pf_dispatch
       if (!rst_n) begin
         words[e] <= WORDS_W'(BUF_WORDS);
       end else begin
-        words[e] <= words[e] + WORDS_W'(rel_valid_q[e]) - WORDS_W'(issue & (head_engine == ENGINE_W'(e)));
+        words[e] <= words[e] + WORDS_W'(rel_valid_q[e]) - WORDS_W'(issue & head_onehot[e]);
       end
     end
   end
@@ -590,12 +605,10 @@ module pf_dispatch
     reserved_q <= reserved;
   end
 
-  always_comb begin
-    avail_sum = -AVAIL_W'(reserved_q);
-    for (int p = 0; p < E / 2; p++) begin
-      avail_sum = avail_sum + AVAIL_W'(pair_free_q[p]);
-    end
-  end
+  // add as a balanced tree
+  assign half_free_0 = (COUNT_W + 2)'(pair_free_q[0]) + (COUNT_W + 2)'(pair_free_q[1]);
+  assign half_free_1 = (COUNT_W + 2)'(pair_free_q[2]) + (COUNT_W + 2)'(pair_free_q[3]);
+  assign avail_sum = AVAIL_W'(half_free_0) + AVAIL_W'(half_free_1) - AVAIL_W'(reserved_q);
 
   always_ff @(posedge clk) begin
     avail_q <= avail_sum;
@@ -611,13 +624,13 @@ module pf_dispatch
     end
   end
 
-  assign avail_left = avail_q - AVAIL_W'(take_2_q) - AVAIL_W'(take_1_q) - AVAIL_W'(hdr_take) - AVAIL_W'(hdr_ready_q);
+  assign recent_takes = 3'(take_2_q) + 3'(take_1_q) + 3'(hdr_take) + 3'(hdr_ready_q);
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       hdr_ready_q <= 1'b0;
     end else begin
-      hdr_ready_q <= (slot_count + 3'(hdr_take) + 3'(hdr_ready_q) < 3'(SLOTS)) & (avail_left > 0) & ~head_wait_q;
+      hdr_ready_q <= (slot_count + 3'(hdr_take) + 3'(hdr_ready_q) < 3'(SLOTS)) & (avail_q > $signed(AVAIL_W'(recent_takes))) & ~head_wait_q;
     end
   end
 
@@ -636,7 +649,7 @@ module pf_dispatch
         cmd_valid_q <= tbl_sel;
       end else begin
         for (int e = 0; e < E; e++) begin
-          cmd_valid_q[e] <= issue & (head_engine == ENGINE_W'(e));
+          cmd_valid_q[e] <= issue & head_onehot[e];
         end
       end
     end

@@ -75,7 +75,9 @@ module pf_engine
   bit [FLOW_W-1:0]     flow_tag [N];
   bit [STATE_W-1:0]    root_state [N];
   bit [15:0]           offset [N];
-  beat_t               buffered [N][$];
+  beat_t               buffered [N][CTX_WORDS];
+  int                  first [N];
+  int                  count [N];
   int                  words_used;
 
   // walk of one beat
@@ -128,7 +130,8 @@ module pf_engine
       foreach (busy[c]) begin
         busy[c] = 0;
         assigned[c] = 0;
-        buffered[c].delete();
+        first[c] = 0;
+        count[c] = 0;
         offset[c] = 0;
       end
       words_used = 0;
@@ -156,11 +159,13 @@ module pf_engine
             beat.data = cmd_data_q;
             beat.last = cmd_last_q;
             beat.bytes = cmd_bytes_q;
-            if (buffered[cmd_ctx_q].size() >= CTX_WORDS)
-              $error("stub engine %m: context %0d got a fifth beat", cmd_ctx_q);
+            c = int'(cmd_ctx_q);
+            if (count[c] >= CTX_WORDS)
+              $error("stub engine %m: context %0d got a fifth beat", c);
             if (words_used >= BUF_WORDS)
               $error("stub engine %m: payload buffer overdrawn");
-            buffered[cmd_ctx_q].push_back(beat);
+            buffered[c][(first[c] + count[c]) % CTX_WORDS] = beat;
+            count[c]++;
             busy[cmd_ctx_q] = 1;
             words_used++;
           end
@@ -190,11 +195,11 @@ module pf_engine
       if (!walking) begin
         for (int i = 0; i < N && !walking; i++) begin
           c = (next_pick + i) % N;
-          if (assigned[c] && buffered[c].size() > 0) begin
+          if (assigned[c] && count[c] > 0) begin
             walking = 1;
             walk_ctx = c;
             walk_byte = 0;
-            walk_count = buffered[c][0].last && buffered[c][0].bytes != 0 ? int'(buffered[c][0].bytes) : 8;
+            walk_count = buffered[c][first[c]].last && buffered[c][first[c]].bytes != 0 ? int'(buffered[c][first[c]].bytes) : 8;
             next_pick = (c + 1) % N;
           end
         end
@@ -203,7 +208,7 @@ module pf_engine
       // one byte a cycle while the record queue has room
       if (walking && outgoing.size() < 8) begin
         c = walk_ctx;
-        value = int'(buffered[c][0].data[8*walk_byte +: 8]);
+        value = int'(buffered[c][first[c]].data[8*walk_byte +: 8]);
         entry.kind = CAND_RECORD;
         entry.data = {16'd0, 6'd0, root_state[c], flow_tag[c], offset[c]};
         outgoing.push_back(entry);
@@ -213,8 +218,9 @@ module pf_engine
         offset[c]++;
         walk_byte++;
         if (walk_byte == walk_count) begin
-          ends = buffered[c][0].last;
-          void'(buffered[c].pop_front());
+          ends = buffered[c][first[c]].last;
+          first[c] = (first[c] + 1) % CTX_WORDS;
+          count[c]--;
           words_used--;
           rel_valid <= 1'b1;
           rel_ctx <= CTX_W'(c);
@@ -224,7 +230,7 @@ module pf_engine
             entry.data = 64'(c);
             outgoing.push_back(entry);
             assigned[c] = 0;
-            if (buffered[c].size() != 0)
+            if (count[c] != 0)
               $error("stub engine %m: context %0d has beats after its last", c);
           end
         end
@@ -246,8 +252,8 @@ module pf_engine
       end
 
       full = 0;
-      foreach (buffered[c])
-        if (buffered[c].size() > 0)
+      foreach (count[k])
+        if (count[k] > 0)
           full++;
       perf_full <= full >= FULL_CONTEXTS;
       idle <= outgoing.size() == 0 && !walking && words_used == 0 && !busy.or();
