@@ -68,19 +68,21 @@ proc macro_width {inst} {
 
 # Stack the big columns from the north edge down: transition bank on top, node banks below it,
 # nearest the contexts and ports. The west column is mirrored so that its pins face east.
+# Stacked macros stand 0.48 um apart, because a pin at the foot of the upper macro's pin edge
+# is otherwise closer than the M4 spacing to the lower macro's obstruction.
+set stack_gap 0.48
 set west [list [dict get $trans 0] [dict get $node 1] [dict get $node 0]]
 set east [list [dict get $trans 1] [dict get $node 3] [dict get $node 2]]
 set column_top [on_track [expr {$core_y1 - [macro_height [lindex $west 0]]}] down]
 set y $column_top
 foreach inst $west {
   place $inst $core_x0 $y MY
-  set column_bottom $y
-  set y [expr {$y - [macro_height $inst]}]
+  set y [expr {$y - [macro_height $inst] - $stack_gap}]
 }
 set y $column_top
 foreach inst $east {
   place $inst [expr {$core_x1 - [macro_width $inst]}] $y R0
-  set y [expr {$y - [macro_height $inst]}]
+  set y [expr {$y - [macro_height $inst] - $stack_gap}]
 }
 
 # South end: payload buffer with the class map above it in the west corner, pins east;
