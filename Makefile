@@ -79,3 +79,26 @@ engine-clean:
 
 # ---------------------------------------------------------------------------
 # Cluster top pf_cluster
+
+CLUSTER_WORK = build/cluster
+CLUSTER_REPORTS = $(CLUSTER_WORK)/reports/asap7/pf_cluster/base
+CLUSTER_FLOW = $(ORFS) DESIGN_CONFIG=flow/cluster/config.mk WORK_HOME=$(CLUSTER_WORK) DONT_USE_CELLS="$(ASAP7_DONT_USE)"
+
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-spine cluster-clean
+cluster-synth:
+	$(CLUSTER_FLOW) synth
+
+cluster-floorplan:
+	$(CLUSTER_FLOW) floorplan
+
+cluster-place:
+	$(CLUSTER_FLOW) place
+
+# Global route of the placed top, to confirm the height of the spine
+cluster-spine: cluster-place
+	QT_QPA_PLATFORM=offscreen $(CLUSTER_FLOW) RUN_SCRIPT=flow/cluster/spine_route.tcl RUN_LOG_NAME_STEM=spine_route OR_ARGS=-gui run
+	python3 flow/cluster/congestion_map.py $(CLUSTER_REPORTS)/spine_congestion.csv $(CLUSTER_REPORTS)/spine_congestion.png \
+	  --boxes $(CLUSTER_REPORTS)/spine_boxes.txt
+
+cluster-clean:
+	rm -rf $(CLUSTER_WORK)/results $(CLUSTER_WORK)/logs $(CLUSTER_WORK)/reports $(CLUSTER_WORK)/objects

@@ -10,7 +10,7 @@ export PLATFORM = asap7
 # Sources and views
 # The engine is read as a hard block from its abstract and timing views, never from its RTL.
 TOP_RTL ?= $(addprefix $(PROJECT_ROOT)/rtl/lib/,pf_sync.sv pf_clock_gate.sv) $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
-ENGINE_VIEWS ?= $(PROJECT_ROOT)/build/engine/results/asap7/pf_engine/base
+ENGINE_VIEWS ?= $(PROJECT_ROOT)/build/engine/views
 export VERILOG_FILES = $(PROJECT_ROOT)/rtl/lib/pf_pkg.sv $(TOP_RTL)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/pf_cluster_func.sdc
@@ -30,9 +30,11 @@ export SYNTH_HIERARCHICAL = 1
 export ABC_CLOCK_PERIOD_IN_PS = 943
 
 # Outline: two rows of four engines about the spine, with a margin to the die edge
-# The core is made 0.2 um wider and 0.6 um taller than the engine array, because the floorplan shrinks it to whole
-# sites and rows. The engines then sit flush with its edges.
-export ENGINE_SIZE = 85.05 174.96
+# The engine's size is read from its abstract, or taken from the plan while there is none. The core is made 0.2 um
+# wider and 0.6 um taller than the engine array, because the floorplan shrinks it to whole sites and rows. The
+# engines then sit flush with its edges.
+ENGINE_LEF_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(ENGINE_VIEWS)/pf_engine.lef 2>/dev/null)
+export ENGINE_SIZE ?= $(or $(ENGINE_LEF_SIZE),85.05 174.96)
 export CHANNEL_WIDTH = 12
 export SPINE_HEIGHT ?= 55
 export EDGE_MARGIN = 7 5
@@ -58,6 +60,11 @@ export BUMP_PITCH = 50
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CLUSTER_FLOW)/spine.tcl
 export PLACE_DENSITY = 0.50
+export PRE_DETAIL_PLACE_TCL = $(CLUSTER_FLOW)/regroup.tcl
+# Repair buffers that the global placer leaves over an engine are up to 40 um from the nearest free row, and the
+# placement optimizer after legalization ignores fences, so it is left out.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {50 50}
+export ENABLE_DPO = 0
 export UNIT_DENSITY = 0.55
 
 # Routing layers: signals to M7, M8 and M9 carry power only
