@@ -60,7 +60,7 @@ export BUMP_PITCH = 50
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CLUSTER_FLOW)/spine.tcl
 export PLACE_DENSITY = 0.50
-export PRE_DETAIL_PLACE_TCL = $(CLUSTER_FLOW)/regroup.tcl
+export PRE_DETAIL_PLACE_TCL = $(CLUSTER_FLOW)/legalize.tcl
 # Repair buffers that the global placer leaves over an engine are up to 40 um from the nearest free row, and the
 # placement optimizer after legalization ignores fences, so it is left out.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {50 50}

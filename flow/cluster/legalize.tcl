@@ -1,8 +1,9 @@
-# Fence membership of new cells
+# New cells before legalization
 
+# Add new cells to the fences
 # Repair and clock buffers join no group, so the detailed placer would carry each one that the global placer left
-# in or near a fence out to free rows, further than it may move. Add every such movable cell that lies over a fence,
-# or within 40 um of it across the engines' halo, to that fence's group.
+# in or near a fence out to free rows, further than it may move. Every such movable cell that lies over a fence, or
+# within 40 um of it across the engines' halo, joins that fence's group.
 set block [ord::get_db_block]
 set reach [ord::microns_to_dbu 40.0]
 foreach region [$block getRegions] {
@@ -20,5 +21,8 @@ foreach region [$block getRegions] {
       }
     }
   }
-  puts "regroup: $added cells join [$region getName]"
+  puts "legalize: $added new cells join [$region getName]"
 }
+
+# Connect the supplies of the cells that timing repair added since the power grid was built
+global_connect
