@@ -61,7 +61,7 @@ ENGINE_VIEWS = $(ENGINE_WORK)/views
 engine-views:
 	mkdir -p $(ENGINE_VIEWS)
 	for corner in slow fast typical; do \
-	  $(ENGINE_FLOW) CORNERS=$$corner VIEWS_DIR=$(abspath $(ENGINE_VIEWS)) \
+	  $(ENGINE_FLOW) CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' VIEWS_DIR=$(abspath $(ENGINE_VIEWS)) \
 	    RUN_SCRIPT=flow/engine/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner run || exit 1; \
 	done
 	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_VIEWS)/pf_engine.gds

@@ -14,7 +14,10 @@ set_timing_derate -early -cell_delay 0.90 $sram_masters
 set_timing_derate -late -cell_delay 1.10 $sram_masters
 
 # Drive and load at the boundary
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views leave out the driving cell, because write_timing_model would add its delay to every arc.
+if {![info exists timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Design limits

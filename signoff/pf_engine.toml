@@ -38,11 +38,16 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
-# Boundary budgets: the top keeps 55% of the period on each side
+# Boundary budgets: the top keeps 55% of the period on each side, in both modes
 [[timing.port]]
 name = "*"
-modes = ["func"]
 input_pct = [0, 55]
 output_pct = [0, 55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# test_mode is kept so that every engine takes the same test wiring from the top
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the engine has no reset bypass or synchronizer for test mode to act on"
