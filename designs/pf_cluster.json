@@ -59,7 +59,17 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=model",
+      "+test=backpressure",
+      "+test=tables",
+      "+test=flows",
+      "+test=burst",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/interface.rst",

@@ -16,8 +16,18 @@
     "rtl/engine/pf_engine.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "pf_cluster_tb",
     "files": [
@@ -33,15 +43,45 @@
       "tb/pf_cluster_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_engine_0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=model",
+      "+test=backpressure",
+      "+test=tables",
+      "+test=flows",
+      "+test=burst",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/pf_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeram7_64x21", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_64x21",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/engine/config.mk", "sdc": ["constraints/pf_engine_func.sdc"]},
-  "goal": {"figure": "bench_bytes_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/engine/config.mk",
+    "sdc": [
+      "constraints/pf_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bytes_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
