@@ -84,3 +84,5 @@ With the buffers every SRAM lies within 21 ps of the registers' mean, against 92
 Hold repair inserted 1,039 buffers (1.0% of the area), and setup slack after repair was +1.2 ps with placement parasitics.
 The registers themselves spread over 28 ps (212.0 ps to 240.5 ps), so every port register lies well within the 30 ps that sign-off allows on ASAP7.
 Most remaining hold buffers stand on the input port registers, whose minimum input delay of 0 ps counts from the mean arrival, and on the SRAM inputs.
+The final build, with the big macros stacked 0.48 um apart, gave SRAM arrivals from 206.9 ps to 239.7 ps against a registers' mean of 221.1 ps, and 1,025 hold buffers.
+At sign-off the registers' clock skew is 35 ps, the port registers lie within 12.5 ps of the mean, and the worst clock pin slew at the typical corner is 26.8 ps.
