@@ -1,0 +1,2179 @@
+// Cluster top-level testbench
+`timescale 1ns/1ps
+
+module pf_cluster_tb;
+  import pf_tb_pkg::*;
+
+  localparam int ENGINES = pf_pkg::NUM_ENGINES;
+  localparam int CONTEXTS = pf_pkg::NUM_CONTEXTS;
+  localparam int CHAINS = pf_pkg::SCAN_CHAINS;
+
+  // register map
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_RUN_EN = 12'h004;
+  localparam bit [11:0] REG_STATUS = 12'h008;
+  localparam bit [11:0] REG_ERROR = 12'h00C;
+  localparam bit [11:0] REG_UNKNOWN = 12'h010;
+  localparam bit [11:0] REG_DEFAULT = 12'h014;
+  localparam bit [11:0] REG_TBL_SEL = 12'h020;
+  localparam bit [11:0] REG_TBL_ADDR = 12'h024;
+  localparam bit [11:0] REG_TBL_WLO = 12'h028;
+  localparam bit [11:0] REG_TBL_WHI = 12'h02C;
+  localparam bit [11:0] REG_TBL_CMD = 12'h030;
+  localparam bit [11:0] REG_TBL_RLO = 12'h038;
+  localparam bit [11:0] REG_TBL_RHI = 12'h03C;
+  localparam bit [11:0] REG_PERF_CTRL = 12'h040;
+  localparam bit [11:0] REG_PERF_BYTES = 12'h044;
+  localparam bit [11:0] REG_PERF_CYCLES = 12'h048;
+  localparam bit [11:0] REG_RANGE = 12'h100;
+  localparam bit [11:0] REG_ROOT = 12'h200;
+  localparam bit [31:0] ID_VALUE = 32'h5046_0100;
+
+  // beat orders and ready modes
+  localparam int ORDER_ROUND = 0;
+  localparam int ORDER_RANDOM = 1;
+  localparam int ORDER_BURST = 2;
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_HELD = 2;
+
+  // DUT ports
+  logic clk;
+  logic rst_n;
+  logic hdr_valid;
+  wire hdr_ready;
+  logic [15:0] hdr_flow;
+  logic [7:0] hdr_proto;
+  logic [15:0] hdr_dport;
+  logic pay_valid;
+  wire pay_ready;
+  logic [63:0] pay_data;
+  logic [15:0] pay_flow;
+  logic pay_last;
+  logic [2:0] pay_bytes;
+  wire cand_valid;
+  logic cand_ready;
+  wire [47:0] cand_data;
+  logic [527:0] ps_in;
+  wire [527:0] ps_out;
+  logic pclk;
+  logic presetn;
+  logic [11:0] apb_paddr;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  logic test_mode;
+  logic scan_en;
+  logic [CHAINS-1:0] scan_in;
+  wire [CHAINS-1:0] scan_out;
+
+  pf_cluster dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hdr_valid(hdr_valid),
+    .hdr_ready(hdr_ready),
+    .hdr_flow(hdr_flow),
+    .hdr_proto(hdr_proto),
+    .hdr_dport(hdr_dport),
+    .pay_valid(pay_valid),
+    .pay_ready(pay_ready),
+    .pay_data(pay_data),
+    .pay_flow(pay_flow),
+    .pay_last(pay_last),
+    .pay_bytes(pay_bytes),
+    .cand_valid(cand_valid),
+    .cand_ready(cand_ready),
+    .cand_data(cand_data),
+    .ps_in(ps_in),
+    .ps_out(ps_out),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  string case_root = "tests/cases";
+  int seed = 1;
+  real clk_period = 0.943;
+  real pclk_period = 5.0;
+  real reset_min_ns;
+  longint watchdog_ns = 400_000;
+
+  // outcome
+  int errors = 0;
+  int notes_shown = 0;
+  longint cycle = 0;
+  longint pclk_cycle = 0;
+
+  // Verdict helpers
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 30)
+      $display("BENCH ERROR %0t ns cycle %0d: %s", $time, cycle, text);
+    else if (errors == 31)
+      $display("BENCH ERROR further errors not shown");
+  endfunction
+
+  task automatic fatal(string text);
+    $display("BENCH ERROR %0t ns cycle %0d: %s", $time, cycle, text);
+    $display("BENCH FAIL %0d errors, stopped: %s", errors + 1, text);
+    $finish;
+  endtask
+
+  function automatic void progress(string text);
+    $display("[%0t ns] %s", $time, text);
+  endfunction
+
+  // Clocks
+  // The core clock alternates 471 and 472 ps halves to give exactly 943 ps at 1 ps resolution.
+  initial begin
+    real high_half;
+    real low_half;
+    clk = 0;
+    if ($value$plusargs("period_ns=%f", clk_period) == 0)
+      clk_period = 0.943;
+    high_half = $floor(clk_period * 500.0) / 1000.0;
+    low_half = clk_period - high_half;
+    #(0.3);
+    forever begin
+      #(low_half) clk = 1;
+      #(high_half) clk = 0;
+    end
+  end
+
+  // The APB clock runs 1 ps slow and starts at an odd phase, so it slides across the core clock.
+  initial begin
+    pclk = 0;
+    pclk_period = 5.001;
+    #(1.737);
+    forever begin
+      #(2.500) pclk = 1;
+      #(2.501) pclk = 0;
+    end
+  end
+
+  always @(posedge pclk)
+    pclk_cycle++;
+
+  // Watchdog
+  initial begin
+    #1;
+    while ($time < watchdog_ns)
+      #(1000);
+    fatal($sformatf("watchdog: test %s still running at %0d ns", test_name, watchdog_ns));
+  end
+
+  // ---------------------------------------------------------------
+  // Core side agent
+
+  pf_flow waiting[$];
+  pf_flow open_flows[$];
+  pf_flow live[$];
+  pf_flow every_flow[$];
+  pf_flow header_flow;
+  pf_flow beat_flow;
+  bit beat_raw;
+  int flow_count = 0;
+
+  typedef struct {
+    bit [15:0] tag;
+    bit [63:0] data;
+    bit last;
+    bit [2:0] count;
+  } raw_beat_t;
+  raw_beat_t raw_beats[$];
+
+  // agent settings
+  bit started = 0;
+  bit traffic_on = 0;
+  bit hold_headers = 0;
+  bit hold_beats = 0;
+  int max_open = 1000;
+  int header_gap = 0;
+  int beat_gap = 0;
+  int beat_order = ORDER_ROUND;
+  pf_flow burst_flow;
+  int burst_left = 0;
+  int ready_mode = READY_HIGH;
+  int ready_pct = 100;
+  bit ready_held = 1;
+  bit auto_flows = 0;
+  int auto_min_length = 1;
+  int auto_max_length = 300;
+  int match_rate = 20;
+
+  // agent counters
+  longint headers_taken = 0;
+  longint beats_taken = 0;
+  longint records_taken = 0;
+  int unknown_expected = 0;
+  bit unknown_flag = 0;
+  int reset_edges = 0;
+  int release_edges = 1000;
+  int resets_seen = 0;
+  int round_robin = 0;
+  longint pay_stall_run = 0;
+  longint pay_stall_longest = 0;
+
+  bit tag_used [65536];
+
+  // pass-through history
+  bit [527:0] ps_past [2];
+  int ps_edges = 0;
+  int ps_mismatches = 0;
+
+  function automatic bit [15:0] fresh_tag();
+    bit [15:0] tag;
+    do
+      tag = 16'($urandom);
+    while (tag_used[tag]);
+    tag_used[tag] = 1;
+    return tag;
+  endfunction
+
+  function automatic bit tag_open(bit [15:0] tag);
+    foreach (open_flows[i])
+      if (open_flows[i].tag == tag)
+        return 1;
+    return 0;
+  endfunction
+
+  // Payload with match strings of the flow's likely group mixed in
+  byte unsigned match_cache [int][$];
+
+  function automatic void matches_of(bit [9:0] root, ref byte unsigned bytes[$]);
+    if (!match_cache.exists(int'(root))) begin
+      byte unsigned found[$];
+      match_string(root, found);
+      match_cache[int'(root)] = found;
+    end
+    bytes = match_cache[int'(root)];
+  endfunction
+
+  function automatic void fill_payload(pf_flow flow, int length, int rate);
+    byte unsigned bytes[$];
+    byte unsigned pattern[$];
+    matches_of(root_of[group_of(flow.proto, flow.dport)], pattern);
+    while (bytes.size() < length) begin
+      if (pattern.size() > 0 && $urandom_range(999) < rate) begin
+        int cut = $urandom_range(3) == 0 ? $urandom_range(pattern.size()) : pattern.size();
+        for (int i = 0; i < cut; i++)
+          bytes.push_back(pattern[i]);
+      end else begin
+        bytes.push_back(8'($urandom));
+      end
+    end
+    while (bytes.size() > length)
+      void'(bytes.pop_back());
+    flow.set_data(bytes);
+  endfunction
+
+  // Header that hits a range entry more often than not
+  function automatic void pick_header(output bit [7:0] proto, output bit [15:0] dport);
+    int n = $urandom_range(23);
+    if (range_cfg[n][0] && $urandom_range(99) < 60) begin
+      proto = range_cfg[n][23:16];
+      dport = 16'($urandom_range(int'(range_ports[n][31:16]), int'(range_ports[n][15:0])));
+    end else begin
+      int choice = $urandom_range(3);
+      proto = choice == 0 ? 8'd6 : choice == 1 ? 8'd17 : choice == 2 ? 8'd1 : 8'($urandom);
+      dport = 16'($urandom);
+    end
+  endfunction
+
+  function automatic pf_flow new_flow(int length, int rate);
+    bit [7:0] proto;
+    bit [15:0] dport;
+    pf_flow flow;
+    pick_header(proto, dport);
+    flow = new(flow_count++, fresh_tag(), proto, dport);
+    fill_payload(flow, length, rate);
+    return flow;
+  endfunction
+
+  function automatic void queue_flow(pf_flow flow);
+    waiting.push_back(flow);
+    every_flow.push_back(flow);
+  endfunction
+
+  function automatic void queue_random_flows(int count, int min_length, int max_length, int rate);
+    for (int i = 0; i < count; i++)
+      queue_flow(new_flow($urandom_range(max_length, min_length), rate));
+  endfunction
+
+  function automatic int open_count();
+    return open_flows.size() + (header_flow != null ? 1 : 0);
+  endfunction
+
+  function automatic bit traffic_done();
+    return waiting.size() == 0 && header_flow == null && open_flows.size() == 0 && raw_beats.size() == 0 && beat_flow == null && !beat_raw;
+  endfunction
+
+  // Check one record against the flow that owes it
+  function automatic void take_record(bit [47:0] data);
+    bit [15:0] rule = data[47:32];
+    bit [15:0] tag = data[31:16];
+    bit [15:0] offset = data[15:0];
+    pf_flow flow;
+    int at = -1;
+    records_taken++;
+    foreach (live[i]) begin
+      if (live[i].tag == tag) begin
+        at = i;
+        break;
+      end
+    end
+    if (at < 0) begin
+      fail($sformatf("record rule %0d flow %04h offset %0d names no live flow", rule, tag, offset));
+      return;
+    end
+    flow = live[at];
+    if (flow.owed.size() == 0) begin
+      fail($sformatf("record rule %0d flow %04h offset %0d: flow owes nothing (%0d records so far)", rule, tag, offset, flow.records));
+      return;
+    end
+    if (flow.owed[0].rule != rule || flow.owed[0].offset != offset) begin
+      int found = -1;
+      foreach (flow.owed[i]) begin
+        if (flow.owed[i].rule == rule && flow.owed[i].offset == offset) begin
+          found = i;
+          break;
+        end
+      end
+      fail($sformatf("record rule %0d flow %04h offset %0d: expected rule %0d offset %0d next%s", rule, tag, offset,
+                     flow.owed[0].rule, flow.owed[0].offset, found < 0 ? ", and it is owed nowhere" : ", it comes early"));
+      if (found < 0)
+        return;
+      for (int i = 0; i < found; i++)
+        void'(flow.owed.pop_front());
+    end
+    void'(flow.owed.pop_front());
+    flow.records++;
+    flow.seen.push_back({rule, offset});
+    if (flow.finished())
+      live.delete(at);
+  endfunction
+
+  function automatic void take_header();
+    header_flow.start(cycle);
+    headers_taken++;
+    live.push_back(header_flow);
+    if (header_flow.beats > 0)
+      open_flows.push_back(header_flow);
+    header_flow = null;
+  endfunction
+
+  function automatic void take_beat();
+    if (beat_raw) begin
+      bit known = 0;
+      foreach (open_flows[i])
+        if (open_flows[i].tag == pay_flow)
+          known = 1;
+      if (known)
+        fail($sformatf("bench fault: raw beat with live tag %04h", pay_flow));
+      unknown_expected++;
+      unknown_flag = 1;
+      beat_raw = 0;
+      beats_taken++;
+      return;
+    end
+    beat_flow.take_beat(cycle);
+    beats_taken++;
+    if (beat_flow.complete()) begin
+      foreach (open_flows[i]) begin
+        if (open_flows[i] == beat_flow) begin
+          open_flows.delete(i);
+          break;
+        end
+      end
+      if (beat_flow.finished()) begin
+        foreach (live[i]) begin
+          if (live[i] == beat_flow) begin
+            live.delete(i);
+            break;
+          end
+        end
+      end
+    end
+    beat_flow = null;
+  endfunction
+
+  // Drop every flow inside the cluster, as a core reset does
+  function automatic void flush_flows();
+    foreach (live[i])
+      live[i].dropped = 1;
+    live.delete();
+    open_flows.delete();
+    burst_flow = null;
+    burst_left = 0;
+    if (beat_flow != null) begin
+      beat_flow = null;
+      beat_raw = 1;
+    end
+    unknown_expected = 0;
+    unknown_flag = 0;
+  endfunction
+
+  task automatic drive_header();
+    if (header_flow != null)
+      return;
+    hdr_valid <= 0;
+    if (!traffic_on || hold_headers || waiting.size() == 0)
+      return;
+    if (open_count() >= max_open)
+      return;
+    if (header_gap > 0 && $urandom_range(99) < header_gap)
+      return;
+    if (tag_open(waiting[0].tag))
+      return;
+    header_flow = waiting.pop_front();
+    hdr_valid <= 1;
+    hdr_flow <= header_flow.tag;
+    hdr_proto <= header_flow.proto;
+    hdr_dport <= header_flow.dport;
+  endtask
+
+  task automatic present_beat(pf_flow flow);
+    int n = flow.beats_sent;
+    bit [63:0] word = flow.beat_data(n);
+    bit last = n == flow.beats - 1;
+    // fill the bytes past the end with noise, which the cluster must ignore
+    if (last && flow.data.size() % 8 != 0)
+      for (int i = flow.data.size() % 8; i < 8; i++)
+        word[8*i +: 8] = 8'($urandom);
+    beat_flow = flow;
+    pay_valid <= 1;
+    pay_flow <= flow.tag;
+    pay_data <= word;
+    pay_last <= last;
+    pay_bytes <= last ? flow.beat_bytes(n) : 3'($urandom);
+  endtask
+
+  task automatic drive_beat();
+    pf_flow choice;
+    if (beat_flow != null || beat_raw)
+      return;
+    pay_valid <= 0;
+    if (!traffic_on || hold_beats)
+      return;
+    if (beat_gap > 0 && $urandom_range(99) < beat_gap)
+      return;
+    if (raw_beats.size() > 0) begin
+      raw_beat_t raw = raw_beats.pop_front();
+      beat_raw = 1;
+      pay_valid <= 1;
+      pay_flow <= raw.tag;
+      pay_data <= raw.data;
+      pay_last <= raw.last;
+      pay_bytes <= raw.count;
+      return;
+    end
+    if (open_flows.size() == 0)
+      return;
+    if (beat_order == ORDER_BURST && burst_flow != null && burst_left > 0)
+      if (burst_flow.accepted && !burst_flow.complete())
+        choice = burst_flow;
+    if (choice != null) begin
+      burst_left--;
+    end else if (beat_order == ORDER_RANDOM) begin
+      choice = open_flows[$urandom_range(open_flows.size() - 1)];
+    end else begin
+      for (int i = 0; i < open_flows.size() && choice == null; i++) begin
+        round_robin = round_robin % open_flows.size();
+        if (open_flows[round_robin].beats_sent < open_flows[round_robin].beat_limit)
+          choice = open_flows[round_robin];
+        round_robin++;
+      end
+    end
+    if (choice == null)
+      return;
+    if (choice.beats_sent < choice.beat_limit)
+      present_beat(choice);
+  endtask
+
+  task automatic drive_ready();
+    case (ready_mode)
+      READY_HIGH: cand_ready <= 1;
+      READY_RANDOM: cand_ready <= $urandom_range(99) < ready_pct;
+      default: cand_ready <= ready_held;
+    endcase
+  endtask
+
+  task automatic drive_passthrough();
+    bit [527:0] word;
+    for (int i = 0; i < 17; i++)
+      word[32*i +: 32] = $urandom;
+    ps_in <= word;
+  endtask
+
+  // ps_out must show the value that ps_in had two edges ago
+  function automatic void check_passthrough();
+    if (ps_edges >= 2 && ps_out !== ps_past[1]) begin
+      ps_mismatches++;
+      if (ps_mismatches <= 3)
+        fail($sformatf("ps_out differs from ps_in two cycles earlier (%0d bits)", $countones(ps_out ^ ps_past[1])));
+    end
+    ps_past[1] = ps_past[0];
+    ps_past[0] = ps_in;
+    ps_edges++;
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    check_passthrough();
+    drive_passthrough();
+    if (!started) begin
+      drive_ready();
+    end else if (!rst_n) begin
+      reset_edges++;
+      release_edges = 0;
+      if (reset_edges <= 4) begin
+        // records may still leave until the logic enters reset; transfers in are taken and dropped
+        if (cand_valid && cand_ready)
+          take_record(cand_data);
+        if (hdr_valid && hdr_ready) begin
+          header_flow = null;
+          hdr_valid <= 0;
+        end
+        if (pay_valid && pay_ready) begin
+          beat_flow = null;
+          beat_raw = 0;
+          pay_valid <= 0;
+        end
+        if (reset_edges == 4) begin
+          flush_flows();
+          resets_seen++;
+        end
+      end else if (cand_valid && cand_ready) begin
+        fail("a record left during a core reset");
+      end
+      if (reset_edges >= 3 && (hdr_ready || pay_ready))
+        fail($sformatf("hdr_ready %0d pay_ready %0d at edge %0d of a core reset", hdr_ready, pay_ready, reset_edges));
+      drive_ready();
+    end else begin
+      if (reset_edges > 0)
+        release_edges = 0;
+      reset_edges = 0;
+      release_edges++;
+      if (release_edges <= 2 && (hdr_ready || pay_ready))
+        fail($sformatf("ready output high at edge %0d after the core reset ended", release_edges));
+      if (cand_valid && cand_ready)
+        take_record(cand_data);
+      if (hdr_valid && hdr_ready)
+        take_header();
+      if (pay_valid && !pay_ready) begin
+        pay_stall_run++;
+        if (pay_stall_run > pay_stall_longest)
+          pay_stall_longest = pay_stall_run;
+      end else begin
+        pay_stall_run = 0;
+      end
+      if (pay_valid && pay_ready)
+        take_beat();
+      if (auto_flows && waiting.size() < 4)
+        queue_random_flows(4, auto_min_length, auto_max_length, match_rate);
+      drive_header();
+      drive_beat();
+      drive_ready();
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // APB master
+
+  longint apb_accesses = 0;
+  bit apb_check_ready = 0;
+
+  // pready must be low from the second pclk edge after presetn falls
+  int apb_reset_edges = 0;
+
+  always @(posedge pclk) begin
+    apb_reset_edges = presetn ? 0 : apb_reset_edges + 1;
+    if (apb_check_ready && apb_reset_edges >= 3 && apb_pready)
+      fail($sformatf("apb_pready high at edge %0d of presetn", apb_reset_edges));
+  end
+
+  // One access; aborted is set when presetn cuts it short
+  task automatic apb_transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata, output bit [31:0] rdata,
+                              output bit err, output bit aborted);
+    int waited = 0;
+    rdata = 0;
+    err = 0;
+    aborted = 0;
+    if (!presetn) begin
+      aborted = 1;
+      return;
+    end
+    apb_psel <= 1;
+    apb_penable <= 0;
+    apb_pwrite <= write;
+    apb_paddr <= addr;
+    apb_pwdata <= write ? wdata : $urandom;
+    @(posedge pclk or negedge presetn);
+    if (presetn) begin
+      apb_penable <= 1;
+      @(posedge pclk or negedge presetn);
+      while (presetn && !apb_pready) begin
+        waited++;
+        if (waited > 2000)
+          fatal($sformatf("APB %s of %03h not completed after %0d cycles", write ? "write" : "read", addr, waited));
+        @(posedge pclk or negedge presetn);
+      end
+    end
+    if (!presetn) begin
+      aborted = 1;
+      apb_psel = 0;
+      apb_penable = 0;
+      return;
+    end
+    rdata = apb_prdata;
+    err = apb_pslverr;
+    apb_psel <= 0;
+    apb_penable <= 0;
+    apb_accesses++;
+  endtask
+
+  task automatic apb_write(input bit [11:0] addr, input bit [31:0] data, output bit err);
+    bit [31:0] unused;
+    bit aborted;
+    apb_transfer(1, addr, data, unused, err, aborted);
+    if (aborted)
+      fail($sformatf("APB write of %03h cut short by presetn", addr));
+  endtask
+
+  task automatic apb_read(input bit [11:0] addr, output bit [31:0] data, output bit err);
+    bit aborted;
+    apb_transfer(0, addr, 0, data, err, aborted);
+    if (aborted)
+      fail($sformatf("APB read of %03h cut short by presetn", addr));
+  endtask
+
+  task automatic reg_write(input bit [11:0] addr, input bit [31:0] data);
+    bit err;
+    apb_write(addr, data, err);
+    if (err)
+      fail($sformatf("write of %08h to %03h completed with pslverr", data, addr));
+  endtask
+
+  task automatic reg_read(input bit [11:0] addr, output bit [31:0] data);
+    bit err;
+    apb_read(addr, data, err);
+    if (err)
+      fail($sformatf("read of %03h completed with pslverr", addr));
+  endtask
+
+  task automatic reg_expect(input bit [11:0] addr, input bit [31:0] value, input string what);
+    bit [31:0] data;
+    reg_read(addr, data);
+    if (data !== value)
+      fail($sformatf("%s: register %03h reads %08h, expected %08h", what, addr, data, value));
+  endtask
+
+  task automatic write_error_expected(input bit [11:0] addr, input bit [31:0] data, input string what);
+    bit err;
+    apb_write(addr, data, err);
+    if (!err)
+      fail($sformatf("%s: write of %08h to %03h completed without pslverr", what, data, addr));
+  endtask
+
+  task automatic read_error_expected(input bit [11:0] addr, input string what);
+    bit [31:0] data;
+    bit err;
+    apb_read(addr, data, err);
+    if (!err)
+      fail($sformatf("%s: read of %03h completed without pslverr", what, addr));
+  endtask
+
+  // Retry until the APB side has seen the core leave reset
+  task automatic wait_registers(input int limit);
+    bit [31:0] data;
+    bit err;
+    for (int i = 0; i < limit; i++) begin
+      apb_read(REG_ID, data, err);
+      if (!err) begin
+        if (data != ID_VALUE)
+          fail($sformatf("ID reads %08h", data));
+        return;
+      end
+    end
+    fatal($sformatf("registers still answer with pslverr after %0d reads", limit));
+  endtask
+
+  // ---------------------------------------------------------------
+  // Register helpers
+
+  bit [7:0] run_en_now = 0;
+  bit [31:0] tbl_reg [4];
+
+  task automatic set_run_en(input bit [7:0] mask);
+    reg_write(REG_RUN_EN, {24'd0, mask});
+    run_en_now = mask;
+  endtask
+
+  task automatic wait_idle(input bit [7:0] mask, input int limit);
+    bit [31:0] status;
+    for (int i = 0; i < limit; i++) begin
+      reg_read(REG_STATUS, status);
+      if ((status[7:0] & mask) == mask)
+        return;
+    end
+    fail($sformatf("engines %02h not idle after %0d polls (STATUS %08h)", mask, limit, status));
+  endtask
+
+  // Writes to TBL_* are skipped where the register already holds the value
+  task automatic tbl_set(input int which, input bit [31:0] value);
+    bit [11:0] addr [4] = '{REG_TBL_SEL, REG_TBL_ADDR, REG_TBL_WLO, REG_TBL_WHI};
+    if (tbl_reg[which] == value)
+      return;
+    reg_write(addr[which], value);
+    tbl_reg[which] = value;
+  endtask
+
+  function automatic void tbl_forget();
+    foreach (tbl_reg[i])
+      tbl_reg[i] = 0;
+  endfunction
+
+  task automatic table_write(input bit [7:0] sel, input int table_no, input int word, input bit [63:0] value);
+    tbl_set(0, {24'd0, sel});
+    tbl_set(1, {21'd0, 3'(table_no), 8'(word)});
+    tbl_set(2, value[31:0]);
+    if (table_no >= TABLE_NODE && table_no < TABLE_RULE)
+      tbl_set(3, value[63:32]);
+    reg_write(REG_TBL_CMD, 1);
+  endtask
+
+  task automatic table_read(input int engine, input int table_no, input int word, output bit [63:0] value);
+    bit [31:0] status;
+    bit [31:0] low;
+    bit [31:0] high;
+    int polls = 0;
+    tbl_set(0, 32'd1 << engine);
+    tbl_set(1, {21'd0, 3'(table_no), 8'(word)});
+    reg_write(REG_TBL_CMD, 2);
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while ((status[8] || !status[9]) && polls < 100);
+    if (status[8] || !status[9])
+      fail($sformatf("table read of engine %0d table %0d word %0d never completed (STATUS %08h)", engine, table_no, word, status));
+    reg_read(REG_TBL_RLO, low);
+    reg_read(REG_TBL_RHI, high);
+    value = {high, low};
+  endtask
+
+  // Word that the bench expects back from a table read
+  function automatic bit [63:0] table_image(int table_no, int word);
+    case (table_no)
+      TABLE_CLASS: return {43'd0, class_map[word]};
+      1, 2, 3, 4: return node_table[256 * (table_no - 1) + word];
+      5, 6: return trans_table[256 * (table_no - 5) + word];
+      default: return {32'd0, rule_list[word]};
+    endcase
+  endfunction
+
+  function automatic int table_words(int table_no);
+    return table_no == TABLE_CLASS ? 64 : 256;
+  endfunction
+
+  function automatic bit word_used(int table_no, int word);
+    case (table_no)
+      TABLE_CLASS: return 1;
+      1, 2, 3, 4: return state_used[256 * (table_no - 1) + word];
+      5, 6: return trans_used[256 * (table_no - 5) + word];
+      default: return rule_used[word];
+    endcase
+  endfunction
+
+  // Load the tables into the engines in sel, which must be stopped and idle
+  task automatic load_tables(input bit [7:0] sel, input bit every_word);
+    int count = 0;
+    for (int table_no = 0; table_no < 8; table_no++)
+      for (int word = 0; word < table_words(table_no); word++)
+        if (every_word || word_used(table_no, word)) begin
+          table_write(sel, table_no, word, table_image(table_no, word));
+          count++;
+        end
+    progress($sformatf("loaded %0d table words into engines %02h", count, sel));
+  endtask
+
+  task automatic load_header_registers();
+    for (int n = 0; n < 24; n++) begin
+      reg_write(REG_RANGE + 12'(8 * n), range_cfg[n]);
+      reg_write(REG_RANGE + 12'(8 * n + 4), range_ports[n]);
+    end
+    for (int g = 0; g < 16; g++)
+      reg_write(REG_ROOT + 12'(4 * g), {22'd0, root_of[g]});
+    reg_write(REG_DEFAULT, {28'd0, default_group});
+  endtask
+
+  // What a core reset does to the header registers
+  function automatic void clear_header_mirror();
+    foreach (range_cfg[n]) begin
+      range_cfg[n] = 0;
+      range_ports[n] = 0;
+    end
+    foreach (root_of[g])
+      root_of[g] = 0;
+    default_group = 0;
+  endfunction
+
+  bit [9:0] case_roots [16];
+  bit [31:0] case_cfg [24];
+  bit [31:0] case_ports [24];
+  bit [3:0] case_default;
+
+  // Read a case and mark what walks from its roots (and from state 0) can read
+  task automatic open_case(input string name);
+    bit [9:0] roots[$];
+    read_case({case_root, "/", name});
+    foreach (root_of[g]) begin
+      case_roots[g] = root_of[g];
+      roots.push_back(root_of[g]);
+    end
+    foreach (range_cfg[n]) begin
+      case_cfg[n] = range_cfg[n];
+      case_ports[n] = range_ports[n];
+    end
+    case_default = default_group;
+    roots.push_back(10'd0);
+    mark_used(roots);
+    match_cache.delete();
+    progress($sformatf("case %s read", name));
+  endtask
+
+  function automatic void restore_case_registers();
+    foreach (root_of[g])
+      root_of[g] = case_roots[g];
+    foreach (range_cfg[n]) begin
+      range_cfg[n] = case_cfg[n];
+      range_ports[n] = case_ports[n];
+    end
+    default_group = case_default;
+  endfunction
+
+  // Load a case and start every engine
+  task automatic bring_up(input string name);
+    open_case(name);
+    set_run_en(0);
+    wait_idle(8'hFF, 50);
+    load_tables(8'hFF, 0);
+    load_header_registers();
+    set_run_en(8'hFF);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Sequencing helpers
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Wait until every queued flow has gone in and every owed record has come out
+  task automatic drain(input int limit, input string what);
+    longint start = cycle;
+    while (!traffic_done() || live.size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        int owed = 0;
+        foreach (live[i])
+          owed += live[i].owed.size();
+        fail($sformatf("%s: not drained after %0d cycles: %0d flows waiting, %0d open, %0d live, %0d records owed, header %s, pay_ready %0d, hdr_ready %0d",
+                       what, limit, waiting.size(), open_flows.size(), live.size(), owed,
+                       header_flow == null ? "idle" : "waiting", pay_ready, hdr_ready));
+        foreach (live[i])
+          if (i < 4)
+            $display("  flow %04h: %0d of %0d beats, %0d records owed, first owed rule %0d offset %0d", live[i].tag, live[i].beats_sent,
+                     live[i].beats, live[i].owed.size(), live[i].owed.size() > 0 ? live[i].owed[0].rule : 0,
+                     live[i].owed.size() > 0 ? live[i].owed[0].offset : 0);
+        fatal({what, ": traffic did not drain"});
+      end
+    end
+    // records that come later than this are extra
+    wait_cycles(100);
+    progress($sformatf("%s: drained, %0d headers, %0d beats, %0d records so far", what, headers_taken, beats_taken, records_taken));
+  endtask
+
+  // After traffic: the engines go idle and the error registers agree with the bench
+  task automatic check_quiet(input string what);
+    bit [31:0] data;
+    wait_idle(8'hFF, 100);
+    reg_read(REG_UNKNOWN, data);
+    if (data != unknown_expected)
+      fail($sformatf("%s: UNKNOWN_BEATS %0d, expected %0d", what, data, unknown_expected));
+    reg_read(REG_ERROR, data);
+    if (data != {23'd0, unknown_flag, 8'd0})
+      fail($sformatf("%s: ERROR %08h, expected %08h", what, data, {23'd0, unknown_flag, 8'd0}));
+  endtask
+
+  // Clear ERROR and UNKNOWN_BEATS
+  task automatic clear_errors();
+    reg_write(REG_ERROR, 32'h1FF);
+    reg_write(REG_UNKNOWN, 0);
+    unknown_expected = 0;
+    unknown_flag = 0;
+  endtask
+
+  function automatic void queue_raw_beat(bit [15:0] tag);
+    raw_beat_t raw;
+    raw.tag = tag;
+    raw.data = {$urandom, $urandom};
+    raw.last = 1'($urandom);
+    raw.count = 3'($urandom);
+    raw_beats.push_back(raw);
+  endfunction
+
+  // Assert a reset for its minimum time
+  task automatic pulse_core_reset();
+    rst_n = 0;
+    #(reset_min_ns);
+    rst_n = 1;
+  endtask
+
+  task automatic pulse_apb_reset();
+    presetn = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    #(reset_min_ns);
+    presetn = 1;
+  endtask
+
+  // After a core reset: the register file is back at its reset values
+  task automatic check_reset_values(input string what);
+    reg_expect(REG_ID, ID_VALUE, what);
+    reg_expect(REG_RUN_EN, 0, what);
+    reg_expect(REG_STATUS, 32'h0000_00FF, what);
+    reg_expect(REG_DEFAULT, 0, what);
+    reg_expect(REG_TBL_SEL, 0, what);
+    reg_expect(REG_TBL_ADDR, 0, what);
+    reg_expect(REG_TBL_WLO, 0, what);
+    reg_expect(REG_TBL_WHI, 0, what);
+    reg_expect(REG_TBL_RLO, 0, what);
+    reg_expect(REG_TBL_RHI, 0, what);
+    reg_expect(REG_PERF_BYTES, 0, what);
+    reg_expect(REG_PERF_CYCLES, 0, what);
+    for (int n = 0; n < 24; n++) begin
+      reg_expect(REG_RANGE + 12'(8 * n), 0, what);
+      reg_expect(REG_RANGE + 12'(8 * n + 4), 0, what);
+    end
+    for (int g = 0; g < 16; g++)
+      reg_expect(REG_ROOT + 12'(4 * g), 0, what);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Sustained workload
+
+  task automatic test_workload();
+    bit [31:0] bytes;
+    bit [31:0] saturated;
+    longint window_start;
+    bring_up("base");
+
+    // about ten long flows per engine, replaced as they end
+    for (int i = 0; i < 110; i++)
+      queue_flow(new_flow(8 * $urandom_range(160, 24), 4));
+    max_open = 80;
+    beat_order = ORDER_ROUND;
+    ready_mode = READY_HIGH;
+    traffic_on = 1;
+    progress("workload: 110 flows queued, 80 open at a time");
+
+    // warm up, then measure a window
+    while (!(headers_taken >= 80 && beats_taken >= 1200)) begin
+      wait_cycles(500);
+      progress($sformatf("workload: warming up, %0d headers, %0d beats", headers_taken, beats_taken));
+    end
+    reg_write(REG_PERF_CTRL, 2);
+    window_start = $time;
+    progress($sformatf("workload: counters cleared at cycle %0d", cycle));
+    wait_cycles(2800);
+    reg_write(REG_PERF_CTRL, 1);
+    reg_read(REG_PERF_BYTES, bytes);
+    reg_read(REG_PERF_CYCLES, saturated);
+    progress($sformatf("workload: window of %0d ns, %0d bytes in %0d saturated cycles, longest pay_ready stall %0d cycles",
+                       $time - window_start, bytes, saturated, pay_stall_longest));
+    $display("FIGURE perf_window_start_ns %0d", window_start);
+    $display("FIGURE perf_window_end_ns %0d", $time);
+    if (saturated == 0)
+      fail("workload: no saturated cycle in the window");
+    else
+      $display("FIGURE bytes_per_kcycle %0d", 64'(bytes) * 1000 / saturated);
+    if (saturated < 2000)
+      fail($sformatf("workload: only %0d saturated cycles in the window, at least 2000 needed", saturated));
+    if (64'(bytes) > 64'(saturated) * 8)
+      fail($sformatf("workload: %0d bytes in %0d cycles is more than eight engines can walk", bytes, saturated));
+
+    drain(60000, "workload");
+    check_quiet("workload");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Random traffic
+
+  task automatic random_header_registers();
+    for (int n = 0; n < 24; n++) begin
+      int low = $urandom_range(65535);
+      int high = low + ($urandom_range(3) == 0 ? $urandom_range(20) : $urandom_range(4000));
+      int choice = $urandom_range(3);
+      bit [7:0] proto = choice == 0 ? 8'd6 : choice == 1 ? 8'd17 : choice == 2 ? 8'd1 : 8'($urandom);
+      if (high > 65535)
+        high = 65535;
+      range_cfg[n] = {8'd0, proto, 4'd0, 4'($urandom), 7'd0, 1'($urandom_range(99) < 80)};
+      range_ports[n] = {16'(high), 16'(low)};
+    end
+    // overlap some entries with earlier ones
+    for (int n = 12; n < 24; n += 3) begin
+      int other = $urandom_range(n - 1);
+      range_cfg[n][23:16] = range_cfg[other][23:16];
+      range_ports[n] = range_ports[other] + {16'd50, 16'd50};
+    end
+    for (int g = 0; g < 16; g++)
+      root_of[g] = case_roots[$urandom_range(15)];
+    default_group = 4'($urandom);
+    load_header_registers();
+  endtask
+
+  task automatic test_random();
+    open_case("base");
+    set_run_en(0);
+    wait_idle(8'hFF, 50);
+    load_tables(8'hFF, 0);
+    random_header_registers();
+    set_run_en(8'hFF);
+
+    // flows, some of them reusing an earlier tag
+    for (int i = 0; i < 170; i++) begin
+      pf_flow flow = new_flow($urandom_range(300, 1), 40);
+      if (i > 10 && $urandom_range(9) == 0)
+        flow.tag = every_flow[$urandom_range(every_flow.size() - 1)].tag;
+      queue_flow(flow);
+    end
+    beat_order = ORDER_RANDOM;
+    beat_gap = 10;
+    header_gap = 20;
+    ready_mode = READY_RANDOM;
+    ready_pct = 70;
+    traffic_on = 1;
+    progress("random: 170 flows queued");
+
+    // vary the load, the record sink and the running engines as it goes
+    while (!traffic_done()) begin
+      int phase = $urandom_range(3);
+      max_open = $urandom_range(100, 1);
+      ready_pct = phase == 0 ? 5 : $urandom_range(100, 40);
+      beat_gap = $urandom_range(20);
+      if (phase == 1) begin
+        bit [7:0] mask = 8'hFF & ~(8'd1 << $urandom_range(7)) & ~(8'd1 << $urandom_range(7));
+        set_run_en(mask);
+      end else if (run_en_now != 8'hFF) begin
+        set_run_en(8'hFF);
+      end
+      wait_cycles($urandom_range(1500, 300));
+      progress($sformatf("random: %0d headers, %0d beats, %0d records, RUN_EN %02h, up to %0d open", headers_taken, beats_taken,
+                         records_taken, run_en_now, max_open));
+    end
+    set_run_en(8'hFF);
+    ready_mode = READY_RANDOM;
+    ready_pct = 80;
+    drain(60000, "random");
+    check_quiet("random");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Replay of the reference model's traffic
+
+  bit [63:0] traffic_words [1 << 18];
+  bit [47:0] expected_words [1 << 17];
+
+  task automatic test_model();
+    pf_flow flows[$];
+    bit [47:0] owed[$];
+    int at = 0;
+    int count = 0;
+    int differ = 0;
+    open_case("model");
+    foreach (traffic_words[i])
+      traffic_words[i] = '1;
+    foreach (expected_words[i])
+      expected_words[i] = '1;
+    $readmemh({case_root, "/model/traffic.hex"}, traffic_words);
+    $readmemh({case_root, "/model/expected.hex"}, expected_words);
+
+    // flows in file order
+    while (traffic_words[at] != '1) begin
+      bit [63:0] head = traffic_words[at++];
+      int length = int'(head[15:0]);
+      byte unsigned bytes[$];
+      pf_flow flow = new(flow_count++, head[55:40], head[39:32], head[31:16]);
+      if (length == 0 || at + (length + 7) / 8 > $size(traffic_words))
+        fatal($sformatf("model traffic: flow %0d has length %0d", flows.size(), length));
+      for (int i = 0; i < length; i++)
+        bytes.push_back(traffic_words[at + i / 8][8*(i%8) +: 8]);
+      at += (length + 7) / 8;
+      flow.set_data(bytes);
+      flows.push_back(flow);
+    end
+    while (expected_words[count] != '1)
+      count++;
+    progress($sformatf("model: %0d flows, %0d expected records", flows.size(), count));
+
+    // the bench's own walk must agree with the model before the cluster is judged
+    foreach (flows[i]) begin
+      record_t found[$];
+      walk_records(root_of[group_of(flows[i].proto, flows[i].dport)], flows[i].data, found);
+      foreach (found[j])
+        owed.push_back({found[j].rule, flows[i].tag, found[j].offset});
+    end
+    if (owed.size() != count)
+      fail($sformatf("model: the bench's walk gives %0d records, the model %0d", owed.size(), count));
+    foreach (owed[i]) begin
+      if (i < count && owed[i] != expected_words[i]) begin
+        if (differ < 3)
+          fail($sformatf("model: record %0d is %012h in the bench's walk, %012h in the model", i, owed[i], expected_words[i]));
+        differ++;
+      end
+    end
+
+    set_run_en(0);
+    wait_idle(8'hFF, 50);
+    load_tables(8'hFF, 0);
+    load_header_registers();
+    set_run_en(8'hFF);
+    foreach (flows[i])
+      queue_flow(flows[i]);
+    max_open = 24;
+    beat_order = ORDER_ROUND;
+    beat_gap = 5;
+    ready_mode = READY_RANDOM;
+    ready_pct = 80;
+    traffic_on = 1;
+    drain(100000, "model");
+
+    // records as the cluster sent them, flow by flow, against the model's file
+    at = 0;
+    differ = 0;
+    foreach (flows[i]) begin
+      foreach (flows[i].seen[j]) begin
+        bit [47:0] record = {flows[i].seen[j].rule, flows[i].tag, flows[i].seen[j].offset};
+        if (at >= count || record != expected_words[at]) begin
+          if (differ < 3)
+            fail($sformatf("model: cluster record %0d is %012h, the model has %012h", at, record, at < count ? expected_words[at] : '1));
+          differ++;
+        end
+        at++;
+      end
+    end
+    if (at != count)
+      fail($sformatf("model: cluster sent %0d records, the model expects %0d", at, count));
+    progress($sformatf("model: %0d records compared with the model", at));
+    check_quiet("model");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Record backpressure
+
+  task automatic test_backpressure();
+    longint previous;
+    bring_up("dense");
+    for (int i = 0; i < 64; i++)
+      queue_flow(new_flow($urandom_range(400, 100), 150));
+    max_open = 64;
+    beat_order = ORDER_RANDOM;
+    ready_mode = READY_HELD;
+    ready_held = 0;
+    traffic_on = 1;
+
+    // long stretches with cand_ready low
+    for (int i = 0; i < 4; i++) begin
+      previous = records_taken;
+      ready_held = 0;
+      wait_cycles(1200);
+      if (records_taken != previous)
+        fail("backpressure: records left while cand_ready was low");
+      ready_held = 1;
+      wait_cycles($urandom_range(300, 30));
+      progress($sformatf("backpressure: stretch %0d, %0d records so far", i, records_taken));
+    end
+
+    // hold until the whole input stops, then let go
+    ready_held = 0;
+    pay_stall_run = 0;
+    previous = cycle;
+    while (pay_stall_run < 500) begin
+      @(posedge clk);
+      if (cycle - previous > 40000)
+        fatal("backpressure: the payload stream never stopped with cand_ready low");
+      if (traffic_done())
+        fatal("backpressure: all traffic went in before the queues filled");
+    end
+    if (!cand_valid)
+      fail("backpressure: cand_valid low while records are held back");
+    progress($sformatf("backpressure: payload stalled for %0d cycles, releasing cand_ready", pay_stall_run));
+    ready_mode = READY_RANDOM;
+    ready_pct = 90;
+    drain(100000, "backpressure");
+    check_quiet("backpressure");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Register file and tables
+
+  task automatic check_field_masks();
+    bit [11:0] addr [9] = '{REG_RUN_EN, REG_DEFAULT, REG_TBL_SEL, REG_TBL_ADDR, REG_TBL_WLO, REG_TBL_WHI, REG_RANGE + 12'd8, REG_RANGE + 12'd12,
+                           REG_ROOT + 12'd4};
+    bit [31:0] mask [9] = '{32'hFF, 32'hF, 32'hFF, 32'h7FF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h00FF_0F01, 32'hFFFF_FFFF, 32'h3FF};
+    foreach (addr[i]) begin
+      reg_write(addr[i], 32'hFFFF_FFFF);
+      reg_expect(addr[i], mask[i], "field mask");
+      reg_write(addr[i], 32'h5A5A_A5A5);
+      reg_expect(addr[i], 32'h5A5A_A5A5 & mask[i], "field mask");
+      reg_write(addr[i], 0);
+    end
+    tbl_forget();
+  endtask
+
+  task automatic check_access_kinds();
+    bit [11:0] read_only [6] = '{REG_ID, REG_STATUS, REG_PERF_BYTES, REG_PERF_CYCLES, REG_TBL_RLO, REG_TBL_RHI};
+    bit [11:0] unmapped [12] = '{12'h018, 12'h01C, 12'h034, 12'h04C, 12'h050, 12'h0FC, 12'h1C0, 12'h1FC, 12'h240, 12'h400, 12'h800, 12'hFFC};
+    bit [31:0] previous;
+    bit [31:0] data;
+    bit err;
+    foreach (read_only[i]) begin
+      reg_read(read_only[i], previous);
+      reg_write(read_only[i], ~previous);
+      reg_expect(read_only[i], previous, "read-only register after a write");
+    end
+    apb_read(REG_TBL_CMD, data, err);
+    if (err)
+      fail("read of TBL_CMD completed with pslverr");
+    apb_read(REG_PERF_CTRL, data, err);
+    if (err)
+      fail("read of PERF_CTRL completed with pslverr");
+    foreach (unmapped[i]) begin
+      read_error_expected(unmapped[i], "unmapped address");
+      write_error_expected(unmapped[i], 32'hFFFF_FFFF, "unmapped address");
+    end
+    reg_expect(REG_ID | 12'h3, ID_VALUE, "address bits 1:0");
+    reg_expect(REG_RUN_EN, 0, "after unmapped writes");
+  endtask
+
+  task automatic check_readback(input int engine, input bit every_word);
+    bit [63:0] value;
+    int count = 0;
+    for (int table_no = 0; table_no < 8; table_no++)
+      for (int word = 0; word < table_words(table_no); word++)
+        if (every_word || $urandom_range(31) == 0) begin
+          table_read(engine, table_no, word, value);
+          count++;
+          if (value != table_image(table_no, word))
+            fail($sformatf("engine %0d table %0d word %0d reads %016h, loaded %016h", engine, table_no, word, value,
+                           table_image(table_no, word)));
+        end
+    progress($sformatf("tables: %0d words of engine %0d read back", count, engine));
+  endtask
+
+  // Writes to a set of engines reach those engines alone
+  task automatic check_multicast();
+    bit [7:0] sel = 8'hA6;
+    int word [8];
+    bit [63:0] pattern [8];
+    bit [63:0] value;
+    for (int table_no = 0; table_no < 8; table_no++) begin
+      word[table_no] = $urandom_range(table_words(table_no) - 1);
+      pattern[table_no] = {$urandom, $urandom};
+      table_write(sel, table_no, word[table_no], pattern[table_no]);
+    end
+    for (int engine = 0; engine < 8; engine++)
+      for (int table_no = 0; table_no < 8; table_no++) begin
+        bit [63:0] expect_value = table_image(table_no, word[table_no]);
+        if (sel[engine])
+          expect_value = table_no == TABLE_CLASS ? {43'd0, pattern[table_no][20:0]} :
+                         table_no == TABLE_RULE ? {32'd0, pattern[table_no][31:0]} : pattern[table_no];
+        table_read(engine, table_no, word[table_no], value);
+        if (value != expect_value)
+          fail($sformatf("multicast: engine %0d table %0d word %0d reads %016h, expected %016h", engine, table_no, word[table_no], value,
+                         expect_value));
+      end
+    for (int table_no = 0; table_no < 8; table_no++)
+      table_write(sel, table_no, word[table_no], table_image(table_no, word[table_no]));
+    progress("tables: write to engines a6 reached those engines alone");
+  endtask
+
+  bit [63:0] refused_probe;
+
+  // A refused TBL_CMD changes neither the tables nor the readback
+  task automatic check_refused(input bit [31:0] command, input string what);
+    bit [31:0] status;
+    bit [31:0] low;
+    write_error_expected(REG_TBL_CMD, command, what);
+    reg_read(REG_STATUS, status);
+    if (status[9:8] != 2'b10)
+      fail($sformatf("%s: STATUS %08h after a refused command, readback should still be valid", what, status));
+    reg_read(REG_TBL_RLO, low);
+    if (low != refused_probe[31:0])
+      fail($sformatf("%s: TBL_RDATA_LO changed to %08h", what, low));
+  endtask
+
+  task automatic check_command_errors();
+    int word = $urandom_range(255);
+    bit [63:0] value;
+    bit [63:0] marker = {$urandom, $urandom};
+    bit [31:0] status;
+    bit err;
+    pf_flow flow;
+
+    // a good read first, so that refused commands have something to disturb
+    table_read(2, TABLE_RULE, word, refused_probe);
+    tbl_set(1, {21'd0, 3'(TABLE_RULE), 8'(word)});
+    tbl_set(2, marker[31:0]);
+
+    tbl_set(0, 0);
+    check_refused(1, "TBL_SEL 0, write");
+    check_refused(2, "TBL_SEL 0, read");
+    tbl_set(0, 32'h03);
+    check_refused(2, "read of two engines");
+    check_refused(0, "command 0");
+    check_refused(3, "command 3");
+    check_refused(32'h101, "command 101");
+    tbl_set(0, 32'h01);
+    check_refused(7, "command 7");
+
+    set_run_en(8'h10);
+    tbl_set(0, 32'h10);
+    check_refused(1, "write to a running engine");
+    check_refused(2, "read of a running engine");
+    tbl_set(0, 32'h30);
+    check_refused(1, "write naming a running engine");
+    set_run_en(0);
+    table_read(4, TABLE_RULE, word, value);
+    if (value != table_image(TABLE_RULE, word))
+      fail("a refused write reached engine 4");
+    table_read(5, TABLE_RULE, word, value);
+    if (value != table_image(TABLE_RULE, word))
+      fail("a refused write reached engine 5");
+    table_read(2, TABLE_RULE, word, refused_probe);
+
+    // an engine that still holds a flow is not idle
+    load_header_registers();
+    set_run_en(8'h01);
+    flow = new_flow(40, 100);
+    flow.beat_limit = 2;
+    queue_flow(flow);
+    traffic_on = 1;
+    while (!(flow.beats_sent == 2))
+      @(posedge clk);
+    set_run_en(0);
+    reg_read(REG_STATUS, status);
+    if (status[0])
+      fail($sformatf("engine 0 idle with a flow open (STATUS %08h)", status));
+    tbl_set(0, 32'h01);
+    tbl_set(1, {21'd0, 3'(TABLE_RULE), 8'(word)});
+    check_refused(1, "write to a busy engine");
+    check_refused(2, "read of a busy engine");
+    flow.beat_limit = 1 << 30;
+    drain(5000, "busy engine");
+    wait_idle(8'h01, 50);
+    table_read(0, TABLE_RULE, word, value);
+    if (value != table_image(TABLE_RULE, word))
+      fail("a refused write reached engine 0");
+
+    // a second command straight after a read
+    tbl_set(0, 32'h02);
+    tbl_set(1, {21'd0, 3'(TABLE_RULE), 8'(word)});
+    reg_write(REG_TBL_CMD, 2);
+    apb_write(REG_TBL_CMD, 2, err);
+    reg_read(REG_STATUS, status);
+    for (int i = 0; i < 50 && status[8]; i++)
+      reg_read(REG_STATUS, status);
+    if (status[9:8] != 2'b10)
+      fail($sformatf("STATUS %08h after two reads", status));
+    reg_read(REG_TBL_RLO, value[31:0]);
+    if (value[31:0] != rule_list[word])
+      fail($sformatf("readback after two reads is %08h", value[31:0]));
+    progress($sformatf("tables: a command right after a read was %s", err ? "refused as busy" : "accepted, since the read had finished"));
+  endtask
+
+  // Table write to one engine while the others carry full traffic
+  task automatic check_write_under_traffic();
+    int engine = $urandom_range(7);
+    int other = (engine + 1 + $urandom_range(6)) % 8;
+    int word = 0;
+    longint beats_before;
+    longint stop_cycle;
+    bit [63:0] value;
+    bit [63:0] changed;
+    for (int i = 0; i < 256; i++)
+      if (rule_used[i])
+        word = i;
+    changed = table_image(TABLE_RULE, word) ^ 64'h0000_5A5A;
+
+    auto_flows = 1;
+    auto_min_length = 200;
+    auto_max_length = 800;
+    match_rate = 10;
+    max_open = 80;
+    beat_order = ORDER_ROUND;
+    ready_mode = READY_HIGH;
+    traffic_on = 1;
+    wait_cycles(1500);
+
+    beats_before = beats_taken;
+    stop_cycle = cycle;
+    set_run_en(8'hFF & ~(8'd1 << engine));
+    wait_idle(8'd1 << engine, 1000);
+    progress($sformatf("tables: engine %0d idle %0d cycles after RUN_EN cleared", engine, cycle - stop_cycle));
+    table_write(8'd1 << engine, TABLE_RULE, word, changed);
+    table_read(engine, TABLE_RULE, word, value);
+    if (value != changed)
+      fail($sformatf("engine %0d rule word %0d reads %016h after a write under traffic", engine, word, value));
+    table_read(other, TABLE_RULE, word, value);
+    if (value != table_image(TABLE_RULE, word))
+      fail($sformatf("write to engine %0d reached engine %0d", engine, other));
+    table_write(8'd1 << engine, TABLE_RULE, word, table_image(TABLE_RULE, word));
+    table_read(engine, TABLE_RULE, word, value);
+    if (value != table_image(TABLE_RULE, word))
+      fail($sformatf("engine %0d rule word %0d not restored", engine, word));
+    if (beats_taken - beats_before < 500)
+      fail($sformatf("only %0d beats went in while engine %0d was stopped", beats_taken - beats_before, engine));
+    progress($sformatf("tables: %0d beats went in while engine %0d was stopped", beats_taken - beats_before, engine));
+    set_run_en(8'hFF);
+    wait_cycles(1000);
+    auto_flows = 0;
+    drain(60000, "write under traffic");
+  endtask
+
+  // Parity errors and the unknown-beat flag clear by writing ones
+  task automatic check_error_bits();
+    int engine = $urandom_range(7);
+    int word = $urandom_range(63);
+    bit [63:0] bad = table_image(TABLE_CLASS, word) ^ 64'h10_0000;
+    byte unsigned bytes[$];
+    pf_flow flow;
+    set_run_en(0);
+    wait_idle(8'hFF, 50);
+    clear_errors();
+    table_write(8'd1 << engine, TABLE_CLASS, word, bad);
+    set_run_en(8'd1 << engine);
+    flow = new_flow(24, 0);
+    bytes = flow.data;
+    bytes[5] = 8'(4 * word + $urandom_range(3));
+    flow.set_data(bytes);
+    queue_flow(flow);
+    drain(5000, "parity");
+    reg_expect(REG_ERROR, 32'd1 << engine, "parity error of one engine");
+    reg_write(REG_ERROR, 0);
+    reg_expect(REG_ERROR, 32'd1 << engine, "ERROR after writing 0");
+    reg_write(REG_ERROR, 32'h1FF & ~(32'd1 << engine));
+    reg_expect(REG_ERROR, 32'd1 << engine, "ERROR after writing the other bits");
+    reg_write(REG_ERROR, 32'd1 << engine);
+    reg_expect(REG_ERROR, 0, "ERROR after writing its bit");
+    set_run_en(0);
+    wait_idle(8'hFF, 50);
+    table_write(8'd1 << engine, TABLE_CLASS, word, table_image(TABLE_CLASS, word));
+
+    set_run_en(8'hFF);
+    queue_raw_beat(fresh_tag());
+    queue_raw_beat(fresh_tag());
+    drain(2000, "unknown beats");
+    reg_expect(REG_UNKNOWN, 2, "UNKNOWN_BEATS");
+    reg_expect(REG_ERROR, 32'h100, "ERROR after unknown beats");
+    reg_write(REG_ERROR, 32'h100);
+    reg_expect(REG_ERROR, 0, "ERROR after clearing bit 8");
+    reg_write(REG_UNKNOWN, 32'h1234);
+    reg_expect(REG_UNKNOWN, 0, "UNKNOWN_BEATS after a write");
+    unknown_expected = 0;
+    unknown_flag = 0;
+    progress($sformatf("tables: parity error of engine %0d and unknown beats flagged and cleared", engine));
+  endtask
+
+  // Header that lands in group g, found by search over the current registers
+  function automatic bit header_for_group(int g, output bit [7:0] proto, output bit [15:0] dport);
+    for (int n = 0; n < 24; n++)
+      if (range_cfg[n][0] && range_cfg[n][11:8] == g)
+        for (int k = 0; k < 3; k++) begin
+          proto = range_cfg[n][23:16];
+          dport = k == 0 ? range_ports[n][15:0] : k == 1 ? range_ports[n][31:16] : range_ports[n][15:0] / 2 + range_ports[n][31:16] / 2;
+          if (group_of(proto, dport) == g)
+            return 1;
+        end
+    for (int i = 0; i < 64; i++) begin
+      proto = 8'($urandom);
+      dport = 16'($urandom);
+      if (group_of(proto, dport) == g)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // Flow whose payload tells its group apart from the others named
+  function automatic pf_flow probe_flow(bit [7:0] proto, bit [15:0] dport, int others[$]);
+    byte unsigned bytes[$];
+    byte unsigned pattern[$];
+    record_t mine[$];
+    pf_flow flow = new(flow_count++, fresh_tag(), proto, dport);
+    int group = group_of(proto, dport);
+    for (int g = 0; g < 16; g++) begin
+      matches_of(root_of[(group + g) % 16], pattern);
+      bytes = {bytes, pattern, 8'($urandom)};
+    end
+    flow.set_data(bytes);
+    walk_records(root_of[group], bytes, mine);
+    foreach (others[i]) begin
+      record_t theirs[$];
+      walk_records(root_of[others[i]], bytes, theirs);
+      if (others[i] != group && theirs == mine)
+        progress($sformatf("note: probe %0d/%0d cannot tell group %0d from group %0d", proto, dport, group, others[i]));
+    end
+    return flow;
+  endfunction
+
+  task automatic check_precedence();
+    int groups[$];
+    int a;
+    int b;
+    int c;
+    int d;
+    int e;
+    int f;
+    bit [7:0] protos [12] = '{6, 6, 6, 6, 6, 6, 6, 17, 1, 6, 6, 17};
+    bit [15:0] ports [12] = '{1000, 2000, 1500, 999, 2001, 2500, 2501, 1500, 1500, 3000, 2999, 2001};
+    int want [12];
+
+    // groups with roots as different as the case allows
+    for (int g = 0; g < 16 && groups.size() < 6; g++) begin
+      bit fresh = 1;
+      foreach (groups[i])
+        if (case_roots[groups[i]] == case_roots[g])
+          fresh = 0;
+      if (fresh)
+        groups.push_back(g);
+    end
+    while (groups.size() < 6)
+      groups.push_back((groups[groups.size() - 1] + 1) % 16);
+    a = groups[0];
+    b = groups[1];
+    c = groups[2];
+    d = groups[3];
+    e = groups[4];
+    f = groups[5];
+    restore_case_registers();
+    foreach (range_cfg[n]) begin
+      range_cfg[n] = 0;
+      range_ports[n] = 0;
+    end
+    range_cfg[1] = {8'd0, 8'd6, 4'd0, 4'(c), 8'd0};
+    range_ports[1] = {16'd65535, 16'd0};
+    range_cfg[2] = {8'd0, 8'd6, 4'd0, 4'(a), 8'd1};
+    range_ports[2] = {16'd2000, 16'd1000};
+    range_cfg[5] = {8'd0, 8'd6, 4'd0, 4'(b), 8'd1};
+    range_ports[5] = {16'd2500, 16'd1500};
+    range_cfg[9] = {8'd0, 8'd17, 4'd0, 4'(d), 8'd1};
+    range_ports[9] = {16'd2000, 16'd1000};
+    range_cfg[23] = {8'd0, 8'd6, 4'd0, 4'(e), 8'd1};
+    range_ports[23] = {16'd3000, 16'd3000};
+    default_group = 4'(f);
+    want = '{a, a, a, f, b, b, f, d, f, e, f, f};
+    set_run_en(0);
+    load_header_registers();
+    set_run_en(8'hFF);
+    foreach (protos[i]) begin
+      if (group_of(protos[i], ports[i]) != want[i])
+        fail($sformatf("bench fault: header %0d/%0d maps to %0d", protos[i], ports[i], group_of(protos[i], ports[i])));
+      queue_flow(probe_flow(protos[i], ports[i], groups));
+    end
+    drain(20000, "precedence");
+
+    // a new default group and a new root apply to later headers
+    set_run_en(0);
+    default_group = 4'(c);
+    reg_write(REG_DEFAULT, {28'd0, default_group});
+    root_of[a] = case_roots[b];
+    reg_write(REG_ROOT + 12'(4 * a), {22'd0, root_of[a]});
+    set_run_en(8'hFF);
+    queue_flow(probe_flow(6, 999, groups));
+    queue_flow(probe_flow(6, 1000, '{b, a}));
+    drain(20000, "precedence after changes");
+    progress("tables: range, root and default group precedence checked");
+  endtask
+
+  task automatic test_tables();
+    int engine = (5 * seed) % 8;
+    open_case("base");
+    check_reset_values("after power-up");
+    reg_expect(REG_ERROR, 0, "after power-up");
+    reg_expect(REG_UNKNOWN, 0, "after power-up");
+    check_field_masks();
+    check_access_kinds();
+    progress("tables: reset values, field masks, access kinds and unmapped addresses checked");
+
+    load_tables(8'hFF, 1);
+    check_readback(engine, 1);
+    for (int other = 0; other < 8; other++)
+      if (other != engine)
+        check_readback(other, 0);
+    check_multicast();
+    check_command_errors();
+    progress("tables: every refused TBL_CMD case checked");
+
+    load_header_registers();
+    check_write_under_traffic();
+    check_error_bits();
+    check_precedence();
+    check_quiet("tables");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Flow handling cases
+
+  // Flow ending on its last byte in a match state of group g
+  function automatic pf_flow ending_flow(int g, int prefix, output bit found);
+    bit [7:0] proto;
+    bit [15:0] dport;
+    byte unsigned bytes[$];
+    byte unsigned pattern[$];
+    pf_flow flow;
+    found = header_for_group(g, proto, dport);
+    matches_of(root_of[g], pattern);
+    if (!found || pattern.size() == 0) begin
+      found = 0;
+      return null;
+    end
+    for (int i = 0; i < prefix; i++)
+      bytes.push_back(8'($urandom));
+    bytes = {bytes, pattern};
+    flow = new(flow_count++, fresh_tag(), proto, dport);
+    flow.set_data(bytes);
+    return flow;
+  endfunction
+
+  task automatic test_flows();
+    int engine;
+    int made = 0;
+    bit found;
+    pf_flow flow;
+    pf_flow old_flow;
+    pf_flow new_one;
+    pf_flow crowd[$];
+    longint first_free;
+    bring_up("base");
+    traffic_on = 1;
+    beat_order = ORDER_ROUND;
+    ready_mode = READY_HIGH;
+
+    // one flow alone, then exactly five, on a single engine
+    engine = $urandom_range(7);
+    set_run_en(8'd1 << engine);
+    queue_flow(new_flow(160, 120));
+    drain(10000, "one flow alone");
+    for (int i = 0; i < 5; i++)
+      queue_flow(new_flow($urandom_range(120, 17), 120));
+    drain(10000, "five flows");
+    progress($sformatf("flows: one flow alone and five flows on engine %0d checked", engine));
+    set_run_en(8'hFF);
+
+    // a match on the last byte, with whole and partial last beats
+    for (int g = 0; g < 16; g++)
+      for (int prefix = 0; prefix < 20; prefix += 7) begin
+        flow = ending_flow(g, prefix, found);
+        if (found) begin
+          if (flow.owed.size() == 0) begin
+            record_t mine[$];
+            walk_records(root_of[g], flow.data, mine);
+            if (mine.size() == 0 || mine[mine.size() - 1].offset != flow.data.size() - 1)
+              fail("bench fault: flow built to end in a match does not");
+          end
+          queue_flow(flow);
+          made++;
+        end
+      end
+    if (made == 0)
+      fail("flows: no group has a match string to end a flow with");
+    drain(20000, "match on the last byte");
+    progress($sformatf("flows: %0d flows ending in a match state checked", made));
+
+    // reuse a tag while the old flow still has bytes in the engine
+    old_flow = new_flow(200, 80);
+    flow = ending_flow(int'(default_group), 100, found);
+    if (found)
+      old_flow.set_data({old_flow.data, flow.data});
+    new_one = new_flow(24, 300);
+    new_one.tag = old_flow.tag;
+    queue_flow(old_flow);
+    queue_flow(new_one);
+    while (!(header_flow == new_one))
+      @(posedge clk);
+    if (old_flow.owed.size() == 0)
+      fail("flows: the old flow owed no records when its tag came back");
+    progress($sformatf("flows: tag %04h offered again while %0d records of the old flow are owed", old_flow.tag, old_flow.owed.size()));
+    drain(20000, "tag reuse");
+    progress($sformatf("flows: new header with the reused tag waited %0d cycles after the old flow's last beat",
+                       new_one.accept_cycle - old_flow.last_beat_cycle));
+
+    // the same with the old flow's records held back by cand_ready
+    old_flow = new_flow(64, 300);
+    new_one = new_flow(24, 300);
+    new_one.tag = old_flow.tag;
+    ready_mode = READY_HELD;
+    ready_held = 0;
+    queue_flow(old_flow);
+    hold_headers = 0;
+    while (!(old_flow.complete()))
+      @(posedge clk);
+    wait_cycles(600);
+    queue_flow(new_one);
+    wait_cycles(300);
+    if (old_flow.owed.size() == 0)
+      fail("flows: the held-back flow owes no records");
+    if (new_one.accepted && new_one.beats_sent > 0)
+      fail("flows: a beat of the new flow went in before the old flow with its tag was released");
+    ready_mode = READY_HIGH;
+    drain(20000, "tag reuse with held records");
+    progress("flows: tag reuse with records held back checked");
+
+    // one more open flow than there are contexts
+    hold_beats = 1;
+    max_open = 8 * CONTEXTS + 1;
+    beat_order = ORDER_ROUND;
+    for (int i = 0; i <= 8 * CONTEXTS; i++) begin
+      flow = new_flow($urandom_range(160, 40), 30);
+      crowd.push_back(flow);
+      queue_flow(flow);
+    end
+    while (!(header_flow == crowd[8 * CONTEXTS]))
+      @(posedge clk);
+    wait_cycles(200);
+    if (crowd[8 * CONTEXTS].accepted)
+      fail($sformatf("flows: header %0d accepted with every context busy", 8 * CONTEXTS + 1));
+    foreach (crowd[i])
+      if (i < 8 * CONTEXTS && !crowd[i].accepted)
+        fail($sformatf("flows: header %0d of %0d not accepted with contexts free", i + 1, 8 * CONTEXTS));
+    progress($sformatf("flows: %0d headers accepted, the next one waits", 8 * CONTEXTS));
+    hold_beats = 0;
+    drain(60000, "full context pool");
+    first_free = cycle;
+    foreach (crowd[i])
+      if (i < 8 * CONTEXTS && crowd[i].last_beat_cycle < first_free)
+        first_free = crowd[i].last_beat_cycle;
+    if (crowd[8 * CONTEXTS].accept_cycle <= first_free)
+      fail("flows: the waiting header went in before any flow had ended");
+    max_open = 1000;
+
+    // a beat for a tag that is not live
+    clear_errors();
+    for (int i = 0; i < 10; i++)
+      queue_flow(new_flow($urandom_range(100, 1), 30));
+    queue_raw_beat(fresh_tag());
+    drain(20000, "unknown tag");
+    check_quiet("flows");
+    reg_write(REG_ERROR, 32'h100);
+    reg_expect(REG_ERROR, 0, "ERROR after clearing bit 8");
+    clear_errors();
+  endtask
+
+  // ---------------------------------------------------------------
+  // One flow far ahead of its walk
+
+  task automatic test_burst();
+    pf_flow flow;
+    int start;
+    longint previous;
+    bring_up("base");
+    for (int i = 0; i < 40; i++)
+      queue_flow(new_flow(8 * $urandom_range(200, 100), 8));
+    max_open = 40;
+    beat_order = ORDER_ROUND;
+    ready_mode = READY_HIGH;
+    traffic_on = 1;
+    while (!(headers_taken >= 40 && beats_taken >= 800))
+      @(posedge clk);
+
+    // eight beats of one flow back to back beside the others
+    foreach (open_flows[i])
+      if (open_flows[i].beats - open_flows[i].beats_sent > 12 && flow == null)
+        flow = open_flows[i];
+    if (flow == null)
+      fatal("burst: no open flow long enough");
+    start = flow.beats_sent;
+    pay_stall_longest = 0;
+    burst_flow = flow;
+    burst_left = 8;
+    beat_order = ORDER_BURST;
+    while (!(flow.beats_sent >= start + 8))
+      @(posedge clk);
+    beat_order = ORDER_ROUND;
+    progress($sformatf("burst: eight beats of flow %04h stalled the payload for up to %0d cycles", flow.tag, pay_stall_longest));
+    if (pay_stall_longest < 16)
+      fail($sformatf("burst: pay_ready fell for only %0d cycles in a burst of eight beats", pay_stall_longest));
+    previous = beats_taken;
+    wait_cycles(500);
+    progress($sformatf("burst: %0d beats in the 500 cycles after the burst", beats_taken - previous));
+    if (beats_taken - previous < 350)
+      fail($sformatf("burst: only %0d beats in the 500 cycles after the burst", beats_taken - previous));
+    drain(60000, "burst beside traffic");
+
+    // a lone flow sent back to back
+    flow = new_flow(200, 40);
+    queue_flow(flow);
+    pay_stall_longest = 0;
+    drain(10000, "lone burst");
+    progress($sformatf("burst: a lone flow stalled the payload for up to %0d cycles", pay_stall_longest));
+    if (pay_stall_longest < 20)
+      fail($sformatf("burst: a lone flow of 25 beats stalled pay_ready for only %0d cycles", pay_stall_longest));
+    check_quiet("burst");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Resets
+
+  task automatic pulse_core_reset_now();
+    rst_n = 0;
+    clear_header_mirror();
+    run_en_now = 0;
+    tbl_forget();
+    #(reset_min_ns);
+    rst_n = 1;
+  endtask
+
+  // pclk cycles of one register read, from psel to pready
+  task automatic measure_transfer(output int cycles);
+    bit [31:0] data;
+    longint previous = pclk_cycle;
+    reg_read(REG_ID, data);
+    cycles = int'(pclk_cycle - previous);
+    progress($sformatf("an APB read takes %0d pclk cycles", cycles));
+  endtask
+
+  // A word that no walk reads, for writes that may or may not land
+  function automatic int spare_rule_word();
+    for (int i = 255; i >= 0; i--)
+      if (!rule_used[i])
+        return i;
+    return -1;
+  endfunction
+
+  task automatic restart_traffic_registers();
+    restore_case_registers();
+    load_header_registers();
+    set_run_en(8'hFF);
+  endtask
+
+  task automatic test_reset_core();
+    int span;
+    int word;
+    int acknowledged = 0;
+    bit [31:0] data;
+    bit err;
+    bit aborted;
+    bit [63:0] value;
+    bit [63:0] written;
+    bring_up("base");
+    word = spare_rule_word();
+    if (word < 0)
+      fatal("reset_core: every rule word is in use");
+
+    // mid-traffic, at the minimum length
+    auto_flows = 1;
+    beat_order = ORDER_RANDOM;
+    ready_mode = READY_RANDOM;
+    ready_pct = 80;
+    traffic_on = 1;
+    wait_cycles($urandom_range(2000, 800));
+    #($urandom_range(900) / 1000.0);
+    auto_flows = 0;
+    if (header_flow == null || !pay_valid)
+      progress("note: reset lands with no header or beat on offer");
+    progress($sformatf("reset_core: rst_n low for %.3f ns with %0d flows live", reset_min_ns, live.size()));
+    if (!pay_valid)
+      queue_raw_beat(fresh_tag());
+    pulse_core_reset_now();
+
+    // an access on the APB port in the first pclk cycle after the reset
+    @(posedge pclk);
+    apb_write(REG_ROOT + 12'd4, {22'd0, case_roots[1]}, err);
+    if (!err)
+      root_of[1] = case_roots[1];
+    progress($sformatf("reset_core: APB write in the first cycle after the reset %s", err ? "refused" : "carried out"));
+    wait_registers(60);
+    while (!(!beat_raw && beat_flow == null))
+      @(posedge clk);
+    reg_expect(REG_ROOT + 12'd4, {22'd0, root_of[1]}, "ROOT_1 after the first access");
+    reg_write(REG_ROOT + 12'd4, 0);
+    root_of[1] = 0;
+    check_reset_values("after rst_n in traffic");
+    restart_traffic_registers();
+    queue_random_flows(40, 1, 300, 40);
+    drain(40000, "after rst_n in traffic");
+    check_quiet("after rst_n in traffic");
+    clear_errors();
+
+    // rst_n in each pclk cycle of a read and of a write
+    set_run_en(0);
+    wait_idle(8'hFF, 50);
+    measure_transfer(span);
+    for (int k = 0; k <= span; k++) begin
+      fork
+        apb_transfer(0, REG_ID, 0, data, err, aborted);
+        begin
+          repeat (k) @(posedge pclk);
+          #($urandom_range(4900) / 1000.0);
+          pulse_core_reset_now();
+        end
+      join
+      if (!err && data != ID_VALUE)
+        fail($sformatf("reset_core: read acknowledged across a reset in cycle %0d returned %08h", k, data));
+      acknowledged += !err;
+      wait_registers(60);
+    end
+    progress($sformatf("reset_core: %0d of %0d reads hit by rst_n were acknowledged with data", acknowledged, span + 1));
+    acknowledged = 0;
+    for (int k = 0; k <= span; k++) begin
+      written = {$urandom, $urandom};
+      table_write(8'h08, TABLE_RULE, word, ~written);
+      tbl_set(2, written[31:0]);
+      fork
+        apb_transfer(1, REG_TBL_CMD, 1, data, err, aborted);
+        begin
+          repeat (k) @(posedge pclk);
+          #($urandom_range(4900) / 1000.0);
+          pulse_core_reset_now();
+        end
+      join
+      wait_registers(60);
+      table_read(3, TABLE_RULE, word, value);
+      if (!err && value[31:0] != written[31:0])
+        fail($sformatf("reset_core: table write acknowledged across a reset in cycle %0d left %08h", k, value[31:0]));
+      if (value[31:0] != written[31:0] && value[31:0] != ~written[31:0])
+        fail($sformatf("reset_core: table word holds %08h after a reset in cycle %0d", value[31:0], k));
+      acknowledged += !err;
+    end
+    progress($sformatf("reset_core: %0d of %0d table writes hit by rst_n were acknowledged", acknowledged, span + 1));
+
+    restart_traffic_registers();
+    queue_random_flows(30, 1, 300, 40);
+    drain(40000, "after resets in APB transfers");
+    check_quiet("reset_core");
+  endtask
+
+  task automatic test_reset_apb();
+    int span;
+    bit [31:0] data;
+    bit [31:0] old_value;
+    bit err;
+    bit aborted;
+    int finished = 0;
+    bring_up("base");
+    auto_flows = 1;
+    beat_order = ORDER_RANDOM;
+    ready_mode = READY_RANDOM;
+    ready_pct = 85;
+    traffic_on = 1;
+    measure_transfer(span);
+
+    for (int k = 0; k <= span; k++) begin
+      // a write cut by presetn, then the first access after it
+      old_value = $urandom;
+      reg_write(REG_TBL_WLO, old_value);
+      fork
+        apb_transfer(1, REG_TBL_WLO, ~old_value, data, err, aborted);
+        begin
+          repeat (k) @(posedge pclk);
+          #($urandom_range(4900) / 1000.0);
+          pulse_apb_reset();
+        end
+      join
+      finished += !aborted;
+      @(posedge pclk);
+      apb_read(REG_TBL_WLO, data, err);
+      if (err || (data != old_value && data != ~old_value))
+        fail($sformatf("reset_apb: after presetn in cycle %0d of a write, TBL_WDATA_LO reads %08h (pslverr %0d)", k, data, err));
+      reg_write(REG_TBL_WLO, old_value + 1);
+      wait_cycles(40);
+      reg_expect(REG_TBL_WLO, old_value + 1, "reset_apb: TBL_WDATA_LO written again");
+      tbl_reg[2] = old_value + 1;
+
+      // a read cut by presetn, then a read of another register
+      fork
+        apb_transfer(0, REG_ROOT + 12'd20, 0, data, err, aborted);
+        begin
+          repeat (k) @(posedge pclk);
+          #($urandom_range(4900) / 1000.0);
+          pulse_apb_reset();
+        end
+      join
+      finished += !aborted;
+      @(posedge pclk);
+      apb_read(REG_ID, data, err);
+      if (err || data != ID_VALUE)
+        fail($sformatf("reset_apb: first read after presetn in cycle %0d of a read gives %08h (pslverr %0d)", k, data, err));
+      reg_expect(REG_ROOT + 12'd20, {22'd0, root_of[5]}, "reset_apb: ROOT_5");
+      reg_expect(REG_RUN_EN, 32'hFF, "reset_apb: RUN_EN");
+      reg_expect(REG_DEFAULT, {28'd0, default_group}, "reset_apb: DEFAULT_GROUP");
+    end
+    progress($sformatf("reset_apb: presetn in each of %0d cycles of a read and a write, %0d transfers finished first", span + 1, finished));
+    auto_flows = 0;
+    drain(40000, "reset_apb");
+    check_quiet("reset_apb");
+  endtask
+
+  bit apb_busy_loop = 0;
+
+  // Register traffic that both resets cut into
+  task automatic apb_background();
+    bit [31:0] data;
+    bit err;
+    bit aborted;
+    while (apb_busy_loop) begin
+      if (!presetn) begin
+        @(posedge presetn);
+        continue;
+      end
+      if ($urandom_range(1)) begin
+        apb_transfer(0, REG_ID, 0, data, err, aborted);
+        if (!aborted && !err && data != ID_VALUE)
+          fail($sformatf("reset_both: ID reads %08h", data));
+      end else begin
+        apb_transfer(1, REG_TBL_WLO, $urandom, data, err, aborted);
+      end
+    end
+  endtask
+
+  task automatic test_reset_both();
+    bring_up("base");
+    for (int round = 0; round < 2; round++) begin
+      auto_flows = 1;
+      beat_order = ORDER_RANDOM;
+      ready_mode = READY_RANDOM;
+      ready_pct = 75;
+      traffic_on = 1;
+      apb_busy_loop = 1;
+      fork
+        apb_background();
+        begin
+          wait_cycles($urandom_range(3000, 500));
+          #($urandom_range(4900) / 1000.0);
+          progress($sformatf("reset_both: both resets with %0d flows live", live.size()));
+          presetn = 0;
+          apb_psel = 0;
+          apb_penable = 0;
+          pulse_core_reset_now();
+          presetn = 1;
+          apb_busy_loop = 0;
+        end
+      join
+      auto_flows = 0;
+      wait_registers(60);
+      check_reset_values("after both resets");
+      restart_traffic_registers();
+      queue_random_flows(30, 1, 300, 40);
+      drain(40000, "after both resets");
+      check_quiet("after both resets");
+    end
+  endtask
+
+  // ---------------------------------------------------------------
+  // Main sequence
+
+  initial begin
+    $timeformat(-9, 0, "", 0);
+    if ($value$plusargs("test=%s", test_name) == 0)
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($urandom(seed));
+    reset_min_ns = 8 * pclk_period;
+    if (16 * clk_period > reset_min_ns)
+      reset_min_ns = 16 * clk_period;
+    reset_min_ns += 0.01;
+
+    rst_n = 0;
+    presetn = 0;
+    hdr_valid = 0;
+    hdr_flow = 0;
+    hdr_proto = 0;
+    hdr_dport = 0;
+    pay_valid = 0;
+    pay_data = 0;
+    pay_flow = 0;
+    pay_last = 0;
+    pay_bytes = 0;
+    cand_ready = 0;
+    ps_in = 0;
+    ps_past[0] = 0;
+    ps_past[1] = 0;
+    apb_paddr = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_pwdata = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+    header_flow = null;
+    beat_flow = null;
+    beat_raw = 0;
+    foreach (tag_used[i])
+      tag_used[i] = 0;
+    tbl_forget();
+
+    case (test_name)
+      "workload": watchdog_ns = 150_000;
+      "tables": watchdog_ns = 1_500_000;
+      default: watchdog_ns = 600_000;
+    endcase
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    progress($sformatf("test %s seed %0d, clk %.3f ns, pclk %.3f ns, %0d contexts per engine", test_name, seed, clk_period, pclk_period,
+                       CONTEXTS));
+
+    // power-up reset
+    repeat (3) @(posedge clk);
+    started = 1;
+    repeat (3) @(posedge pclk);
+    apb_check_ready = 1;
+    #(2 * reset_min_ns);
+    rst_n = 1;
+    presetn = 1;
+    wait_registers(60);
+    reg_expect(REG_ID, ID_VALUE, "ID");
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "model": test_model();
+      "backpressure": test_backpressure();
+      "tables": test_tables();
+      "flows": test_flows();
+      "burst": test_burst();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "reset_both": test_reset_both();
+      default: fatal({"unknown test ", test_name});
+    endcase
+
+    progress($sformatf("%0d flows, %0d headers, %0d beats, %0d records, %0d APB accesses, %0d core cycles", every_flow.size(), headers_taken,
+                       beats_taken, records_taken, apb_accesses, cycle));
+    if (ps_mismatches > 0)
+      fail($sformatf("%0d pass-through mismatches", ps_mismatches));
+    if (errors > 0)
+      $display("BENCH FAIL %0d errors", errors);
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
