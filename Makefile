@@ -102,3 +102,8 @@ cluster-spine: cluster-place
 
 cluster-clean:
 	rm -rf $(CLUSTER_WORK)/results $(CLUSTER_WORK)/logs $(CLUSTER_WORK)/reports $(CLUSTER_WORK)/objects
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+
+include ci.mk
