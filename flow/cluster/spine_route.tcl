@@ -9,10 +9,12 @@ source $::env(CLUSTER_FLOW)/outline.tcl
 set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
 
-# Route the placed top globally, with the layers and adjustments of the flow's own routing stage.
-# Ten rounds of rip-up are enough to show whether the overflow clears; thirty took over an hour.
+# Route the placed top globally, with the layers and adjustments of the flow's own routing stage
+# Ten rounds of rip-up keep the check near ten minutes, where thirty had not ended after forty. The clock and scan
+# enable nets (4,300 and 10,700 pins) are left out, because the clock tree and repair will buffer them into trees
+# that cross each cut a few times, while their single Steiner trees made rip-up overflow an edge counter (GRT-0229).
 source $::env(FASTROUTE_TCL)
-global_route -congestion_iterations 10 -allow_congestion -verbose \
+global_route -congestion_iterations 10 -allow_congestion -verbose -skip_large_fanout_nets 1000 \
   -congestion_report_file $reports/spine_congestion.rpt
 write_global_route_segments $reports/spine_segments.txt
 

@@ -1,0 +1,107 @@
+Spine height check
+==================
+
+The cluster plan (section Floorplan) sets the spine between the engine rows at 55 um, from a count of about 1,040 nets across its busiest cut, and the design review (finding R12) asks for a global route of the placed centre units and the pass-through bus before the outline is fixed.
+This record holds that route.
+Its result is that 55 um does not hold for the top as it stands, and that no height that holds has been found yet.
+
+What was run
+------------
+
+The top RTL at commit 117e924 (``NUM_CONTEXTS`` 24) went through ``make cluster-spine``: synthesis, the floorplan of ``flow/cluster``, global and detailed placement with the unit fences and the two pass-through columns, and then ``flow/cluster/spine_route.tcl``.
+That script routes the placed top globally with the flow's own layer adjustments (M2 to M7, 25% derating), ten rounds of rip-up, and the clock and scan enable nets left out, since the tree and repair will buffer them later.
+It then counts the nets that cross five vertical cuts of the spine on the horizontal layers, and ``flow/cluster/congestion_map.py`` draws the map.
+
+The engine views were not built yet, so both runs use stand-ins under ``build/cluster/stub``, which are not committed.
+The 55 um run used an abstract of the planned 85.05 x 174.96 um outline, with the real pin list spread along the south edge.
+The 70 um run used the abstract that ``write_abstract_lef`` gives of the engine flow's own placed database (82.62 x 174.96 um, pins near the centre of the south edge).
+Both use a stand-in timing view, so every slack below is an estimate.
+
+To repeat a run with other numbers, for example::
+
+   make cluster-spine NUM_CORES=4 FLOW_VARIANT=spine70 SPINE_HEIGHT=70 \
+     ENGINE_VIEWS=build/cluster/stub/views_real CLUSTER_REPORTS=build/cluster/reports/asap7/pf_cluster/spine70
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - 55 um spine
+     - 70 um spine
+   * - Engine abstract
+     - planned outline, pins spread
+     - engine flow's placement
+   * - Synthesized cells
+     - 40,048
+     - 40,048
+   * - Placed logic cells, flops
+     - 58,872, 10,430
+     - not counted
+   * - Centre fence (header, dispatcher, collector)
+     - 6,201 um², 222.7 um wide
+     - 6,251 um², 171.8 um wide
+   * - Repair buffers at placement
+     - 12,478
+     - 21,623
+   * - Placed HPWL
+     - 724,975 um
+     - 1,254,763 um
+   * - Routed wirelength
+     - 999,945 um
+     - 1,797,241 um
+   * - GRT overflow M2 / M4 / M6
+     - 497 / 801 / 1,179
+     - 30,486 / 32,768 / 38,094
+   * - GRT overflow, all layers
+     - 2,551
+     - 105,495
+   * - Nets across the cut west of the centre fence (M2, M4, M6)
+     - 1,287 (488, 587, 212)
+     - 2,595 (995, 955, 645)
+   * - Tracks across the spine (M2, M4, M6)
+     - 3,454 (1,436, 1,153, 865)
+     - 4,397 (1,828, 1,468, 1,101)
+   * - Setup WNS, TNS at placement, slow corner
+     - -700 ps, -403 ns
+     - not reported
+
+The router's own lines at 55 um::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1260826        379550           30.10%             5 /  0 / 497
+   M4             1207787        365417           30.26%             6 /  0 / 801
+   M6             1803679        177539            9.84%             7 /  1 / 1179
+   Total          9992568       1481153           14.82%            21 /  6 / 2551
+   [WARNING GRT-0115] Global routing finished with congestion.
+
+Of the overflow that the congestion report places (``spine_congestion.rpt``), 1,907 units are horizontal inside the spine and 781 horizontal outside it, over the engines next to the centre channel (where only M6 runs east to west) and in their halo.
+The map (``congestion_55um.png``, engines in grey, fences outlined, magenta over 100%) shows it in two bands of the centre fence at the pass-through columns and at the mouth of the north centre channel, where the header and payload pins come down.
+
+.. image:: congestion_55um.png
+
+Diagnosis
+---------
+
+The spine was sized for a top of about 17,000 cells.
+The top synthesizes to 40,048 cells with 10,430 flops, over the 34,000 ceiling, and the dispatcher alone is 22,228 cells at 192 contexts.
+At 55% density its centre units need 6,200 um², which fills 223 um of the 376 um spine, so the centre fence reaches past both pass-through columns and every east-west net crosses placed logic.
+The cut just west of the centre fence carries 1,287 nets where the plan counted about 1,040, and the router puts 488 of them on M2, which the plan left out.
+The timing at placement points the same way: the worst endpoints (-700 ps) are the dispatcher's head-of-line, word and credit registers, spread across the width of the fence.
+
+The 70 um run does not answer the question.
+With the engine flow's abstract its placement had 74% more wirelength and 9,000 more repair buffers than the 55 um run, and the route overflowed everywhere in the centre fence.
+Its engine pins, spine height and fence shape all changed at once, so the cause is not isolated, and it is not taken as a result for 70 um.
+Its map is ``congestion_70um.png``.
+
+What follows
+------------
+
+The spine stays at 55 um in ``flow/cluster/config.mk`` until a height is shown to route.
+The next runs repeat 55 um with the engine flow's abstract, so that only the engine changes, and then step the height with that abstract.
+A smaller dispatcher (the plan's 17,000 cells) would shrink the centre fence by about half and is the larger lever.
+
+Not checked here: detailed routing, the clock tree and scan enable wiring (left out of the route), the engine's real timing views, and the supply via stacks' share beyond what the router derates.
