@@ -1,5 +1,6 @@
 # Reference model checks
 
+import re
 import sys
 from pathlib import Path
 
@@ -164,7 +165,10 @@ def test_stopped_engine_and_live_tag():
 
 
 def test_default_contexts_from_package():
-    assert Cluster(Tables()).num_contexts == 16
+    text = (Path(__file__).resolve().parents[1] / "rtl" / "lib" / "pf_pkg.sv").read_text()
+    declared = re.search(r"localparam int NUM_CONTEXTS = (\d+);", text)
+    assert declared
+    assert Cluster(Tables()).num_contexts == int(declared[1])
 
 
 def test_credits_and_unknown_beats():
