@@ -59,7 +59,9 @@ export POST_CTS_TCL = flow/engine/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export ENGINE_SDC = constraints/pf_engine_flow.sdc
 
-# Repair margins: data nets to 110 ps and hold to 10 ps, ahead of the B0 limits
-export SLEW_MARGIN = 32
-export HOLD_SLACK_MARGIN = 10
+# Repair margins, ahead of the B0 limits. The flow SDC sets 110 ps on data nets, and repair aims
+# 15% below it. Hold is repaired to 15 ps at global route, because the extracted hold came out
+# 5 ps below the global-route estimate, and B0 plans for a 10 ps margin.
+export SLEW_MARGIN = 15
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
