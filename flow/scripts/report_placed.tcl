@@ -79,6 +79,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
     set cell_area [expr {$cell_area + $area}]
     continue
