@@ -11,7 +11,7 @@ source constraints/pf_engine_ports.sdc
 # Scan enable
 # scan_en changes only between shift cycles of 10 ns, so its setup is checked over ten functional
 # cycles, with hold kept at the launching edge. Timed in one cycle, it made repair take buffers
-# out of its tree, and one net grew to 30 loads and 210 ps once routed.
+# out of its tree, and one net grew to 29 loads and 210 ps once routed.
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
 

@@ -53,6 +53,7 @@ The router stopped in its third iteration, with 191 markers left, on a pin that 
 
 The routed database and GDS of the run before the repair stand, and the slew miss is listed as pending.
 The next attempt should fix the scan enable tree before routing, where a new build costs 35 minutes, rather than on the routed wires.
+The next build did so, and its record is ``slew_hold.rst``.
 
 Results
 -------

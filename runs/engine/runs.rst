@@ -72,3 +72,12 @@ Utilization counts cells, taps and macros over the core.
      - 191
      -
      - ``route.rst``
+   * - Scan enable over a shift cycle, fitted wire RC, hold margin 15 ps
+     - GDS, sign-off
+     - +24.8
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 56.1%
+     - ``slew_hold.rst``, ``b0_count.rst``
