@@ -21,7 +21,7 @@ if {[info exists ::env(B0_MODE)]} {
   source $::env(SCRIPTS_DIR)/util.tcl
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_db $odb_file
-  source $::env(LAYER_PARASITICS_FILE)
+  source [expr {[info exists ::env(LAYER_PARASITICS_FILE)] ? $::env(LAYER_PARASITICS_FILE) : $::env(SET_RC_TCL)}]
   set ::clock_tree_built 1
 
   # Read the SPEF before the SDC, so the port delays count from the extracted mean arrival,
