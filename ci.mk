@@ -2,7 +2,7 @@
 
 CI_OUT = build/signoff
 ENGINE_PLACED = build/engine/results/asap7/pf_engine/base/3_place.odb
-CLUSTER_SYNTH = build/cluster/results/asap7/pf_cluster/base/1_2_yosys.v
+CLUSTER_SYNTH = $(CLUSTER_WORK)/results/asap7/pf_cluster/base/1_2_yosys.v
 
 .PHONY: ci ci-model ci-engine-function ci-cluster-function ci-engine-flow ci-cluster-early
 ci: ci-model ci-engine-function ci-cluster-function ci-engine-flow ci-cluster-early
@@ -26,7 +26,7 @@ ci-engine-flow:
 	  openroad -exit -no_init flow/scripts/check_floorplan.tcl
 	signoff run signoff/pf_engine.toml --early $(ENGINE_PLACED) --out $(CI_OUT)/ci_engine_early
 
-# Top constraints on its synthesized netlist
+# Top constraints on its synthesized netlist, with the engine as a black box when its views are not built
 ci-cluster-early:
-	$(MAKE) --no-print-directory cluster-synth
+	$(MAKE) --no-print-directory cluster-netlist
 	signoff run signoff/pf_cluster.toml --early $(CLUSTER_SYNTH) --out $(CI_OUT)/ci_cluster_early

@@ -8,20 +8,27 @@ export DESIGN_NICKNAME = pf_cluster
 export PLATFORM = asap7
 
 # Sources and views
-# The engine is read as a hard block from its abstract and timing views, never from its RTL.
+# The engine is read as a hard block from its abstract and timing views, never from its RTL. Without the views (a
+# clean checkout, as in CI) only synthesis can run: the engine's module header, which the Makefile copies out, is
+# then kept as a black box, so the top's netlist is the same apart from the engine's timing.
 TOP_RTL ?= $(addprefix $(PROJECT_ROOT)/rtl/lib/,pf_sync.sv pf_clock_gate.sv) $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
 ENGINE_VIEWS ?= $(PROJECT_ROOT)/build/engine/views
-export VERILOG_FILES = $(PROJECT_ROOT)/rtl/lib/pf_pkg.sv $(TOP_RTL)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/pf_cluster_func.sdc
+ifneq ($(wildcard $(ENGINE_VIEWS)/pf_engine_slow.lib),)
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/lib/pf_pkg.sv $(TOP_RTL)
 export ADDITIONAL_LEFS = $(ENGINE_VIEWS)/pf_engine.lef
 export ADDITIONAL_LIBS = $(ENGINE_VIEWS)/pf_engine_slow.lib
+else
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/lib/pf_pkg.sv $(TOP_RTL) $(WORK_HOME)/engine_ports.sv
+export SYNTH_BLACKBOXES = pf_engine
+endif
 
 # Corners: synthesis at the slow corner, repair at slow and fast
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_VIEWS)/pf_engine_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_VIEWS)/pf_engine_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(wildcard $(ENGINE_VIEWS)/pf_engine_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(ENGINE_VIEWS)/pf_engine_fast.lib)
 export ASAP7_USE_VT = RVT LVT
 
 # Synthesis
