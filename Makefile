@@ -85,7 +85,7 @@ engine-clean:
 # Cluster top pf_cluster
 
 CLUSTER_WORK = build/cluster
-CLUSTER_REPORTS = $(CLUSTER_WORK)/reports/asap7/pf_cluster/base
+CLUSTER_REPORTS = $(CLUSTER_WORK)/reports/asap7/pf_cluster/$(or $(FLOW_VARIANT),base)
 CLUSTER_FLOW = $(ORFS) DESIGN_CONFIG=flow/cluster/config.mk WORK_HOME=$(CLUSTER_WORK) DONT_USE_CELLS="$(ASAP7_DONT_USE)"
 
 .PHONY: cluster-synth cluster-netlist cluster-floorplan cluster-place cluster-place-report cluster-spine cluster-clean
@@ -111,6 +111,14 @@ cluster-floorplan:
 
 cluster-place:
 	$(CLUSTER_FLOW) place
+	$(MAKE) --no-print-directory cluster-place-report
+
+# Placed report at the slow corner (the top's own 17,000 cells in the plan), then its worst paths by unit
+cluster-place-report:
+	$(CLUSTER_FLOW) PLAN_CELLS=17000 RUN_SCRIPT=flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_place_report run
+	$(CLUSTER_FLOW) RUN_SCRIPT=flow/cluster/worst_paths.tcl RUN_LOG_NAME_STEM=3_worst_paths run
+	python3 flow/cluster/placement_map.py $(CLUSTER_REPORTS)/placed_cells.txt $(CLUSTER_REPORTS)/placement.png \
+	  --points $(CLUSTER_REPORTS)/worst_points.txt
 
 # Global route of the placed top, to confirm the height of the spine
 cluster-spine: cluster-place

@@ -67,6 +67,16 @@ export BUMP_PITCH = 50
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CLUSTER_FLOW)/spine.tcl
 export PLACE_DENSITY = 0.50
+# With the engine's real views the placer diverged at the default step of 1.05 (GPL-0307, iteration 800, HPWL up
+# 15% in ten iterations), so its step is capped lower.
+export MAX_PLACE_STEP_COEF = 1.03
+# The engines' pins sit at the middle of their spine edges, so those of engines 1, 2, 5 and 6 open into the centre
+# fence. Repair buffers that timing-driven placement keeps join no fence and cannot be spread there (with the real
+# views the overflow stalled at 0.33 with six times the wirelength), so its repairs are virtual only. Repair after
+# placement adds them, and legalize.tcl puts them in their fence.
+export GPL_KEEP_OVERFLOW = 0
+# Stitch the scan chains once the cells have their places, before repair buffers the chain nets
+export PRE_RESIZE_TCL = $(CLUSTER_FLOW)/scan_chains.tcl
 export PRE_DETAIL_PLACE_TCL = $(CLUSTER_FLOW)/legalize.tcl
 # Repair buffers that the global placer leaves over an engine are up to 40 um from the nearest free row, and the
 # placement optimizer after legalization ignores fences, so it is left out.

@@ -97,7 +97,8 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-say [format "Cells: %d logic cells (%d flops), plan 22000" $cells $flops]
+set plan_cells [expr {[info exists ::env(PLAN_CELLS)] ? $::env(PLAN_CELLS) : 22000}]
+say [format "Cells: %d logic cells (%d flops), plan %d" $cells $flops $plan_cells]
 say [format "SLVT: %d cells, %.1f%% (limit 35%%)" $slvt [expr {100.0 * $slvt / $cells}]]
 say [format "Utilization: %.1f%% of a %.2f x %.2f um core (cells, taps and macros)" \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
