@@ -55,7 +55,7 @@ Bench runs are named by their plusargs, and a run marked planned does not exist 
      - 3% of the top is about 510 instances, but the 1,584 pass-through segments, repaired only to 160 ps in A0, can lie between 110 and 160 ps, and the spine's boundary nets leave A0 hold near zero slack.
      - high
      - A0 repairs data nets to 110 ps and hold to a 10 ps margin at the fast corner, with its own limits unchanged, and a script counts the instances that B0 would touch before A0 is signed off.
-     - B0 instance count in the A0 run records, and the B0 sign-off run, both planned
+     - B0 instance count of the routed engine (run record ``engine/b0_count``: 29 of 22,186 instances); the top's count and the B0 sign-off run are planned
    * - R9
      - A beat completes at the edge at which the dispatcher enters reset, because ``pay_ready`` resets at that same edge. A core reset during an APB read's acknowledge clears the read data, and the read returns zero without an error.
      - medium
@@ -75,7 +75,7 @@ Bench runs are named by their plusargs, and a run marked planned does not exist 
      - The busiest spine cut carries over 1,000 nets, which need more than 40 um of M4 and M6 at 70% use, so a 45 um spine leaves too little for the centre units' wiring and the supply via stacks.
      - medium
      - The spine is planned at 55 um and confirmed by a global route of the placed centre units with the bus before the outline is fixed.
-     - The spine's global route with its congestion map (run record ``r12_spine``), planned
+     - The spine's global route with its congestion map (run record ``r12_spine``). It overflows at 55 um with the top at 40,000 cells, so the spine height is still open.
    * - R13
      - The kit's technology LEF and the platform's RC settings give M8 and M9 no resistance, so the flow's own drop analysis stops (PSM-0021) or treats them as ideal.
      - medium
