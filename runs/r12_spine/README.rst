@@ -97,11 +97,98 @@ With the engine flow's abstract its placement had 74% more wirelength and 9,000 
 Its engine pins, spine height and fence shape all changed at once, so the cause is not isolated, and it is not taken as a result for 70 um.
 Its map is ``congestion_70um.png``.
 
+With the engine's own views
+---------------------------
+
+The check was repeated at 55 um with the routed engine's abstract and Liberty (``FLOW_VARIANT=real55``, record ``../cluster/placement.rst``), which also brought two placer settings and the scan chains.
+Only 119 units of overflow remained, against 2,551 with the stand-in:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1214181        319085           26.28%             1 /  0 / 41
+   M4             1164716        315372           27.08%             2 /  0 / 34
+   M6             1791118        155278            8.67%             2 /  0 / 44
+   Total          9704511       1137433           11.72%             5 /  0 / 119
+
+Of the 114 overflowing gcells, 108 lie at x = 250 to 253 um, on the east pass-through column, which stands inside the centre fence, and 5 on the west column at x = 128 um.
+The column holds 528 fixed flops, two or three to a row, and every one of them takes a net in and a net out on the horizontal layers where the fence's own logic also routes.
+Elsewhere the centre fence is at 70 to 100% use without overflow (``congestion_55um_views.png``).
+With the engine's pins in the middle of each engine's edge, the wiring also dropped from 999,945 to 760,230 um.
+
+.. image:: congestion_55um_views.png
+
+A spine height derived from the cut counts
+------------------------------------------
+
+The height was then derived from the stand-in run's cut counts, and only ``SPINE_HEIGHT`` was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Busiest cut at 55 um (centre), nets on M2, M4 and M6
+     - 1,594
+   * - Tracks across the 55 um spine on M2, M4 and M6
+     - 3,454, or 62.8 per um
+   * - Usable after the flow's 25% layer adjustment
+     - 47.1 per um
+   * - Height for the nets across the busiest cut
+     - 1,594 / 47.1 = 33.8 um
+   * - Centre units' cell area (fence at 55 um)
+     - 6,251 um²
+   * - Height for those cells along the 366.5 um spine at the fence's 55% density
+     - 6,251 / (0.55 x 366.5) = 31.0 um
+   * - Spine height
+     - 33.8 + 31.0 = 64.8, so 65 um
+
+The sum gives the through traffic tracks of its own and lets the centre logic keep the tracks over its own rows.
+The run (``make cluster-spine NUM_CORES=4 FLOW_VARIANT=real65 SPINE_HEIGHT=65``) gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 55 um, engine's views
+     - 65 um, engine's views
+   * - Centre fence
+     - 222.7 um wide
+     - 186.3 um wide
+   * - Placed HPWL
+     - 601,305 um
+     - 612,217 um
+   * - Routed wirelength
+     - 760,230 um
+     - 762,337 um
+   * - GRT overflow M2 / M4 / M6
+     - 41 / 34 / 44
+     - 33 / 266 / 214
+   * - GRT overflow, all layers
+     - 119
+     - 513
+   * - Nets across the cuts west of centre, centre, east of centre
+     - 1,089, 1,389, 810
+     - 1,080, 1,458, 807
+   * - Setup WNS, TNS at placement, slow corner
+     - -1,529 ps, -1,004 ns
+     - -1,368 ps, -1,008 ns
+
+The taller spine did not help.
+Of its 119 overflowing gcells, 118 lie at x = 125 to 129 um, on the west pass-through column, which the narrower fence (x = 97.1 to 283.4 um) still covers, and the east column at 251 um has one.
+The busiest cut carries 1,389 and 1,458 nets, 40% and 36% of the tracks, so the track count across the spine is not what binds.
+What binds is a pass-through column standing inside the centre fence, and the derivation, which spreads both loads evenly, cannot see it.
+
+.. image:: congestion_65um_views.png
+
 What follows
 ------------
 
-The spine stays at 55 um in ``flow/cluster/config.mk`` until a height is shown to route.
-The next runs repeat 55 um with the engine flow's abstract, so that only the engine changes, and then step the height with that abstract.
+The spine stays at 55 um in ``flow/cluster/config.mk``: it routes globally with 119 units of overflow, all at one pass-through column.
+The next change is to keep the pass-through columns out of the centre fence, or to spread each column over several sites, rather than to make the spine taller.
 A smaller dispatcher (the plan's 17,000 cells) would shrink the centre fence by about half and is the larger lever.
 
-Not checked here: detailed routing, the clock tree and scan enable wiring (left out of the route), the engine's real timing views, and the supply via stacks' share beyond what the router derates.
+Not checked here: detailed routing, the clock tree and scan enable wiring (left out of the route), and the supply via stacks' share beyond what the router derates.
+The runs with the engine's views time the engine by its Liberty, so every slack in them rests on that view.

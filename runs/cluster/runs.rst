@@ -1,0 +1,74 @@
+Top runs
+========
+
+Each run of the top's flow that decided something, in order.
+Setup and hold are in ps at placement, from the flow's own timer with ideal clocks, setup at the slow corner and hold the worst over the corners.
+Overflow is the global route of the spine check (``make cluster-spine``), and area is the standard cells' own, taps included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 8 9 7 9 6 9 12
+
+   * - Run
+     - Stage
+     - WNS
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Record
+   * - Stand-in views, 55 um spine
+     - global route
+     - -700
+     - -403
+     -
+     - 2,551
+     -
+     -
+     - ``../r12_spine/README.rst``
+   * - Stand-in abstract of the placed engine, 70 um spine
+     - global route
+     -
+     -
+     -
+     - 105,495
+     -
+     -
+     - ``../r12_spine/README.rst``
+   * - Engine's views, 55 um, default placer step
+     - global placement, stopped (GPL-0307)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``placement.rst``
+   * - Engine's views, 55 um, step 1.03
+     - global placement, stalled and stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``placement.rst``
+   * - Engine's views, 55 um, virtual timing repairs, scan stitched
+     - global route
+     - -1,529
+     - -1,004
+     - -4.3
+     - 119
+     -
+     - 8,966
+     - ``placement.rst``
+   * - The same at a 65 um spine
+     - global route
+     - -1,368
+     - -1,008
+     - -7.5
+     - see record
+     -
+     - 9,009
+     - ``../r12_spine/README.rst``
