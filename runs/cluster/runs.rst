@@ -68,7 +68,7 @@ Overflow is the global route of the spine check (``make cluster-spine``), and ar
      - -1,368
      - -1,008
      - -7.5
-     - see record
+     - 513
      -
      - 9,009
      - ``../r12_spine/README.rst``
