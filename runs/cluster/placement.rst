@@ -72,9 +72,6 @@ Results
    * - Unconstrained endpoints
      - 10,412 (open scan inputs)
      - 0
-   * - Run time, placement stages
-     - 26 min
-     - 11 min
 
 Note that the two setup figures are not a like-for-like comparison of the views.
 The stand-in run kept the buffers of timing-driven placement, which gave its worst paths buffer trees, and this run keeps none, so its long nets carry the chains of the slew repair instead.
