@@ -79,10 +79,11 @@ module pf_apb
     P_REQUEST
   } apb_state_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     C_IDLE,
     C_DECODE,
     C_EXECUTE,
+    C_ISSUE,
     C_ACK
   } core_state_t;
 
@@ -353,6 +354,11 @@ module pf_apb
           core_state <= C_EXECUTE;
         end
         C_EXECUTE: begin
+          core_state <= C_ISSUE;
+        end
+        // Hold the acknowledge until a table command is in the dispatcher's command register. A core
+        // reset that lands after that can no longer drop a write that the APB side saw acknowledged.
+        C_ISSUE: begin
           core_state <= C_ACK;
         end
         default: begin
