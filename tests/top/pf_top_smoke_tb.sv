@@ -142,6 +142,10 @@ module pf_top_smoke_tb;
   bit in_reset_window = 0;
   bit [527:0] ps_history [2];
 
+  // cand_ready settings, applied by the agent below
+  bit ready_level = 1'b1;
+  bit ready_random = 1'b0;
+
   // Queue a flow: its header, its beats (held back unless send_beats), and the records it owes
   task automatic add_flow(input bit [15:0] tag, input bit [7:0] proto, input bit [15:0] dport, input int length,
                           input bit send_beats, input bit [7:0] fill);
@@ -241,6 +245,10 @@ module pf_top_smoke_tb;
       pay_last <= beat_queue[0].last;
       pay_bytes <= beat_queue[0].bytes;
     end
+
+    // Drive cand_ready only here, at the edge that also samples it. A test that set it straight
+    // after its own clock wait raced the collector's register in the same time step.
+    cand_ready <= ready_random ? $urandom_range(99) < 60 : ready_level;
   end
 
   task automatic wait_cycles(input int count);
@@ -571,7 +579,7 @@ module pf_top_smoke_tb;
   task automatic test_tag_reuse();
     longint taken;
     reg_write(REG_RUN_EN, 32'h0000_00FF);
-    cand_ready = 1'b0;
+    ready_level = 1'b0;
     add_flow(16'h0777, 8'd6, 16'd80, 40, 1, 0);
     wait_cycles(300);
     taken = headers_taken;
@@ -582,7 +590,7 @@ module pf_top_smoke_tb;
       fail("tag reuse: headers behind the waiting one were taken");
     if (hdr_ready)
       fail("tag reuse: hdr_ready high while a header waits for its tag");
-    cand_ready = 1'b1;
+    ready_level = 1'b1;
     drain(20000, "tag reuse");
     note("tag reuse: old records first, new flow after its release");
   endtask
@@ -590,16 +598,9 @@ module pf_top_smoke_tb;
   task automatic test_random_ready();
     for (int i = 0; i < 60; i++)
       add_flow(16'h1000 + 16'(i), 8'($urandom_range(2) == 0 ? 6 : 17), 16'($urandom_range(2000)), $urandom_range(120, 1), 1, 0);
-    fork
-      begin
-        while (header_queue.size() > 0 || beat_queue.size() > 0 || owed_total() > 0) begin
-          @(posedge clk);
-          cand_ready <= $urandom_range(99) < 60;
-        end
-      end
-      drain(60000, "random ready");
-    join
-    cand_ready = 1'b1;
+    ready_random = 1'b1;
+    drain(60000, "random ready");
+    ready_random = 1'b0;
   endtask
 
   task automatic test_readback();
@@ -711,6 +712,49 @@ module pf_top_smoke_tb;
     note("APB reset: core registers kept");
   endtask
 
+  // Core reset across a table write: a write acknowledged without pslverr must be in the table.
+  // The reset moves in small steps past the command's path to the engines, and the APB clock
+  // slides against the core clock from one step to the next.
+  task automatic test_table_write_reset();
+    bit [63:0] value;
+    bit [31:0] unused;
+    bit [31:0] word;
+    bit err;
+    int acknowledged = 0;
+    int steps = 200;
+    reg_write(REG_RUN_EN, 0);
+    wait_idle(8'hFF);
+    for (int step = 0; step < steps; step++) begin
+      word = $urandom;
+      table_write(8'h08, TBL_RULE, 200, {32'd0, ~word});
+      reg_write(REG_TBL_WLO, word);
+
+      // start the reset a little later at every step
+      @(posedge pclk);
+      fork
+        apb_access(1, REG_TBL_CMD, 1, unused, err);
+        begin
+          #(10.0 + 0.08 * step);
+          rst_n = 1'b0;
+          #(RESET_NS);
+          rst_n = 1'b1;
+        end
+      join
+
+      // check the word once the registers answer again
+      wait_registers();
+      table_read(3, TBL_RULE, 200, value);
+      if (!err && value[31:0] != word)
+        fail($sformatf("table write reset: write acknowledged at step %0d, word holds %08h, written %08h", step, value[31:0], word));
+      if (value[31:0] != word && value[31:0] != ~word)
+        fail($sformatf("table write reset: word holds %08h at step %0d", value[31:0], step));
+      acknowledged += !err;
+    end
+    note($sformatf("table write reset: %0d of %0d writes hit by rst_n were acknowledged", acknowledged, steps));
+    if (acknowledged == 0 || acknowledged == steps)
+      fail("table write reset: the steps did not cross the acknowledge");
+  endtask
+
   // pready stays low during an APB reset
   always @(posedge pclk) begin
     if (!presetn && apb_pready)
@@ -751,6 +795,7 @@ module pf_top_smoke_tb;
     test_perf();
     test_core_reset();
     test_apb_reset();
+    test_table_write_reset();
 
     if (errors == 0)
       $display("BENCH PASS");
