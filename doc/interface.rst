@@ -160,6 +160,7 @@ Only the last beat of a flow may carry fewer than eight bytes, and ``pay_bytes``
 Each context buffers at most four beats that its engine has not yet walked, and an engine buffers at most 64 beats in all.
 A beat whose flow has no free buffer waits, and so does every beat behind it, with ``pay_ready`` low, until its engine has walked a whole beat and freed a buffer for it.
 A beat whose tag matches a header that is waiting for its tag to be released also waits, since it belongs to the new flow.
+Such a beat, and a beat without a free buffer, can already have been accepted at the port and wait in the cluster's four-beat input queue, and ``pay_ready`` falls once that queue is full.
 
 A beat whose tag is not live and is not held by a waiting header breaks these rules.
 It is accepted, discarded and counted in ``UNKNOWN_BEATS``, and ``ERROR.UNKNOWN`` is set.
