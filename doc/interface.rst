@@ -444,6 +444,7 @@ A reset of ``clk`` alone drops every flow and every record in the cluster, and `
 After ``rst_n`` rises, the logic leaves reset within six ``clk`` cycles, and the ready outputs rise no earlier than one cycle after it.
 An APB access that is in progress when the core logic enters reset completes with ``apb_pslverr`` high, unless the core had already acknowledged it; an acknowledged read returns its data.
 Accesses during the core reset, and until the APB side has seen it end, complete with ``apb_pslverr`` high.
+A table write that completes without ``apb_pslverr`` has reached the engines named in ``TBL_SEL``, and it stays in their tables across a later core reset.
 
 A reset of ``pclk`` alone ends the access in progress without completing it, and leaves the registers of the ``clk`` domain as they are.
 A write whose request had already reached the core domain is carried out once.

@@ -12,26 +12,26 @@ The top level is placed but not yet routed.
 
 **Status: not signed off.**
 The engine is routed to a DRC-clean GDS with its timing, layout and deck checks passing.
-The top level is placed only, misses setup by a wide margin, and its spine overflows at the planned height.
-Five of the eleven bench runs fail, which keeps coverage, mutants, gate-level simulation, power and IR drop from running at either level.
+The top level is placed only, against the routed engine's views, and misses setup by 1.5 ns in the dispatcher's flow-table lookup.
+All eleven bench runs pass and the sustained workload walks 8000 bytes per 1000 cycles, but coverage, gate-level simulation, power and IR drop have not been run on the current RTL.
 Every open item is listed in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Engine | Top | Run |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 943 ps | +24.8 ps setup, routed | -700 ps, placed, stand-in engine view (estimate) | `runs/engine/slew_hold.rst`, `runs/r12_spine/README.rst` |
+| Core clock, SS 0.63 V 100 C | 943 ps | +24.8 ps setup, routed | -1,529 ps, placed, ideal clocks, no repair | `runs/engine/slew_hold.rst`, `runs/cluster/placement.rst` |
 | Hold at FF | 0 ps (A0), 10 ps margin for B0 | +11.5 ps, routed | not routed | `runs/engine/slew_hold.rst` |
 | Data-net max transition | 160 ps (A0), 110 ps (B0) | 102.5 ps worst, routed | not routed | `runs/engine/slew_hold.rst` |
 | Clock skew | 100 ps through the hierarchy | 31 ps in the engine | no tree yet | `runs/engine/slew_hold.rst` |
 | Hold buffers | under 8% of cell area | 3.8% | not routed | `runs/engine/slew_hold.rst` |
 | SLVT share | at most 35% of cells | 8.8% placed | RVT and LVT only | `runs/engine/contexts.rst` |
 | Engine starting utilization | 53% | 53.1% | | `runs/engine/contexts.rst` |
-| Cells | 22,000 engine, 17,000 top | 18,116 synthesized (24 contexts) | 40,048 synthesized | `runs/engine/contexts.rst`, `runs/r12_spine/README.rst` |
-| Spine height | 55 um planned | | overflows at 55 um (2,551 global-route overflows) | `runs/r12_spine/README.rst` |
+| Cells | 22,000 engine, 17,000 top | 18,116 synthesized (24 contexts) | 40,048 synthesized, the dispatcher's 192-entry flow table 22,000 of them | `runs/engine/contexts.rst`, `runs/r12_spine/README.rst` |
+| Spine height | 55 um planned | | 119 global-route overflows at 55 um, on a pass-through column; 513 at 65 um | `runs/r12_spine/README.rst` |
 | B0 instances touched | at most 3% per level | 29 of 22,186 (0.13%) | not counted | `runs/engine/b0_count.rst` |
 | Static IR drop | 0.5% engine, 1.5% top | not run (no workload activity) | not run | |
-| Sustained walk rate | 8000 bytes per 1000 cycles | the workload run does not finish yet | | `signoff/pending` |
+| Sustained walk rate | 8000 bytes per 1000 cycles | 8000 (`+test=workload`, RTL) | | `signoff run --only bench` |
 
 SRAM timing rests on the kit's typical-only views, so every slack figure that passes through a macro is an estimate.
 
