@@ -1,0 +1,50 @@
+Runs
+====
+
+Each level keeps its own table of runs, one row for each run that decided something, failed ones too.
+The table below holds the latest run of each level and of the bench.
+Setup slack is at the slow corner and hold the worst over the corners, both in ps.
+Figures through a macro rest on the SRAMs' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 9 9 9 9 7 9 18
+
+   * - Level
+     - Stage reached
+     - WNS
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Record
+   * - ``pf_engine``
+     - GDS, sign-off of timing, layout, decks and logic
+     - +24.8
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 3,064
+     - ``engine/runs.rst``, ``engine/slew_hold.rst``
+   * - ``pf_cluster``
+     - global route, ideal clocks, no timing repair
+     - -1,529
+     - -1,004
+     - -4.3
+     - 119
+     -
+     - 8,966
+     - ``cluster/runs.rst``, ``cluster/placement.rst``
+   * - bench
+     - eleven runs on the RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``bench.rst``
+
+Other records: ``engine/contexts.rst`` holds the cell count at first synthesis and the choice of 24 contexts, ``engine/b0_count.rst`` the instances that revision B0 would touch, and ``r12_spine/README.rst`` the spine's global-route check.
