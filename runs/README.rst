@@ -48,3 +48,9 @@ Figures through a macro rest on the SRAMs' typical-only views and are estimates.
      - ``bench.rst``
 
 Other records: ``engine/contexts.rst`` holds the cell count at first synthesis and the choice of 24 contexts, ``engine/b0_count.rst`` the instances that revision B0 would touch, and ``r12_spine/README.rst`` the spine's global-route check.
+
+Own checks
+----------
+
+The floorplan and scan check (``flow/scripts/check_floorplan.tcl``, run by ``make ci``) passes on the placed engine and was seen to fail on two bad inputs: a copy of the placed database with node bank 0 turned to R0 (its keep-out strip and its orientation fail), and the top's flow settings given for the engine (``MAX_ROUTING_LAYER`` M7 against M5).
+The B0 count (``make engine-b0-count``) fails with a limit of 0.1% and on a missing SPEF, as ``engine/b0_count.rst`` records.
