@@ -45,7 +45,7 @@ Bench runs are named by their plusargs, and a run marked planned does not exist 
      - A flow alone is picked every fifth cycle, always in its S4 cycle. If S4 advanced the read pointer, P would read the old one and walk byte 0 again instead of byte 8.
      - high
      - P advances the word pointer, offset and byte count itself, and S4 writes only the state.
-     - ``+test=model`` (one flow alone and exactly five flows, each over 16 bytes), ``+test=random`` with seeds 1 and 2
+     - ``+test=flows`` (one flow alone and exactly five flows, each over 16 bytes), ``+test=model``, ``+test=random`` with seeds 1 and 2
    * - R7
      - After ``RUN_EN[3]`` is cleared, the fewest-busy rule still sends new headers to engine 3, so it never becomes idle and its flows without credit block the payload stream.
      - high
