@@ -42,7 +42,7 @@ Build output goes to `build/`, which you can make a link to a large disk.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks that run on every change (about 45 minutes, one at a time, since the flow's own makefile does not run in parallel under it): model tests, bench and mutants at both levels, the engine through global placement with its floorplan and scan check, and the early constraint checks of both levels |
+| `make ci` | the checks that run on every change (about 30 minutes, one at a time, since the flow's own makefile does not run in parallel under it): model tests, bench and mutants at both levels, the engine through global placement with its floorplan and scan check, and the early constraint checks of both levels |
 | `make engine-place` | engine synthesis, floorplan and global placement |
 | `make engine-cts engine-grt engine-route engine-finish` | engine clock tree, routing and GDS |
 | `make engine-views` | the engine's abstract LEF and Liberty views for the top |
