@@ -164,3 +164,49 @@ Its control survivors are the final-read wait counter and a transition-bank writ
 The ten branches left at the cluster level are the ``test_mode`` arms of the reset synchronizers, which the scan shift simulation drives and no functional run does.
 The cluster's survivors are a credit refill of five instead of four and a stuck credit bit for one context of one engine, a register-file write enable stuck high, which only writes free words, and ``assigned_q`` inverted in context 11 of engine 3.
 Gate-level simulation was not run on the new bench.
+
+Table run from a random start
+-----------------------------
+
+The gate-level check of the engine failed the tables run from random and all-ones starts, and passed it from all zeros.
+The RTL bench fails in the same way when you build it as sign-off does (Verilator with ``--x-initial unique``) and run it with ``+verilator+rand+reset+2``:
+
+.. code-block:: text
+
+   BENCH ERROR 84186 ns cycle 89275: a refused write reached engine 4
+   BENCH ERROR 84386 ns cycle 89487: a refused write reached engine 5
+   BENCH ERROR 87987 ns cycle 93305: a refused write reached engine 0
+   BENCH ERROR 88187 ns cycle 93517: readback after two reads is 2606655a
+
+The fault was in the bench.
+The refused-command checks drew their rule-list word from all 256, while the load writes only the words that walks read and a sample of 1 in 16.
+A word that was never written keeps the RAM's power-up contents, which match the bench's image only when that image is zero and the RAM starts from zeros.
+The checks now draw the word from those that the load wrote into every engine.
+No other run reads an unwritten word: the readback and multicast checks use loaded or sampled words, the write under traffic uses a word that walks read, and the core reset run writes its spare rule word before each read.
+
+Each of the eleven runs was then repeated on the RTL from four starts (``+verilator+rand+reset+2`` with seeds 1, 2 and 3, and ``+verilator+rand+reset+1``) and from the usual zero start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Tables run, random start, seed 1
+     - 4 errors
+     - passes
+   * - Runs passing from the five starts
+     - not run
+     - 55 of 55
+   * - Bench check, cluster (``rtl_simulation_s``)
+     - 15 of 15
+     - 15 of 15 (39.1 s)
+   * - Bench check, engine (``rtl_simulation_s``)
+     - 14 of 14
+     - 14 of 14 (37.8 s)
+   * - ``FIGURE bytes_per_kcycle``
+     - 8000
+     - 8000
+
+The random starts ran with ``+verilator+noassert``.
+The accounting assertions in the engine's match unit fire at the first clock edge, because the engine's registered copy of the reset is itself random until the synchronized reset reaches it, and they are not checked from a random start.

@@ -1430,12 +1430,18 @@ module pf_cluster_tb;
   endtask
 
   task automatic check_command_errors();
-    int word = $urandom_range(255);
+    int word;
     bit [63:0] value;
     bit [63:0] marker = {$urandom, $urandom};
     bit [31:0] status;
     bit err;
     pf_flow flow;
+
+    // Take a rule word that the load wrote into every engine. A word that was never written
+    // holds whatever the RAM powered up with, which no image can predict.
+    do
+      word = $urandom_range(255);
+    while (!word_used(TABLE_RULE, word) && !word_picked[TABLE_RULE][word]);
 
     // a good read first, so that refused commands have something to disturb
     table_read(2, TABLE_RULE, word, refused_probe);
