@@ -207,6 +207,9 @@ Each of the eleven runs was then repeated on the RTL from four starts (``+verila
    * - ``FIGURE bytes_per_kcycle``
      - 8000
      - 8000
+   * - Gate-level check of the engine, synthesized and final netlists
+     - 20 of 22 runs (tables fails at both)
+     - 22 of 22 runs, each from three random starts and all ones (410 s)
 
 The random starts ran with ``+verilator+noassert``.
 The accounting assertions in the engine's match unit fire at the first clock edge, because the engine's registered copy of the reset is itself random until the synchronized reset reaches it, and they are not checked from a random start.
