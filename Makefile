@@ -66,7 +66,8 @@ engine-views:
 	mkdir -p $(ENGINE_VIEWS)
 	for corner in slow fast typical; do \
 	  $(ENGINE_FLOW) CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' VIEWS_DIR=$(abspath $(ENGINE_VIEWS)) \
-	    RUN_SCRIPT=flow/engine/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner run || exit 1; \
+	    VIEWS_ODB=$(ENGINE_RESULTS)/6_final.odb VIEWS_SPEF=$(ENGINE_RESULTS)/6_final.spef VIEWS_SDC=constraints/pf_engine_views.sdc \
+	    RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner run || exit 1; \
 	done
 	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_VIEWS)/pf_engine.gds
 	cp $(ENGINE_RESULTS)/6_final.v $(ENGINE_VIEWS)/pf_engine.v
@@ -153,8 +154,48 @@ cluster-picture:
 	$(PYTHON_EXE) flow/cluster/picture.py $(CLUSTER_RESULTS)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  runs/cluster/pf_cluster.png
 
+# Hand-off views of the top, each corner's Liberty in a session of its own as for the engine
+CLUSTER_VIEWS = $(CLUSTER_WORK)/views/$(or $(FLOW_VARIANT),base)
+cluster-views:
+	mkdir -p $(CLUSTER_VIEWS)
+	for corner in slow fast typical; do \
+	  $(CLUSTER_FLOW) CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(ENGINE_VIEWS))/pf_engine_typical.lib' \
+	    VIEWS_DIR=$(abspath $(CLUSTER_VIEWS)) VIEWS_ODB=$(CLUSTER_RESULTS)/6_final.odb VIEWS_SPEF=$(CLUSTER_RESULTS)/6_final.spef \
+	    VIEWS_SDC=constraints/pf_cluster_views.sdc RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner run \
+	    || exit 1; \
+	done
+	cp $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_VIEWS)/pf_cluster.gds
+	cp $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_VIEWS)/pf_cluster.v
+	cp $(CLUSTER_RESULTS)/6_final.spef $(CLUSTER_VIEWS)/pf_cluster.spef
+	cp constraints/pf_cluster_func.sdc constraints/pf_cluster_shift.sdc constraints/pf_cluster_clock.sdc \
+	  constraints/pf_cluster_ports.sdc $(CLUSTER_VIEWS)/
+
 cluster-clean:
 	rm -rf $(CLUSTER_WORK)/results $(CLUSTER_WORK)/logs $(CLUSTER_WORK)/reports $(CLUSTER_WORK)/objects
+
+# ---------------------------------------------------------------------------
+# Sign-off from a clean checkout
+
+# The variant that signoff/pf_cluster.toml judges
+SIGNOFF_VARIANT ?= top3
+SIGNOFF_OUT = build/signoff
+
+.PHONY: signoff signoff-build signoff-run
+signoff: signoff-build signoff-run
+
+# Build both levels to GDS and their views, the engine first since the top reads its views
+signoff-build:
+	$(MAKE) --no-print-directory engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-finish
+	$(MAKE) --no-print-directory engine-views engine-b0-count engine-picture
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(SIGNOFF_VARIANT) cluster-synth cluster-floorplan cluster-place cluster-cts \
+	  cluster-grt cluster-route cluster-finish cluster-views cluster-picture
+
+# Run the sign-off command at each level, then the project's own checks
+signoff-run:
+	signoff run signoff/pf_engine.toml --out $(SIGNOFF_OUT)/pf_engine
+	signoff run signoff/pf_cluster.toml -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_OUT)/pf_cluster
+	$(MAKE) --no-print-directory checks-engine checks-engine-faults
+	$(MAKE) --no-print-directory checks-cluster CLUSTER_VARIANT=$(SIGNOFF_VARIANT)
 
 # ---------------------------------------------------------------------------
 # Continuous integration

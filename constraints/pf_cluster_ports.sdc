@@ -1,7 +1,10 @@
 # Cluster port budgets, resets and crossings
 
 # Drivers, loads and slew
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views leave out the driving cell, because write_timing_model would add its delay to every arc.
+if {![info exists timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 set_max_transition 160 [current_design]
 

@@ -411,11 +411,13 @@ The channels between engines are 12 um wide.
 
 .. code-block:: text
 
-   width  = 4 x 85 + 3 x 12 + 2 x 7   = 390 um
-   height = 2 x 175 + 55 + 2 x 5      = 415 um
+   width  = 4 x 82.62 + 3 x 12 + 0.2 + 2 x 7     = 380.7 um
+   height = 2 x 174.96 + 60 + 0.6 + 2 x 5        = 420.5 um
 
+The engine's outline is the routed engine's (82.62 by 174.96 um).
 The margins (7 um east and west, 5 um north and south) hold the edge rows and the pin access.
-The spine runs from y = 180 um to y = 235 um, and the centre channel between engines 1 and 2 spans x = 189 um to 201 um.
+The core is made 0.2 um wider and 0.6 um taller than the engine array, because the floorplan snaps it to whole sites and rows, and the engines then sit flush with its edges.
+The spine runs from y = 180.1 um to y = 240.3 um, and the centre channel between engines 1 and 2 spans x = 184.3 um to 196.3 um.
 The APB block sits at the spine's west end, and the header unit, dispatcher and collector at its centre, below the north centre channel.
 The top routes to M7.
 
@@ -445,7 +447,7 @@ The top routes to M7.
      - spine, M4 and M6
 
 The 12 um channel holds 250 tracks on M5 and 187 on M7, enough for its 130 pins.
-The 55 um spine holds 1,145 tracks on M4 and 859 on M6, enough for the 631 pins of the west edge.
+The 60 um spine holds 1,250 tracks on M4 and 937 on M6, enough for the 631 pins of the west edge.
 
 Spine height
 ~~~~~~~~~~~~
@@ -483,14 +485,18 @@ Below the power layers these are M2, M4 and M6, and in the spine M2 is taken up 
    together            36.5 tracks/um, 25.5 usable at 70%
    1,130 nets / 25.5   = 44 um
 
-The centre units' own wiring and the supply via stacks land on the same layers, so the spine is planned at 55 um.
-A global route of the placed centre units with the bus confirms this height before the outline is fixed, and its record is kept with the runs.
+The centre units' own wiring and the supply via stacks land on the same layers, so the spine was planned at 55 um.
+A global route of the placed centre units with the bus held 55 um once the pass-through columns stood outside the centre fence.
+The whole top, with its clock tree, hold buffers and the fanout trees that setup repair needs, did not: its centre units placed at 71% to 80% density, with about 21,000 buffers in the spine, and global routing kept 1,140 congested edges, every one of them horizontal.
+The spine is therefore 60 um, which gives its cut 9% more horizontal tracks, and the units' fences are sized at 45% of their synthesized area, which places them near 60% once the buffers are in.
 
 Pass-through bus
 ~~~~~~~~~~~~~~~~
 
-The 528-bit bus crosses in two register stages, of the three allowed, at about one third and two thirds of the width (x = 130 um and 260 um).
-Each of the three segments is then about 130 um long.
+The 528-bit bus crosses in two register stages, of the three allowed.
+Each stage is a narrow column of flops outside the centre fence, the first between the APB block and the fence (x = 31 um) and the second between the fence and the east edge (x = 358 um), and each bit keeps the row of its pins so that the bus runs straight.
+Columns inside the fence, at one third and two thirds of the width, took the tracks that the centre units route on, and global routing overflowed there.
+The middle segment is then about 330 um long, and the edge segments about 25 um each.
 The two edge segments have 943 - 330 - 28 = 585 ps inside the cluster, and the middle one a whole period less uncertainty.
 Two stages give the latency of two cycles that *Cluster interface* states, and keep the 1,056 flops out of the crowded centre.
 

@@ -52,7 +52,9 @@ export ADDER_MAP_FILE =
 ENGINE_LEF_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(ENGINE_VIEWS)/pf_engine.lef 2>/dev/null)
 export ENGINE_SIZE ?= $(or $(ENGINE_LEF_SIZE),85.05 174.96)
 export CHANNEL_WIDTH = 12
-export SPINE_HEIGHT ?= 55
+# The spine was planned at 55 um. With the gain trees and repair, the centre units placed at 71 to 80% density there
+# and global routing kept 1,140 congested edges, all horizontal, so it is 60 um.
+export SPINE_HEIGHT ?= 60
 export EDGE_MARGIN = 7 5
 CORE_WIDTH := $(shell awk 'BEGIN { split("$(ENGINE_SIZE)", e, " "); print 4 * e[1] + 3 * $(CHANNEL_WIDTH) + 0.2 }')
 CORE_HEIGHT := $(shell awk 'BEGIN { split("$(ENGINE_SIZE)", e, " "); print 2 * e[2] + $(SPINE_HEIGHT) + 0.6 }')
@@ -102,7 +104,9 @@ export PLACE_REPAIR_ROUNDS ?= 2
 # placement optimizer after legalization ignores fences, so it is left out.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {50 50}
 export ENABLE_DPO = 0
-export UNIT_DENSITY = 0.55
+# Fences are sized on the synthesized area, and resize and repair add about a third to it in the spine
+# (21,000 buffers, 3,100 um2), so 0.45 there ends near 0.6 once placed.
+export UNIT_DENSITY = 0.45
 
 # Clock tree
 # BUFx12 with M5 wire estimates, as in the engine. The engines' clock pins are taken off for the build and hung on
