@@ -213,3 +213,74 @@ Each of the eleven runs was then repeated on the RTL from four starts (``+verila
 
 The random starts ran with ``+verilator+noassert``.
 The accounting assertions in the engine's match unit fire at the first clock edge, because the engine's registered copy of the reset is itself random until the synchronized reset reaches it, and they are not checked from a random start.
+
+Stalled beats and payload credits
+---------------------------------
+
+The bench broke the valid and ready rule on its own payload port.
+Verilator 5.046 compiled the agent's test ``beat_flow != null || beat_raw`` as a test of ``beat_raw`` alone (the generated C++ holds no trace of the handle), so a beat that the cluster had stalled was replaced by the next one at the following edge.
+The same fault dropped ``header_flow == null`` from the test that decides when the traffic has drained, so a drain could end with a header still on offer.
+A new check in every run compares the beat on offer with the one that was stalled at the previous edge.
+On the old drive it fails every traffic run:
+
+.. code-block:: text
+
+   BENCH ERROR 25144 ns cycle 26664: bench fault: beat of flow 49f3 changed while pay_ready was low (now valid 1, flow 3245)
+   BENCH ERROR 28197 ns cycle 29901: 980 beats changed before they were taken
+
+The agent now marks a header and a beat on offer with flags of its own and tests no flow handle against ``null`` in a compound condition, which the generated code confirms.
+
+The burst run had passed for the wrong reason.
+Its burst count fell on every stalled cycle, so the eight beats were not back to back, and the 500 cycles after them carried 500 beats.
+With the beat held, the burst's last four beats wait in the input queue for their credits, one walk of eight bytes each, and the first 250 cycles after the burst carry 55 beats.
+The 500 cycles after the burst then carried 278 beats, fewer than the 350 that the run asked for, and 305 with the burst flow held back, since the window began inside the stall.
+Round robin gives the burst flow a beat exactly as fast as its engine walks one, so the flow stays four beats ahead and stalls the stream on each of its turns, which is outside the input condition for the rated throughput.
+The flow now sits out while the stream recovers, and the 500 cycles that follow the first 250 must carry at least 450 beats (500 measured).
+
+The burst run also gained a test of every context's credits and of every engine's full payload pool, and it loads ``dense`` to pay for it.
+Each of the 192 contexts takes five beats straight after each other with eight beats of other flows behind them, and the thirteen beats must take at least 36 cycles (49 at the least on the RTL).
+Then each engine in turn takes four more beats for every context, which keeps its pool full for up to 484 cycles while the next beat waits.
+With ``base`` tables and random payload, an overwritten buffer word seldom changed a record, so these beats are dense with matches.
+Both parts were tried on the mutated top before the full check:
+
+.. code-block:: text
+
+   mutant 26 test=burst: BENCH ERROR 23305 ns cycle 24713: burst: context 20 of engine 2 took thirteen beats in 12 cycles, so its fifth beat did not wait for a credit
+   mutant 18 test=burst: BENCH ERROR 29900 ns cycle 31707: record rule 214 flow 0d0a offset 108: expected rule 216 offset 109 next, and it is owed nowhere
+
+The first is a credit bit of engine 2 context 20 inverted, which never lets the count run out.
+The second is the payload buffer's write enable stuck high in engine 5, which writes the waiting beat over word 0 while the pool is full.
+A credit refill of five, which an earlier draw left as a survivor, breaks the same fifth-beat rule but was not in this draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Beats changed while stalled (workload, random seed 1, flows, burst)
+     - 603, 5,608, 4,494, 980
+     - 0 in every run
+   * - Burst run, beats in the 500 cycles judged after the burst
+     - 500 (beats not held)
+     - 500, from 250 cycles after the burst
+   * - Runs passing from the five starts (random seeds 1 to 3, all ones, zeros)
+     - 55 of 55
+     - 55 of 55
+   * - Simulated time, all runs (burst run)
+     - 407 us (28 us)
+     - 409 us (33 us)
+   * - ``rtl_simulation_s``, cluster and engine
+     - 39.1 s and 37.8 s
+     - 40.6 s and 48.4 s
+   * - Mutants at the top, all modules and control logic
+     - 27 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+The run times rest on a machine that carried other jobs, and they moved by up to 3 s for a single run between two checks of the same bench.
+The burst run itself took 2.96 s before and 2.85 s after at the top, so the rise to 40.6 s and 48.4 s is load, but neither figure is under the 40 s aim.
+Two survivors remain.
+``assigned_q`` inverted in context 11 of engine 3 makes the flag toggle every cycle, so the context is eligible and counted as holding data only every other cycle.
+Records are unchanged, and only the saturated-cycle count moves, while engine 3 has exactly five contexts with data and context 11 is one of them, which no run sets up.
+``offset_q`` bit 12 stuck at 0 in context 6 of engine 2 needs a flow of more than 4,096 bytes in that context.
+The engine's own assertions were switched off (``+verilator+noassert``) in the runs from random starts, as described above.

@@ -33,6 +33,7 @@ module pf_cluster_tb;
   localparam int ORDER_ROUND = 0;
   localparam int ORDER_RANDOM = 1;
   localparam int ORDER_BURST = 2;
+  localparam int ORDER_PLAN = 3;
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_HELD = 2;
@@ -193,6 +194,12 @@ module pf_cluster_tb;
   pf_flow header_flow;
   pf_flow beat_flow;
   bit beat_raw;
+
+  // A header or beat on offer has its own flag. Verilator 5.046 drops a comparison of a class
+  // handle with null from some compound conditions: (beat_flow != null || beat_raw) became a test
+  // of beat_raw alone, so a stalled beat was replaced by the next one.
+  bit header_held = 0;
+  bit beat_held = 0;
   int flow_count = 0;
 
   typedef struct {
@@ -214,6 +221,7 @@ module pf_cluster_tb;
   int beat_order = ORDER_ROUND;
   pf_flow burst_flow;
   int burst_left = 0;
+  pf_flow beat_plan[$];
   int ready_mode = READY_HIGH;
   int ready_pct = 100;
   bit ready_held = 1;
@@ -326,11 +334,11 @@ module pf_cluster_tb;
   endfunction
 
   function automatic int open_count();
-    return open_flows.size() + (header_flow != null ? 1 : 0);
+    return open_flows.size() + int'(header_held);
   endfunction
 
   function automatic bit traffic_done();
-    return waiting.size() == 0 && header_flow == null && open_flows.size() == 0 && raw_beats.size() == 0 && beat_flow == null && !beat_raw;
+    return waiting.size() == 0 && !header_held && open_flows.size() == 0 && raw_beats.size() == 0 && !beat_held && !beat_raw;
   endfunction
 
   // Check one record against the flow that owes it
@@ -385,6 +393,7 @@ module pf_cluster_tb;
     if (header_flow.beats > 0)
       open_flows.push_back(header_flow);
     header_flow = null;
+    header_held = 0;
   endfunction
 
   function automatic void take_beat();
@@ -420,6 +429,7 @@ module pf_cluster_tb;
       end
     end
     beat_flow = null;
+    beat_held = 0;
   endfunction
 
   // Drop every flow inside the cluster, as a core reset does
@@ -430,8 +440,10 @@ module pf_cluster_tb;
     open_flows.delete();
     burst_flow = null;
     burst_left = 0;
-    if (beat_flow != null) begin
+    beat_plan.delete();
+    if (beat_held) begin
       beat_flow = null;
+      beat_held = 0;
       beat_raw = 1;
     end
     unknown_expected = 0;
@@ -439,7 +451,7 @@ module pf_cluster_tb;
   endfunction
 
   task automatic drive_header();
-    if (header_flow != null)
+    if (header_held)
       return;
     hdr_valid <= 0;
     if (!traffic_on || hold_headers || waiting.size() == 0)
@@ -451,6 +463,7 @@ module pf_cluster_tb;
     if (tag_open(waiting[0].tag))
       return;
     header_flow = waiting.pop_front();
+    header_held = 1;
     hdr_valid <= 1;
     hdr_flow <= header_flow.tag;
     hdr_proto <= header_flow.proto;
@@ -466,6 +479,7 @@ module pf_cluster_tb;
       for (int i = flow.data.size() % 8; i < 8; i++)
         word[8*i +: 8] = 8'($urandom);
     beat_flow = flow;
+    beat_held = 1;
     pay_valid <= 1;
     pay_flow <= flow.tag;
     pay_data <= word;
@@ -473,32 +487,19 @@ module pf_cluster_tb;
     pay_bytes <= last ? flow.beat_bytes(n) : 3'($urandom);
   endtask
 
-  task automatic drive_beat();
+  // Pick the next beat to offer, or none
+  function automatic pf_flow pick_beat();
     pf_flow choice;
-    if (beat_flow != null || beat_raw)
-      return;
-    pay_valid <= 0;
-    if (!traffic_on || hold_beats)
-      return;
-    if (beat_gap > 0 && $urandom_range(99) < beat_gap)
-      return;
-    if (raw_beats.size() > 0) begin
-      raw_beat_t raw = raw_beats.pop_front();
-      beat_raw = 1;
-      pay_valid <= 1;
-      pay_flow <= raw.tag;
-      pay_data <= raw.data;
-      pay_last <= raw.last;
-      pay_bytes <= raw.count;
-      return;
-    end
-    if (open_flows.size() == 0)
-      return;
     if (beat_order == ORDER_BURST && burst_flow != null && burst_left > 0)
       if (burst_flow.accepted && !burst_flow.complete())
         choice = burst_flow;
     if (choice != null) begin
       burst_left--;
+    end else if (beat_order == ORDER_PLAN) begin
+      if (beat_plan.size() > 0)
+        choice = beat_plan.pop_front();
+    end else if (open_flows.size() == 0) begin
+      choice = null;
     end else if (beat_order == ORDER_RANDOM) begin
       choice = open_flows[$urandom_range(open_flows.size() - 1)];
     end else begin
@@ -509,10 +510,32 @@ module pf_cluster_tb;
         round_robin++;
       end
     end
-    if (choice == null)
-      return;
-    if (choice.beats_sent < choice.beat_limit)
-      present_beat(choice);
+    if (choice != null && choice.beats_sent >= choice.beat_limit)
+      choice = null;
+    return choice;
+  endfunction
+
+  // keep a beat on offer until it is taken
+  task automatic drive_beat();
+    pf_flow choice;
+    if (!beat_held && !beat_raw) begin
+      pay_valid <= 0;
+      if (traffic_on && !hold_beats && !(beat_gap > 0 && $urandom_range(99) < beat_gap)) begin
+        if (raw_beats.size() > 0) begin
+          raw_beat_t raw = raw_beats.pop_front();
+          beat_raw = 1;
+          pay_valid <= 1;
+          pay_flow <= raw.tag;
+          pay_data <= raw.data;
+          pay_last <= raw.last;
+          pay_bytes <= raw.count;
+        end else begin
+          choice = pick_beat();
+          if (choice != null)
+            present_beat(choice);
+        end
+      end
+    end
   endtask
 
   task automatic drive_ready();
@@ -542,6 +565,23 @@ module pf_cluster_tb;
     ps_edges++;
   endfunction
 
+  // A beat on offer must stay unchanged until it is taken
+  bit beat_stalled = 0;
+  bit [83:0] stalled_beat;
+  longint beat_changes = 0;
+
+  function automatic void check_beat_held();
+    bit [83:0] offered = {pay_flow, pay_last, pay_bytes, pay_data};
+    if (beat_stalled && (!pay_valid || offered != stalled_beat)) begin
+      beat_changes++;
+      if (beat_changes <= 3)
+        fail($sformatf("bench fault: beat of flow %04h changed while pay_ready was low (now valid %0d, flow %04h)", stalled_beat[83:68],
+                       pay_valid, pay_flow));
+    end
+    beat_stalled = pay_valid && !pay_ready;
+    stalled_beat = offered;
+  endfunction
+
   always @(posedge clk) begin
     cycle++;
     check_passthrough();
@@ -551,6 +591,7 @@ module pf_cluster_tb;
     end else if (!rst_n) begin
       reset_edges++;
       release_edges = 0;
+      beat_stalled = 0;
       if (reset_edges <= 4) begin
         // Records may still leave until the logic enters reset, and transfers in are taken and
         // dropped. In the power-up reset the logic starts from any state, so its records are ignored.
@@ -558,10 +599,12 @@ module pf_cluster_tb;
           take_record(cand_data);
         if (hdr_valid && hdr_ready) begin
           header_flow = null;
+          header_held = 0;
           hdr_valid <= 0;
         end
         if (pay_valid && pay_ready) begin
           beat_flow = null;
+          beat_held = 0;
           beat_raw = 0;
           pay_valid <= 0;
         end
@@ -576,6 +619,7 @@ module pf_cluster_tb;
         fail($sformatf("hdr_ready %0d pay_ready %0d at edge %0d of a core reset", hdr_ready, pay_ready, reset_edges));
       drive_ready();
     end else begin
+      check_beat_held();
       if (reset_edges > 0)
         release_edges = 0;
       reset_edges = 0;
@@ -945,7 +989,7 @@ module pf_cluster_tb;
           owed += live[i].owed.size();
         fail($sformatf("%s: not drained after %0d cycles: %0d flows waiting, %0d open, %0d live, %0d records owed, header %s, pay_ready %0d, hdr_ready %0d",
                        what, limit, waiting.size(), open_flows.size(), live.size(), owed,
-                       header_flow == null ? "idle" : "waiting", pay_ready, hdr_ready));
+                       header_held ? "waiting" : "idle", pay_ready, hdr_ready));
         foreach (live[i])
           if (i < 4)
             $display("  flow %04h: %0d of %0d beats, %0d records owed, first owed rule %0d offset %0d", live[i].tag, live[i].beats_sent,
@@ -963,10 +1007,10 @@ module pf_cluster_tb;
   // a run need not wait for long flows to finish
   function automatic void cut_flows();
     pf_flow flows[$] = {open_flows, waiting};
-    if (header_flow != null)
+    if (header_held)
       flows.push_back(header_flow);
     foreach (flows[i]) begin
-      int keep = 8 * (flows[i].beats_sent + (flows[i] == beat_flow ? 2 : 1));
+      int keep = 8 * (flows[i].beats_sent + (beat_held && flows[i] == beat_flow ? 2 : 1));
       if (keep < flows[i].data.size())
         flows[i].set_data(flows[i].data[0:keep-1]);
     end
@@ -1893,7 +1937,7 @@ module pf_cluster_tb;
     hold_beats = 1;
     for (int i = 0; i < CONTEXTS; i++)
       queue_flow(new_flow(160, 300));
-    while (!(waiting.size() == 0 && header_flow == null))
+    while (!(waiting.size() == 0 && !header_held))
       @(posedge clk);
     hold_beats = 0;
     drain(20000, "every context of engine 0");
@@ -2009,11 +2053,86 @@ module pf_cluster_tb;
   // ---------------------------------------------------------------
   // One flow far ahead of its walk
 
+  // One flow in every context of every engine, then five beats of each in turn straight after its
+  // header and eight beats of other flows behind them. A context holds at most four beats that its
+  // engine has not walked, and a beat takes eight visits five cycles apart, so the fifth beat waits
+  // and the thirteen beats take at least 36 cycles to go in.
+  task automatic check_context_credits();
+    pf_flow crowd[$];
+    pf_flow flow;
+    int total = 8 * CONTEXTS;
+    longint shortest = 1 << 30;
+    longint start;
+    longint first;
+    longint spread;
+
+    // headers first, so that flow i lands in context i / 8 of engine i % 8
+    hold_beats = 1;
+    max_open = total;
+    ready_mode = READY_HIGH;
+    for (int i = 0; i < total; i++) begin
+      byte unsigned head[$];
+      flow = new_flow(104, 200);
+      head = flow.data;
+      // Fill the four beats that meet a full pool with matches, so that a word overwritten there shows.
+      fill_payload(flow, $urandom_range(32, 25), 400);
+      flow.set_data({head, flow.data});
+      crowd.push_back(flow);
+      queue_flow(flow);
+    end
+    start = cycle;
+    while (open_flows.size() < total) begin
+      @(posedge clk);
+      if (cycle - start > 5000)
+        fatal($sformatf("burst: only %0d of %0d headers went in with every context free", open_flows.size(), total));
+    end
+    progress($sformatf("burst: %0d headers in, one in every context", total));
+
+    // Take fillers from flows at least eleven turns away from their own, whose buffers are empty.
+    beat_order = ORDER_PLAN;
+    hold_beats = 0;
+    for (int k = 0; k < total; k++) begin
+      start = beats_taken;
+      for (int i = 0; i < 5; i++)
+        beat_plan.push_back(crowd[k]);
+      for (int j = 0; j < 8; j++)
+        beat_plan.push_back(crowd[(k + 97 + 12 * j) % total]);
+      first = -1;
+      spread = cycle;
+      while (beats_taken < start + 13) begin
+        @(posedge clk);
+        if (first < 0 && beats_taken > start)
+          first = cycle;
+        if (cycle - spread > 2000)
+          fatal($sformatf("burst: %0d of 13 beats of turn %0d went in after 2000 cycles", beats_taken - start, k));
+      end
+      spread = cycle - first;
+      if (spread < shortest)
+        shortest = spread;
+      if (spread < 36)
+        fail($sformatf("burst: context %0d of engine %0d took thirteen beats in %0d cycles, so its fifth beat did not wait for a credit",
+                       k / 8, k % 8, spread));
+    end
+    progress($sformatf("burst: five beats for each of %0d contexts, thirteen beats in at least %0d cycles", total, shortest));
+
+    // Send four more beats to every context of one engine before the next, so that 96 beats meet
+    // a pool of 64 words and the pool stays full while its head beat waits.
+    for (int e = 0; e < 8; e++)
+      for (int round = 0; round < 4; round++)
+        for (int c = 0; c < CONTEXTS; c++)
+          beat_plan.push_back(crowd[8 * c + e]);
+    pay_stall_longest = 0;
+    drain(40000, "every pool full");
+    progress($sformatf("burst: every payload pool filled in turn, pay_ready low for up to %0d cycles", pay_stall_longest));
+    beat_order = ORDER_ROUND;
+    max_open = 1000;
+  endtask
+
   task automatic test_burst();
     pf_flow flow;
     int start;
     longint previous;
-    bring_up("base");
+    bring_up("dense");
     for (int i = 0; i < 40; i++)
       queue_flow(new_flow(8 * $urandom_range(200, 100), 8));
     max_open = 40;
@@ -2040,11 +2159,21 @@ module pf_cluster_tb;
     progress($sformatf("burst: eight beats of flow %04h stalled the payload for up to %0d cycles", flow.tag, pay_stall_longest));
     if (pay_stall_longest < 16)
       fail($sformatf("burst: pay_ready fell for only %0d cycles in a burst of eight beats", pay_stall_longest));
+
+    // Hold the flow back while the stream recovers. Round robin gives it a beat exactly as fast as
+    // its engine walks one, so it would stay four beats ahead and stall the stream on every turn.
+    // Its last four beats wait in the input queue for credits, one walk of eight bytes each, so
+    // the stream is judged from 250 cycles after the burst.
+    flow.beat_limit = flow.beats_sent;
+    previous = beats_taken;
+    wait_cycles(250);
+    progress($sformatf("burst: %0d beats in the 250 cycles after the burst", beats_taken - previous));
     previous = beats_taken;
     wait_cycles(500);
-    progress($sformatf("burst: %0d beats in the 500 cycles after the burst", beats_taken - previous));
-    if (beats_taken - previous < 350)
-      fail($sformatf("burst: only %0d beats in the 500 cycles after the burst", beats_taken - previous));
+    flow.beat_limit = 1 << 30;
+    progress($sformatf("burst: %0d beats in the 500 cycles that follow", beats_taken - previous));
+    if (beats_taken - previous < 450)
+      fail($sformatf("burst: only %0d beats in 500 cycles once the burst's credits had returned", beats_taken - previous));
     cut_flows();
     drain(20000, "burst beside traffic");
 
@@ -2056,6 +2185,7 @@ module pf_cluster_tb;
     progress($sformatf("burst: a lone flow stalled the payload for up to %0d cycles", pay_stall_longest));
     if (pay_stall_longest < 20)
       fail($sformatf("burst: a lone flow of 25 beats stalled pay_ready for only %0d cycles", pay_stall_longest));
+    check_context_credits();
     check_quiet("burst");
   endtask
 
@@ -2117,7 +2247,7 @@ module pf_cluster_tb;
     wait_cycles($urandom_range(2000, 800));
     #($urandom_range(900) / 1000.0);
     auto_flows = 0;
-    if (header_flow == null || !pay_valid)
+    if (!header_held || !pay_valid)
       progress("note: reset lands with no header or beat on offer");
     progress($sformatf("reset_core: rst_n low for %.3f ns with %0d flows live", reset_min_ns, live.size()));
     if (!pay_valid)
@@ -2134,7 +2264,7 @@ module pf_cluster_tb;
     else
       progress("reset_core: APB write in the first cycle after the reset carried out");
     wait_registers(60);
-    while (!(!beat_raw && beat_flow == null))
+    while (beat_raw || beat_held)
       @(posedge clk);
     reg_expect(REG_ROOT + 12'd4, {22'd0, root_of[1]}, "ROOT_1 after the first access");
     reg_write(REG_ROOT + 12'd4, 0);
@@ -2349,7 +2479,9 @@ module pf_cluster_tb;
     scan_en = 0;
     scan_in = 0;
     header_flow = null;
+    header_held = 0;
     beat_flow = null;
+    beat_held = 0;
     beat_raw = 0;
     foreach (tag_used[i])
       tag_used[i] = 0;
@@ -2396,6 +2528,8 @@ module pf_cluster_tb;
                        beats_taken, records_taken, apb_accesses, cycle));
     if (ps_mismatches > 0)
       fail($sformatf("%0d pass-through mismatches", ps_mismatches));
+    if (beat_changes > 0)
+      fail($sformatf("%0d beats changed before they were taken", beat_changes));
     if (errors > 0)
       $display("BENCH FAIL %0d errors", errors);
     else
