@@ -272,13 +272,16 @@ A credit refill of five, which an earlier draw left as a survivor, breaks the sa
      - 409 us (33 us)
    * - ``rtl_simulation_s``, cluster and engine
      - 39.1 s and 37.8 s
-     - 40.6 s and 48.4 s
+     - 40.6 s (48.0 s on a second check) and 48.4 s
+   * - Gate-level check of the engine
+     - 22 of 22 runs
+     - 22 of 22 runs (466 s)
    * - Mutants at the top, all modules and control logic
      - 27 of 30, 19 of 20
      - 29 of 30, 19 of 20
 
-The run times rest on a machine that carried other jobs, and they moved by up to 3 s for a single run between two checks of the same bench.
-The burst run itself took 2.96 s before and 2.85 s after at the top, so the rise to 40.6 s and 48.4 s is load, but neither figure is under the 40 s aim.
+The run times rest on a machine that carried other jobs, and they moved by up to 3 s for a single run between two checks of the same bench (the workload run of the older bench took 4.0 s and 5.4 s in two runs straight after each other).
+The simulated time grew by 2 us in all, and the burst run took 2.96 s before and 2.85 s after at the top, so most of the rise is load, but no check of the final bench came in under the 40 s aim.
 Two survivors remain.
 ``assigned_q`` inverted in context 11 of engine 3 makes the flag toggle every cycle, so the context is eligible and counted as holding data only every other cycle.
 Records are unchanged, and only the saturated-cycle count moves, while engine 3 has exactly five contexts with data and context 11 is one of them, which no run sets up.
