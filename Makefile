@@ -92,7 +92,7 @@ CLUSTER_FLOW = $(ORFS) DESIGN_CONFIG=flow/cluster/config.mk WORK_HOME=$(CLUSTER_
 CLUSTER_RESULTS = $(CLUSTER_WORK)/results/asap7/pf_cluster/$(or $(FLOW_VARIANT),base)
 
 .PHONY: cluster-synth cluster-netlist cluster-floorplan cluster-place cluster-place-report cluster-spine cluster-cts \
-  cluster-grt cluster-route cluster-finish cluster-final-report cluster-picture cluster-clean
+  cluster-grt cluster-route cluster-eco cluster-finish cluster-final-report cluster-picture cluster-views cluster-clean
 # Without the engine's views, synthesis reads a copy of the engine's module header alone as a black box. Its
 # parameter is left out, as in the engine's Liberty, or the netlist would carry it on every engine instance. The
 # hierarchy pass needs a gate cost for every black box, and the engine adds none to the top's own units.
@@ -139,6 +139,10 @@ cluster-grt:
 cluster-route:
 	$(CLUSTER_FLOW) route
 
+# Closure ECO on the routed top, written as the fill stage's database so that cluster-finish takes it up
+cluster-eco:
+	$(CLUSTER_FLOW) RUN_SCRIPT=flow/cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+
 # Fill, final report with extraction and drop, the merged GDS, then setup and hold from the SPEF at each corner
 cluster-finish:
 	$(CLUSTER_FLOW) finish
@@ -177,7 +181,7 @@ cluster-clean:
 # Sign-off from a clean checkout
 
 # The variant that signoff/pf_cluster.toml judges
-SIGNOFF_VARIANT ?= top3
+SIGNOFF_VARIANT ?= top3g
 SIGNOFF_OUT = build/signoff
 
 .PHONY: signoff signoff-build signoff-run
@@ -188,7 +192,7 @@ signoff-build:
 	$(MAKE) --no-print-directory engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-finish
 	$(MAKE) --no-print-directory engine-views engine-b0-count engine-picture
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(SIGNOFF_VARIANT) cluster-synth cluster-floorplan cluster-place cluster-cts \
-	  cluster-grt cluster-route cluster-finish cluster-views cluster-picture
+	  cluster-grt cluster-route cluster-eco cluster-finish cluster-views cluster-picture
 
 # Run the sign-off command at each level, then the project's own checks
 signoff-run:

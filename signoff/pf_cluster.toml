@@ -5,7 +5,7 @@ patience = 4
 
 # The flow's variant (FLOW_VARIANT) whose routed top is judged; -D variant=NAME picks another
 [vars]
-variant = "top3"
+variant = "top3g"
 
 [files]
 synth = "build/cluster/results/asap7/pf_cluster/$variant/1_2_yosys.v"

@@ -124,9 +124,20 @@ export CTS_REPAIR_ITERATIONS ?= 100
 # detailed routing. Its repair works on the global route's parasitics: without it, candidate outputs reached 341 ps
 # of slew and hold fell to -40 ps. The setup repair there has no cap of its own, so it takes the worst 5% of the
 # failing endpoints only.
-export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/fence_legalize.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/grt_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export TNS_END_PERCENT = 5
+
+# Closure ECO on the routed top (make cluster-eco): head_valid is clocked one level higher in the register tree,
+# and the head_ok registers of the tables whose paths from it fail get a buffer in their clock pin
+export ECO_EARLY_REGISTERS = u_dispatch/head_valid*
+export ECO_CLOCK_LEVELS = 1
+export ECO_LATE_REGISTERS = u_dispatch/gen_engine?2?.u_table/head_ok* u_dispatch/gen_engine?3?.u_table/head_ok* \
+  u_dispatch/gen_engine?6?.u_table/head_ok* u_dispatch/gen_engine?7?.u_table/head_ok*
+export ECO_LATE_CELL = BUFx2_ASAP7_75t_R
+# Output nets longer than this get repeaters along the channel
+export ECO_PORT_SPAN = 60
+export ECO_PORT_CELL = BUFx4f_ASAP7_75t_R
 
 # Finishing: the engine's layout goes into the merged GDS, with the empty SRAM cells that it holds
 export ADDITIONAL_GDS = $(wildcard $(ENGINE_VIEWS)/pf_engine.gds)

@@ -1,0 +1,170 @@
+# Closure ECO on the routed top
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set routed [expr {![info exists ::env(ECO_PLACED_ONLY)] || !$::env(ECO_PLACED_ONLY)}]
+
+# Extract the routed wires
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+} else {
+  estimate_parasitics -placement
+}
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -to [get_cells u_dispatch/gen_engine*.u_table/head_ok*] -group_path_count 8 -format end
+
+# Keep every cell in place but the new ones
+remove_fillers
+if {$routed} {
+  global_route -start_incremental
+}
+set old_cells {}
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] 1
+}
+
+# Launch head_valid from higher up the register tree
+# Its paths into the eight tables' head_ok registers are the only setup misses, and most of their loss is the
+# 76 ps by which head_valid's leaf clocks after theirs. head_valid itself has about 280 ps of setup slack, so its
+# clock pin moves up ECO_CLOCK_LEVELS levels of the tree, and the hold that it loses at its own inputs is repaired
+# below.
+set touched {}
+foreach pattern [split $::env(ECO_EARLY_REGISTERS)] {
+  foreach cell [get_cells $pattern] {
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set leaf_net [get_nets -of_objects $clock_pin]
+    set branch_net $leaf_net
+    for {set level 0} {$level < $::env(ECO_CLOCK_LEVELS)} {incr level} {
+      set buffer [get_cells -of_objects [get_pins -of_objects $branch_net -filter "direction == output"]]
+      set branch_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+    }
+    disconnect_pin $leaf_net $clock_pin
+    connect_pin $branch_net $clock_pin
+    foreach net [list $leaf_net $branch_net] {
+      dict set touched [get_full_name $net] [sta::sta_to_db_net $net]
+    }
+    puts "eco: [get_full_name $cell] moved from [get_full_name $leaf_net] to [get_full_name $branch_net]"
+  }
+}
+if {![dict size $touched]} {
+  utl::error FLW 700 "eco: no register matches ECO_EARLY_REGISTERS"
+}
+
+if {!$routed} {
+  estimate_parasitics -placement
+}
+
+# Clock the head_ok registers later
+# Their paths among themselves keep their slack, since all of them move together, and their paths to other
+# registers have at least 58 ps.
+foreach pattern [split $::env(ECO_LATE_REGISTERS)] {
+  foreach cell [get_cells $pattern] {
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set leaf_net [get_nets -of_objects $clock_pin]
+    set name [string map {/ _ [ _ ] _ . _ $ _} [get_full_name $cell]]
+    insert_buffer -load_pins $clock_pin -buffer_cell $::env(ECO_LATE_CELL) -buffer_name eco_late_$name \
+      -net_name eco_late_$name
+    dict set touched [get_full_name $leaf_net] [sta::sta_to_db_net $leaf_net]
+    puts "eco: [get_full_name $cell] clocked through $::env(ECO_LATE_CELL) on [get_full_name $leaf_net]"
+  }
+}
+
+
+# Buffer the outputs that run along a centre channel
+# Their output buffers sit with their logic in the spine, up to 200 um from the pins on the north and south
+# edges, and repair_design leaves those nets at 310 ps to 360 ps of slew. Repeaters go into the channel at even
+# steps, the one nearest the pin first, each on the net that still comes from the driver.
+set span $::env(ECO_PORT_SPAN)
+set repeaters 0
+foreach port [get_ports -filter "direction == output"] {
+  set terminal [$block findBTerm [get_full_name $port]]
+  set driver [[$terminal getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set pin_box [$terminal getBBox]
+  set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set port_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set length [ord::dbu_to_microns [expr {abs($port_x - $driver_x) + abs($port_y - $driver_y)}]]
+  set count [expr {int(ceil($length / $span)) - 1}]
+  set load $port
+  for {set step $count} {$step >= 1} {incr step -1} {
+    set y [expr {$driver_y + ($port_y - $driver_y) * $step / ($count + 1)}]
+    set name eco_port_[string map {[ _ ] _} [get_full_name $port]]_$step
+    set buffer [insert_buffer -load_pins $load -buffer_cell $::env(ECO_PORT_CELL) -buffer_name $name -net_name $name \
+      -location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $y]]]
+    set load [get_pins -of_objects $buffer -filter "direction == input"]
+    incr repeaters
+  }
+}
+puts "eco: $repeaters repeaters on output nets"
+if {!$routed} {
+  estimate_parasitics -placement
+}
+
+# Repair slew and hold on the flow's own constraints
+# Cells keep their footprint, so that no placed cell needs to move.
+repair_design -slew_margin $::env(SLEW_MARGIN) -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -min
+set heads [get_cells u_dispatch/gen_engine*.u_table/head_ok*]
+report_checks -path_delay max -to $heads -group_path_count 8 -format end
+report_checks -path_delay max -from $heads -group_path_count 12 -format end
+
+# Legalize the new cells only
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $old_cells [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend new_cells $inst
+  }
+}
+puts "eco: [llength $new_cells] cells added"
+source $::env(CLUSTER_FLOW)/legalize.tcl
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Route the changed nets again
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+if {$routed} {
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# Fill and connect
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# The final report and GDS read the ECO's database as the fill stage's
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,83 @@
+Third pass of the top to GDS
+============================
+
+This pass takes the RTL of commit 0457d83, which is the frozen RTL, through the flow of commit d4e0026 with the engine views of the signed-off engine.
+The spine is 60 um high and the unit fences are sized at 45% of their synthesized area.
+Global routing reserves less of M4 and M6 (``flow/cluster/grt_pre.tcl``), which the variant ``top3g`` adds to the database of the variant ``top3`` after its clock tree.
+You can repeat it with::
+
+   make cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt NUM_CORES=8 FLOW_VARIANT=top3g
+   make cluster-route NUM_CORES=10 FLOW_VARIANT=top3g
+   make cluster-finish cluster-picture cluster-views NUM_CORES=8 FLOW_VARIANT=top3g
+
+Why the spine grew
+------------------
+
+The second pass (``route_top2.rst``) placed the header unit, dispatcher and collector at 71% to 80% density in a centre fence 265 um wide, with 21,038 buffers (3,109 um²) in the spine, and global routing kept 1,140 congested edges after 40 rounds, every one of them horizontal.
+The fences were sized on the synthesized area, and resize and repair add about a third to it.
+At 45% of the synthesized area, the centre fence is 305 um wide (x = 37.6 um to 342.9 um) and the pass-through columns stand at x = 31.2 um and 358.2 um.
+The spine grew from 55 um to 60 um, which adds 9% to the horizontal tracks across it, and the die from 415.5 um to 420.5 um in height.
+
+Placement and clock tree
+------------------------
+
+Timing is read with sign-off's functional SDC at the slow corner for setup and at both corners for hold, with placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Placed (ideal clocks)
+     - After the tree and its repair
+     - Global route and its repair
+   * - Setup WNS
+     - -19.7 ps
+     - -44.4 ps
+     - -42.7 ps
+   * - Setup TNS
+     - -0.02 ns
+     - -0.17 ns
+     - -0.11 ns
+   * - Failing endpoints
+     - 1
+     - 5 or more
+     - 4
+   * - Hold WNS
+     - 
+     - +9.6 ps
+     - +9.5 ps (flow SDC)
+   * - Logic cells
+     - 67,524
+     - 73,883
+     - 75,082
+   * - Hold buffers added
+     - 
+     - 3,886
+     - 704
+
+Every failing endpoint is a ``head_ok`` register of a dispatcher table (engines 2, 3, 6 and 7).
+Their paths start at the dispatcher's ``head_valid`` register, run through the advance logic shared by the eight tables and end in each table's own check, about 25 cells deep.
+About 50 ps of the loss is clock skew: ``head_valid`` hangs on a leaf that the tree clocks at 466 ps, and those ``head_ok`` registers on leaves at about 390 ps.
+The tree hung the engines' clock pins 19 to 48 ps after the top registers' mean of 429.6 ps at the slow corner.
+
+Global route
+------------
+
+With the platform's reservation of 25% on every layer, the congested edges fell from 554 after 5 rounds to 159 after 25 and the run was stopped.
+Every overflow was horizontal, in the spine west of the centre channel, where the header unit and the pass-through bus share the tracks.
+M4 and M6 carry no cell pins there, so ``grt_pre.tcl`` reserves 15% of M4 and 10% of M6 and keeps 25% on M2.
+The overflow then cleared after 11 rounds:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1251393        355129           28.38%             0 /  0 /  0
+   M3             1584882        342713           21.62%             0 /  0 /  0
+   M4             1351202        428328           31.70%             0 /  0 /  0
+   M5             1171717        112107            9.57%             0 /  0 /  0
+   M6             2033361        243735           11.99%             0 /  0 /  0
+   M7             2872950          9815            0.34%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1013693 um
+
+The stage then repaired slew, setup on the worst 5% of failing endpoints, and hold to 10 ps at the fast corner (704 buffers), in 36 minutes in all.
