@@ -9,7 +9,7 @@ pf_engine,excepted_endpoints,0
 pf_engine,exceptions,4
 pf_engine,hold_slack_ns,0.010067
 pf_engine,period_ns,0.943
-pf_engine,power_mw,51.4122
+pf_engine,power_mw,51.4265
 pf_engine,setup_slack_ns,0.034447
 pf_engine,synth_cells,18116
 pf_engine,timed_endpoints,14802
