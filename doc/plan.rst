@@ -398,6 +398,8 @@ The planned outline is 85 um by 175 um (85.05 by 174.96 on the site and row grid
 That is 0.137 um² a cell at 22,000 cells.
 These figures are planned.
 The first synthesis gives the cell area, and the width is then recomputed with the formula above.
+At 24 contexts the cells take 2,631 um² and the taps 49.5 um², so the core needs (2,631 + 49.5 + 4,860) / 0.53 = 14,228 um², or 82.34 um at its height of 172.80 um.
+On the site grid that is a core of 82.19 by 172.80 um (53.1%) and a die of 82.62 by 174.96 um, which is the engine's outline at RTL freeze.
 Between the columns, 85 - 2 x 16.72 = 51.6 um remain for the walk logic.
 
 The engine's 204 pins all lie on its south edge, the one that faces the spine, within about 40 um of its centre and with ``clk`` in the middle.
@@ -414,7 +416,7 @@ The channels between engines are 12 um wide.
    width  = 4 x 82.62 + 3 x 12 + 0.2 + 2 x 7     = 380.7 um
    height = 2 x 174.96 + 60 + 0.6 + 2 x 5        = 420.5 um
 
-The engine's outline is the routed engine's (82.62 by 174.96 um).
+The engine's outline is the routed engine's (82.62 by 174.96 um), and the top's outline at RTL freeze is 380.68 by 420.52 um.
 The margins (7 um east and west, 5 um north and south) hold the edge rows and the pin access.
 The core is made 0.2 um wider and 0.6 um taller than the engine array, because the floorplan snaps it to whole sites and rows, and the engines then sit flush with its edges.
 The spine runs from y = 180.1 um to y = 240.3 um, and the centre channel between engines 1 and 2 spans x = 184.3 um to 196.3 um.

@@ -20,25 +20,25 @@ Figures through a macro rest on the SRAMs' typical-only views and are estimates.
      - Area (um²)
      - Record
    * - ``pf_engine``
-     - GDS, sign-off of timing, layout, decks and logic
-     - +24.8
+     - GDS, ``SIGNOFF PASS`` (tree of d785831)
+     - +34.4
      - 0
-     - +11.5
+     - +10.1
      - 0
      - 0
      - 3,064
-     - ``engine/runs.rst``, ``engine/slew_hold.rst``
+     - ``engine/runs.rst``, ``signoff.csv``
    * - ``pf_cluster``
-     - global route, ideal clocks, no timing repair
-     - -1,529
-     - -1,004
-     - -4.3
-     - 119
+     - global route with its repair, detailed route running (third pass)
+     - -42.7
+     - -0.11
+     - +9.5
+     - 0
      -
-     - 8,966
-     - ``cluster/runs.rst``, ``cluster/placement.rst``
+     - 12,570
+     - ``cluster/route_top3.rst``
    * - bench
-     - eleven runs on the RTL
+     - eleven runs on the RTL and on both netlists, from random starts too
      - 
      - 
      - 

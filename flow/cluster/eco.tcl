@@ -6,15 +6,10 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set routed [expr {![info exists ::env(ECO_PLACED_ONLY)] || !$::env(ECO_PLACED_ONLY)}]
 
-# Extract the routed wires
-if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-  read_spef $::env(RESULTS_DIR)/5_4_eco.spef
-} else {
-  estimate_parasitics -placement
-}
+# Estimate wires from placement
+# Every change below is judged on the placement estimate, as at global route, since the resizer's repairs and the
+# network edits leave an extracted SPEF inconsistent. The final report extracts the routed result.
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -to [get_cells u_dispatch/gen_engine*.u_table/head_ok*] -group_path_count 8 -format end
@@ -56,9 +51,7 @@ if {![dict size $touched]} {
   utl::error FLW 700 "eco: no register matches ECO_EARLY_REGISTERS"
 }
 
-if {!$routed} {
-  estimate_parasitics -placement
-}
+estimate_parasitics -placement
 
 # Clock the head_ok registers later
 # Their paths among themselves keep their slack, since all of them move together, and their paths to other
@@ -105,9 +98,7 @@ foreach port [get_ports -filter "direction == output"] {
   }
 }
 puts "eco: $repeaters repeaters on output nets"
-if {!$routed} {
-  estimate_parasitics -placement
-}
+estimate_parasitics -placement
 
 # Repair slew and hold on the flow's own constraints
 # Cells keep their footprint, so that no placed cell needs to move.

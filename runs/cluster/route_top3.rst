@@ -81,3 +81,60 @@ The overflow then cleared after 11 rounds:
    [INFO GRT-0018] Total wirelength: 1013693 um
 
 The stage then repaired slew, setup on the worst 5% of failing endpoints, and hold to 10 ps at the fast corner (704 buffers), in 36 minutes in all.
+
+Detailed route
+--------------
+
+Detailed routing started at 16:52 on ten threads.
+The first pass left 42,036 violations after 32 minutes, the second 12,778 after 50, and the third about 11,000 after 45, nearly all of them spacing, end-of-line and short markers on M2 to M4 in the spine:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    372      0    189      0     23      0     15      0
+   EOL                  0    535      0    204      0    330      0     28      0     12      0      0
+   Metal Spacing       63    315      0   1825      0    788      0     67      0    150      0      4
+   Short                0    926     48    381     11    906      7     34      2     35      0      1
+   eolKeepOut           0   2181      0    766      0   1679      0    144      0     31      0      1
+
+The smaller reservation on M4 lets global routing fill the spine's M4 more than detailed routing can use, which is the likely reason that the count falls this slowly.
+
+Closure ECO
+-----------
+
+The four ``head_ok`` misses come mostly from skew, and ``head_valid`` has 287 ps of setup slack at its own input, so the closure ECO (``flow/cluster/eco.tcl``, ``make cluster-eco``) works on the clock first.
+It hangs ``head_valid`` one level higher in the register tree, puts a BUFx2 into the clock pin of the ``head_ok`` registers of tables 2, 3, 6 and 7, and then repairs hold to 10 ps at the fast corner.
+The ``head_ok`` registers' paths among themselves keep their slack, since all four move together, and their paths to other registers had 58 ps or more.
+Two levels up instead of one gained less (13 ps against 18.5 ps), because the higher net is farther away and its added load delayed four subtrees, with 27 hold repairs.
+
+The same stage fixes the output slews.
+The output buffers of ``hdr_ready``, ``pay_ready``, ``cand_valid`` and ``cand_data`` sit with their logic in the spine, up to 200 um from their pins on the north and south edges, and repair_design at global route left those 51 nets at 310 ps to 362 ps.
+The ECO puts three BUFx4f repeaters on each, at even steps along the centre channel.
+
+Tried on the global-route database, with placement parasitics and without its routing steps (``ECO_PLACED_ONLY=1``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - After
+   * - Worst ``head_ok`` setup (tables 3, 7, 6, 2)
+     - -42.7, -32.8, -23.6, -8.6 ps
+     - -3.8, +6.1, +15.3, +30.3 ps
+   * - Worst path from a ``head_ok`` register
+     - +13.6 ps
+     - +9.6 ps
+   * - Output slews over 160 ps
+     - 51
+     - 0
+   * - Hold WNS (flow SDC)
+     - +9.9 ps
+     - +10.0 ps
+   * - Cells added
+     - 
+     - 189 (153 repeaters, 29 slew, 3 hold, 4 clock)
+
+Five ``clkbuf_engine`` inputs stay at 126 ps to 166 ps of slew on the clock nets to the engines, which repair_design does not touch.
+The ECO legalizes only its new cells, with every other cell locked, and routes again only the nets of new cells and the clock nets whose pins moved.

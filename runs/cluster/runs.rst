@@ -144,3 +144,21 @@ Overflow is the global route of the spine check (``make cluster-spine``), and ar
      -
      -
      - ``route_top2.rst``
+   * - Third pass, 60 um spine and fences at 45% (frozen RTL of 0457d83), platform reservation on every layer
+     - global route, stopped after 27 rounds
+     - -44
+     - -0.17
+     - +9.6
+     - 159 edges after 25 rounds
+     -
+     -
+     - ``route_top3.rst``
+   * - The same with 15% reserved on M4 and 10% on M6
+     - global route and its repair, then detailed route
+     - -43
+     - -0.11
+     - +9.5
+     - 0 after 11 rounds
+     - 11,399 after three passes
+     -
+     - ``route_top3.rst``

@@ -8,31 +8,38 @@ The design is SystemVerilog, built in the ASAP7 kit with OpenROAD-flow-scripts a
 ![Routed engine](runs/engine/pf_engine.png)
 
 The picture is the routed `pf_engine` (82.62 x 174.96 um, nine SRAM macros in two mirrored columns and a south row, pins on the south edge).
-The top level is placed but not yet routed.
 
 **Status: not signed off.**
-The engine is routed to a DRC-clean GDS and passes every sign-off check except gate-level simulation of one run (`signoff/pending`): setup +34.4 ps at SS, hold +10.1 ps at FF, static drop 0.24%, 51.4 mW on the workload (an estimate on the SRAMs' typical-only views), coverage 100% of lines and branches, mutants 27 of 30.
-The top places at full size at WNS -31.2 ps at SS (RTL of 0457d83, `runs/cluster/runs.rst`), inside the 47 ps goal; it has a clock tree but is not yet routed, since global route of the previous RTL did not clear its overflow (`runs/cluster/route_top2.rst`).
-All eleven bench runs pass at both levels with 8000 bytes per 1000 cycles.
-The project's own checks (`make checks-engine`, `runs/checks.rst`) pass on the engine; on the top they wait for its route.
-The RTL is not frozen.
+The engine signs off (`SIGNOFF PASS`, every check of `signoff run signoff/pf_engine.toml`): setup +34.4 ps at SS, hold +10.1 ps at FF, static drop 0.24%, 51.4 mW on the workload (an estimate on the SRAMs' typical-only views), coverage 100% of lines and branches.
+The top routes globally with no overflow at global route (third pass, `runs/cluster/route_top3.rst`), at WNS -42.7 ps with four failing endpoints, but its detailed route has not converged, so there is no top GDS and no sign-off of the top's layout yet.
+Its function checks pass (`signoff run signoff/pf_cluster.toml --only lock,design,bench,mutants,coverage`): 100% of lines and 97.8% of branches, mutants 29 of 30.
+All eleven bench runs pass at both levels with 8000 bytes per 1000 cycles, and from random, all-ones and all-zero power-up states.
+The project's own checks (`make checks-engine`, `runs/checks.rst`) pass on the engine.
+On the top they wait for its route, apart from the cell targets, which pass on the global-route database.
+
+**RTL freeze.**
+The RTL is frozen at commit 0457d83 (`rtl/` has not changed since).
+A later RTL change needs a reason from a report, a review finding or a failing test, recorded with it.
+At freeze the outlines are 82.62 x 174.96 um for the engine and 380.68 x 420.52 um for the top, derived in `doc/plan.rst` (section Floorplan).
 
 ## Targets and results
 
 | Target | Limit | Engine | Top | Run |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 943 ps | +24.8 ps setup, routed | -1,529 ps, placed, ideal clocks, no repair | `runs/engine/slew_hold.rst`, `runs/cluster/placement.rst` |
-| Hold at FF | 0 ps (A0), 10 ps margin for B0 | +11.5 ps, routed | not routed | `runs/engine/slew_hold.rst` |
-| Data-net max transition | 160 ps (A0), 110 ps (B0) | 102.5 ps worst, routed | not routed | `runs/engine/slew_hold.rst` |
-| Clock skew | 100 ps through the hierarchy | 31 ps in the engine | no tree yet | `runs/engine/slew_hold.rst` |
-| Hold buffers | under 8% of cell area | 3.8% | not routed | `runs/engine/slew_hold.rst` |
-| SLVT share | at most 35% of cells | 8.8% placed | RVT and LVT only | `runs/engine/contexts.rst` |
+| Core clock, SS 0.63 V 100 C | 943 ps | +34.4 ps, sign-off | -42.7 ps at global route, 4 endpoints (`head_ok`), placement parasitics | `runs/signoff.csv`, `runs/cluster/route_top3.rst` |
+| Hold at FF | 0 ps (A0), 10 ps margin for B0 | +10.1 ps, sign-off | +9.5 ps at global route (flow's estimate) | `runs/signoff.csv`, `runs/cluster/route_top3.rst` |
+| Data-net max transition | 160 ps (A0), 110 ps (B0) | passes sign-off | 51 outputs at 310 to 362 ps at global route, which the closure ECO repairs | `runs/cluster/route_top3.rst` |
+| Clock skew | 100 ps through the hierarchy | 31 ps in the engine | engines' registers 19 to 48 ps after the top's mean, estimated at the tree | `runs/engine/slew_hold.rst`, `runs/cluster/route_top3.rst` |
+| Hold buffers | under 8% of cell area | 3.8% | 2.65% at global route | `runs/engine/slew_hold.rst`, `runs/cluster/route_top3.rst` |
+| SLVT share | at most 35% of cells | 8.8% placed | 6.2% at global route | `runs/engine/contexts.rst`, `runs/cluster/route_top3.rst` |
 | Engine starting utilization | 53% | 53.1% | | `runs/engine/contexts.rst` |
-| Cells | 22,000 engine, 17,000 top | 18,116 synthesized (24 contexts) | 40,048 synthesized, the dispatcher's 192-entry flow table 22,000 of them | `runs/engine/contexts.rst`, `runs/r12_spine/README.rst` |
-| Spine height | 55 um planned | | 119 global-route overflows at 55 um, on a pass-through column; 513 at 65 um | `runs/r12_spine/README.rst` |
-| B0 instances touched | at most 3% per level | 29 of 22,186 (0.13%) | not counted | `runs/engine/b0_count.rst` |
-| Static IR drop | 0.5% engine, 1.5% top | not run (no workload activity) | not run | |
-| Sustained walk rate | 8000 bytes per 1000 cycles | 8000 (`+test=workload`, RTL) | | `signoff run --only bench` |
+| Cells | 22,000 engine, 17,000 top (planned), at most 1.5 x 34,000 synthesized at the top | 18,116 synthesized | 48,023 synthesized, 75,082 at global route | `runs/engine/contexts.rst`, `runs/cluster/route_top3.rst` |
+| Spine height | 55 um planned | | 60 um, global route without overflow | `runs/cluster/route_top3.rst` |
+| B0 instances touched | at most 3% per level | 29 of 22,186 (0.13%) | not counted (no routed top) | `runs/engine/b0_count.rst` |
+| Static IR drop | 0.5% engine, 1.5% top (shares of 2% per rail) | 0.24%, sign-off | not run | `runs/engine/ir.rst` |
+| Sustained walk rate | 8000 bytes per 1000 cycles | 8000 (`+test=workload`, RTL) | 8000 | `signoff run --only bench` |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 97.8% | `signoff run --only coverage` |
+| Mutants | 85% (70% of control) | 27 of 30 | 29 of 30, 19 of 20 control | `runs/bench.rst` |
 
 SRAM timing rests on the kit's typical-only views, so every slack figure that passes through a macro is an estimate.
 
@@ -49,7 +56,11 @@ Build output goes to `build/`, which you can make a link to a large disk.
 | `make engine-views` | the engine's abstract LEF and Liberty views for the top |
 | `make engine-b0-count` | instances that the B0 limits would touch in the routed engine |
 | `make cluster-place` | top synthesis, floorplan and placement |
-| `make cluster-spine` | the spine's global-route check |
+| `make cluster-cts cluster-grt cluster-route` | top clock tree and routing |
+| `make cluster-eco cluster-finish` | the top's closure ECO on the routed database, then its final report and GDS |
+| `make cluster-views engine-views` | hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) |
+| `make signoff` | both levels from a clean checkout to GDS, then the sign-off command at each level and the own checks (several hours) |
+| `make checks-engine checks-cluster` | the project's own checks on the routed levels |
 | `signoff run signoff/pf_engine.toml` | the whole sign-off of one level (`pf_cluster.toml` for the top) |
 
 ## Documents
