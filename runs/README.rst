@@ -29,7 +29,7 @@ Figures through a macro rest on the SRAMs' typical-only views and are estimates.
      - 3,064
      - ``engine/runs.rst``, ``signoff.csv``
    * - ``pf_cluster``
-     - global route with its repair, detailed route running (third pass)
+     - global route with its repair, detailed route unfinished at 2,153 violations (third pass)
      - -42.7
      - -0.11
      - +9.5
@@ -46,6 +46,9 @@ Figures through a macro rest on the SRAMs' typical-only views and are estimates.
      - 
      - 
      - ``bench.rst``
+
+The RTL is frozen at commit 0457d83, and every run from the third top pass on uses it.
+A later RTL change needs a reason from a report, a review finding or a failing test, recorded with the change.
 
 Other records: ``engine/contexts.rst`` holds the cell count at first synthesis and the choice of 24 contexts, ``engine/b0_count.rst`` the instances that revision B0 would touch, and ``r12_spine/README.rst`` the spine's global-route check.
 

@@ -86,18 +86,50 @@ Detailed route
 --------------
 
 Detailed routing started at 16:52 on ten threads.
-The first pass left 42,036 violations after 32 minutes, the second 12,778 after 50, and the third about 11,000 after 45, nearly all of them spacing, end-of-line and short markers on M2 to M4 in the spine:
+Its passes took 32 to 50 minutes each and left these violations, nearly all of them spacing, end-of-line and short markers on M2 to M4 in the spine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Pass
+     - Ended
+     - Minutes
+     - Violations
+   * - 0
+     - 17:30
+     - 32
+     - 42,036
+   * - 1
+     - 18:20
+     - 50
+     - 12,778
+   * - 2
+     - 19:05
+     - 44
+     - 11,399
+   * - 3
+     - 19:54
+     - 49
+     - 2,378
+   * - 4
+     - running at 20:05
+     -
+     - 2,153 at 30%
 
 .. code-block:: text
 
    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
-   CutSpcTbl            0      0      0      0    372      0    189      0     23      0     15      0
-   EOL                  0    535      0    204      0    330      0     28      0     12      0      0
-   Metal Spacing       63    315      0   1825      0    788      0     67      0    150      0      4
-   Short                0    926     48    381     11    906      7     34      2     35      0      1
-   eolKeepOut           0   2181      0    766      0   1679      0    144      0     31      0      1
+   CutSpcTbl            0      0      0      0     76      0     37      0      2      0      0      0
+   EOL                  0     78      0     43      0     52      0      5      0      2      0      0
+   Metal Spacing       18    101      0    354      0    176      0     15      0     28      0      0
+   Short                0    192     10     79      4    166      3     10      0      8      1      1
+   eolKeepOut           0    288      0    174      0    301      0     36      0      7      0      1
 
-The smaller reservation on M4 lets global routing fill the spine's M4 more than detailed routing can use, which is the likely reason that the count falls this slowly.
+The smaller reservation on M4 lets global routing fill the spine's M4 more than detailed routing can use, which is the likely reason that pass 2 gained so little and that each pass still takes most of an hour.
+The run was still in its fifth pass when this record was written, so there is no routed database, GDS, layout picture, extracted timing or top sign-off from this pass.
+Its database after global route (``5_1_grt.odb``) stays the starting point.
+A run that starts there again will take about four hours to route on ten threads, unless the spine's M4 demand falls first, for instance with the 25% reservation on M4 and a wider centre fence.
 
 Closure ECO
 -----------

@@ -159,6 +159,6 @@ Overflow is the global route of the spine check (``make cluster-spine``), and ar
      - -0.11
      - +9.5
      - 0 after 11 rounds
-     - 11,399 after three passes
+     - 2,378 after four passes, unfinished
      -
      - ``route_top3.rst``
