@@ -29,7 +29,7 @@ Figures through a macro rest on the SRAMs' typical-only views and are estimates.
      - 3,064
      - ``engine/runs.rst``, ``signoff.csv``
    * - ``pf_cluster``
-     - global route with its repair, detailed route unfinished at 2,153 violations (third pass)
+     - global route with its repair, detailed route unfinished at 1,240 violations (third pass)
      - -42.7
      - -0.11
      - +9.5

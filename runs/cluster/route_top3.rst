@@ -113,9 +113,13 @@ Its passes took 32 to 50 minutes each and left these violations, nearly all of t
      - 49
      - 2,378
    * - 4
-     - running at 20:05
+     - 20:29
+     - 35
+     - 1,240
+   * - 5
+     - running at 20:30
      -
-     - 2,153 at 30%
+     - 
 
 .. code-block:: text
 
@@ -127,7 +131,7 @@ Its passes took 32 to 50 minutes each and left these violations, nearly all of t
    eolKeepOut           0    288      0    174      0    301      0     36      0      7      0      1
 
 The smaller reservation on M4 lets global routing fill the spine's M4 more than detailed routing can use, which is the likely reason that pass 2 gained so little and that each pass still takes most of an hour.
-The run was still in its fifth pass when this record was written, so there is no routed database, GDS, layout picture, extracted timing or top sign-off from this pass.
+The run was still in its sixth pass when this record was written, so there is no routed database, GDS, layout picture, extracted timing or top sign-off from this pass.
 Its database after global route (``5_1_grt.odb``) stays the starting point.
 A run that starts there again will take about four hours to route on ten threads, unless the spine's M4 demand falls first, for instance with the 25% reservation on M4 and a wider centre fence.
 

@@ -159,6 +159,6 @@ Overflow is the global route of the spine check (``make cluster-spine``), and ar
      - -0.11
      - +9.5
      - 0 after 11 rounds
-     - 2,378 after four passes, unfinished
+     - 1,240 after five passes, unfinished
      -
      - ``route_top3.rst``

@@ -11,7 +11,7 @@ The picture is the routed `pf_engine` (82.62 x 174.96 um, nine SRAM macros in tw
 
 **Status: not signed off.**
 The engine signs off (`SIGNOFF PASS`, every check of `signoff run signoff/pf_engine.toml`): setup +34.4 ps at SS, hold +10.1 ps at FF, static drop 0.24%, 51.4 mW on the workload (an estimate on the SRAMs' typical-only views), coverage 100% of lines and branches.
-The top routes globally with no overflow at global route (third pass, `runs/cluster/route_top3.rst`), at WNS -42.7 ps with four failing endpoints, but its detailed route had not finished (2,153 violations in its fifth pass, down from 42,036 after the first), so there is no top GDS and no sign-off of the top's layout yet.
+The top routes globally with no overflow at global route (third pass, `runs/cluster/route_top3.rst`), at WNS -42.7 ps with four failing endpoints, but its detailed route had not finished (1,240 violations after its fifth pass, down from 42,036 after the first), so there is no top GDS and no sign-off of the top's layout yet.
 Its function checks pass (`signoff run signoff/pf_cluster.toml --only lock,design,bench,mutants,coverage`): 100% of lines and 97.8% of branches, mutants 29 of 30.
 All eleven bench runs pass at both levels with 8000 bytes per 1000 cycles, and from random, all-ones and all-zero power-up states.
 The project's own checks (`make checks-engine`, `runs/checks.rst`) pass on the engine.
