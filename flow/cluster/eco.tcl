@@ -148,7 +148,30 @@ if {$routed} {
   }
   puts "eco: [dict size $touched] nets routed again"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set end_iteration 64
+  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
+    set end_iteration $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  # The router can stop on a pin without an access point (DRT-1231) on a net that the edits did not touch:
+  # that net's wire is destroyed as well and the route run again, at most ECO_ROUTE_TRIES times
+  set tries 0
+  while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $end_iteration \
+                   -verbose 1} message]} {
+    incr tries
+    set freed 0
+    foreach word [regexp -all -inline {[^\s(){}]+} $message] {
+      set iterm [$block findITerm $word]
+      set net [expr {$iterm ne "NULL" ? [$iterm getNet] : [$block findNet $word]}]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+    puts "eco: detailed route stopped ($message); $freed more nets freed"
+    if {!$freed || $tries >= $::env(ECO_ROUTE_TRIES)} {
+      utl::error FLW 702 "eco: detailed route failed: $message"
+    }
+  }
 }
 
 # Fill and connect
