@@ -127,9 +127,10 @@ export CTS_REPAIR_ITERATIONS ?= 100
 export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/grt_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export TNS_END_PERCENT = 5
-# Detailed routing: at most 24 passes. A pass over the spine takes about half an hour on 13 threads, and what is
-# left after the last pass stands in the route's DRC report and in sign-off's routing and drc checks.
-export DETAILED_ROUTE_END_ITERATION = 24
+# Detailed routing: five passes. A pass over the spine takes 26 to 40 minutes on 13 threads, and the fifth left
+# 1,240 violations (from 42,036 after the first). What is left stands in the route's DRC report and in sign-off's
+# routing and drc checks, until the spine's M2 to M4 demand falls.
+export DETAILED_ROUTE_END_ITERATION = 5
 
 # Closure ECO on the routed top (make cluster-eco): head_valid is clocked one level higher in the register tree,
 # and the head_ok registers of the tables whose paths from it fail get a buffer in their clock pin
