@@ -142,8 +142,11 @@ export ECO_LATE_CELL = BUFx2_ASAP7_75t_R
 # Output nets longer than this get repeaters along the channel
 export ECO_PORT_SPAN = 60
 export ECO_PORT_CELL = BUFx4f_ASAP7_75t_R
-# Detailed route attempts, each after freeing the nets whose pins the router found no access to
+# Detailed route attempts, each after freeing the nets whose pins the router found no access to, and the passes
+# of each: the first routes the new nets and repairs, and a pass over the spine's left violations takes about
+# half an hour
 export ECO_ROUTE_TRIES = 3
+export ECO_ROUTE_END_ITERATION = 2
 
 # Finishing: the engine's layout goes into the merged GDS, with the empty SRAM cells that it holds
 export ADDITIONAL_GDS = $(wildcard $(ENGINE_VIEWS)/pf_engine.gds)

@@ -148,10 +148,7 @@ if {$routed} {
   }
   puts "eco: [dict size $touched] nets routed again"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  set end_iteration 64
-  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
-    set end_iteration $::env(DETAILED_ROUTE_END_ITERATION)
-  }
+  set end_iteration $::env(ECO_ROUTE_END_ITERATION)
   # The router can stop on a pin without an access point (DRT-1231) on a net that the edits did not touch:
   # that net's wire is destroyed as well and the route run again, at most ECO_ROUTE_TRIES times
   set tries 0
