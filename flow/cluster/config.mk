@@ -127,9 +127,10 @@ export CTS_REPAIR_ITERATIONS ?= 100
 export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/grt_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export TNS_END_PERCENT = 5
-# Detailed routing: five passes. A pass over the spine takes 26 to 40 minutes on 13 threads, and the fifth left
-# 1,240 violations (from 42,036 after the first). What is left stands in the route's DRC report and in sign-off's
-# routing and drc checks, until the spine's M2 to M4 demand falls.
+# Detailed routing: passes 0 to 5 (the router runs its passes up to and including this number). A pass over the
+# spine takes 25 to 40 minutes on 13 threads, and pass 4 left 1,240 violations (from 42,036 after pass 0). What is
+# left stands in the route's DRC report and in sign-off's routing and drc checks, until the spine's M2 to M4
+# demand falls.
 export DETAILED_ROUTE_END_ITERATION = 5
 
 # Closure ECO on the routed top (make cluster-eco): head_valid is clocked one level higher in the register tree,
