@@ -7,8 +7,8 @@ Global routing reserves less of M4 and M6 (``flow/cluster/grt_pre.tcl``), which 
 You can repeat it with::
 
    make cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt NUM_CORES=8 FLOW_VARIANT=top3g
-   make cluster-route NUM_CORES=10 FLOW_VARIANT=top3g
-   make cluster-finish cluster-picture cluster-views NUM_CORES=8 FLOW_VARIANT=top3g
+   make cluster-route NUM_CORES=13 FLOW_VARIANT=top3g
+   make cluster-finish cluster-picture NUM_CORES=8 FLOW_VARIANT=top3g
 
 Why the spine grew
 ------------------
@@ -85,55 +85,90 @@ The stage then repaired slew, setup on the worst 5% of failing endpoints, and ho
 Detailed route
 --------------
 
-Detailed routing started at 16:52 on ten threads.
-Its passes took 32 to 50 minutes each and left these violations, nearly all of them spacing, end-of-line and short markers on M2 to M4 in the spine:
+A first detailed route started at 16:52 on ten threads and ended unfinished in its sixth pass, when its session stopped.
+The route that stands started again from the same ``5_1_grt.odb`` on 13 threads, with the passes capped at 0 to 5 (``DETAILED_ROUTE_END_ITERATION = 5`` in ``flow/cluster/config.mk``), so that the pass to GDS could finish.
+Both runs left the same count after each pass, so the router repeats exactly here.
+It took 3 h 38 min, at a peak of 23 GB:
 
 .. list-table::
    :header-rows: 1
    :widths: 25 25 25 25
 
    * - Pass
-     - Ended
-     - Minutes
+     - Minutes (13 threads)
      - Violations
+     - Routing mode
    * - 0
-     - 17:30
-     - 32
+     - 31
      - 42,036
+     - all nets
    * - 1
-     - 18:20
-     - 50
+     - 43
      - 12,778
+     - rip up all
    * - 2
-     - 19:05
-     - 44
+     - 36
      - 11,399
+     - rip up all
    * - 3
-     - 19:54
-     - 49
+     - 42
      - 2,378
+     - markers only
    * - 4
-     - 20:29
-     - 35
+     - 33
      - 1,240
+     - markers only
    * - 5
-     - running at 20:30
-     -
-     - 
+     - 28
+     - 811
+     - markers only
+
+The 811 violations that stand in the routed database, by layer (``5_route_drc.rpt``):
 
 .. code-block:: text
 
-   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
-   CutSpcTbl            0      0      0      0     76      0     37      0      2      0      0      0
-   EOL                  0     78      0     43      0     52      0      5      0      2      0      0
-   Metal Spacing       18    101      0    354      0    176      0     15      0     28      0      0
-   Short                0    192     10     79      4    166      3     10      0      8      1      1
-   eolKeepOut           0    288      0    174      0    301      0     36      0      7      0      1
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     M6
+   Corner Spacing       0      0      0      0      0      0      0      1      0
+   CutSpcTbl            0      0      0      0     25      0     17      0      0
+   EOL                  0     26      0     10      0     17      0      4      0
+   Metal Spacing        7     43      0    125      0     53      0     10      6
+   Recheck              0     14      0      6      0      0      0      0      0
+   Short                0     87      7     40      0     52      0      2      0
+   eolKeepOut           0     93      0     45      0     97      0     24      0
 
-The smaller reservation on M4 lets global routing fill the spine's M4 more than detailed routing can use, which is the likely reason that pass 2 gained so little and that each pass still takes most of an hour.
-The run was still in its sixth pass when this record was written, so there is no routed database, GDS, layout picture, extracted timing or top sign-off from this pass.
-Its database after global route (``5_1_grt.odb``) stays the starting point.
-A run that starts there again will take about four hours to route on ten threads, unless the spine's M4 demand falls first, for instance with the 25% reservation on M4 and a wider centre fence.
+Total wire length is 873,913 um.
+Nearly all markers lie in the spine, on M2 to M4.
+The smaller reservation on M4 lets global routing fill the spine's M4 more than detailed routing can use, which is the likely reason that pass 2 gained so little and that each pass takes most of an hour.
+The next pass of the top should lower the spine's M2 to M4 demand before routing (25% on M4 with a wider centre fence, or a taller spine) rather than add passes.
+
+Final report of the routed top
+------------------------------
+
+``make cluster-finish FLOW_VARIANT=top3g`` filled the rows, extracted the routed wires (``6_final.spef``), merged the engine's GDS and wrote ``6_final.gds``; the final report (``6_final_report.rpt``) reads them with sign-off's functional SDC, slow corner for setup and both for hold:
+
+.. code-block:: text
+
+   Cells: 75082 logic cells (12973 flops), plan 17000
+   SLVT: 4631 cells, 6.2% (limit 35%)
+   Utilization: 85.4% of a 366.66 x 410.13 um core (cells, taps and macros)
+   Setup at the slow corner
+   wns max -110.42
+   tns max -1031.34
+   Hold, propagated clock
+   wns min -1.22
+   tns min -1.84
+   max slew
+   cand_data[20]                         160.00  597.63 -437.63 (VIOLATED)
+   Slew: 508 pins over the repair target of 110 ps
+
+The worst setup path is the same as at global route, ``head_valid`` to the ``head_ok`` register of table 3, but extracted it reads -110.4 ps against -42.7 ps on the estimate: the launch clock arrives at 455.1 ps and the capture clock at 361.6 ps, 93 ps of skew against the path, and the path's long buffered nets across the dispatcher are slower than estimated.
+The two hold misses (-1.22 ps on a collector scan input, -0.62 ps on a pass-through register) are smaller than the 10 ps margin that repair aimed at, so they most likely come from the difference between the estimate that repair used and the extraction.
+The slew misses are the long output nets that the closure ECO buffers, and their neighbours.
+
+.. image:: pf_cluster.png
+   :width: 400
+
+The picture (``make cluster-picture``, from ``6_final.gds``) shows M4 (red), M5 (purple), M6 (green), M7 (blue) and the M8/M9 grid (grey): the spine's horizontal M6 buses across the middle with M4 and M7 among them, the engines' M5 straps in the north row (R0) and south row (MX), and a few top nets on M6 over the north-west engine.
 
 Closure ECO
 -----------
