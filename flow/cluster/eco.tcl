@@ -140,6 +140,49 @@ foreach inst $new_cells {
   }
 }
 if {$routed} {
+  # A new cell can take the access points of a neighbour's pins, so the nets of every cell within a micron of a
+  # new one are routed again too
+  set bin [ord::microns_to_dbu 3.0]
+  set reach [ord::microns_to_dbu 1.0]
+  set bins {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        dict lappend bins $x,$y $inst
+      }
+    }
+  }
+  set neighbours 0
+  foreach inst $new_cells {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+      for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+        if {![dict exists $bins $x,$y]} {
+          continue
+        }
+        foreach other [dict get $bins $x,$y] {
+          set other_box [$other getBBox]
+          if {[[$other getMaster] isBlock] || [$other_box xMin] > $x1 || [$other_box xMax] < $x0
+              || [$other_box yMin] > $y1 || [$other_box yMax] < $y0} {
+            continue
+          }
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+              dict set touched [$net getName] $net
+              incr neighbours
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "eco: $neighbours nets of neighbouring cells"
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -149,17 +192,29 @@ if {$routed} {
   puts "eco: [dict size $touched] nets routed again"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
   set end_iteration $::env(ECO_ROUTE_END_ITERATION)
-  # The router can stop on a pin without an access point (DRT-1231) on a net that the edits did not touch:
-  # that net's wire is destroyed as well and the route run again, at most ECO_ROUTE_TRIES times
+  # The router can still stop on a pin without an access point (DRT-1231): that pin's net is freed as well and the
+  # route run again, at most ECO_ROUTE_TRIES times
   set tries 0
-  while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $end_iteration \
-                   -verbose 1} message]} {
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $end_iteration \
+                         -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
     incr tries
     set freed 0
-    foreach word [regexp -all -inline {[^\s(){}]+} $message] {
-      set iterm [$block findITerm $word]
-      set net [expr {$iterm ne "NULL" ? [$iterm getNet] : [$block findNet $word]}]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      set pin [string map {\\ {}} $pin]
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      set net [expr {$iterm ne "NULL" ? [$iterm getNet] : "NULL"}]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr freed
       }
