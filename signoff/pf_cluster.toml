@@ -99,3 +99,35 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asserted asynchronously and released through a two-stage synchronizer in each domain"
+
+# APB bridge between pclk and clk (interface description, section Ports and section Registers): a four-phase
+# request and acknowledge handshake, each side through a two-stage synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req_q", "u_apb.ack_q"]
+reason = "request and acknowledge of the APB bridge's four-phase handshake, each through a two-stage synchronizer"
+
+# Each domain tells the other that it is out of reset through a synchronizer, so that neither side starts a
+# transfer into a domain still held in reset
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.apb_core_logic_q[0]", "u_reset_sync.apb_logic_q"]
+reason = "each domain's released reset, synchronized into the other domain before the bridge may start a transfer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_addr", "u_apb.held_wdata", "u_apb.held_write"]
+to = ["u_apb.core_addr", "u_apb.cfg_wdata", "u_apb.core_write"]
+reason = "held in pclk from the request until the acknowledge, and captured in clk only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.rdata_hold", "u_apb.error_hold"]
+to = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
+reason = "held in clk until the next request, and captured in pclk only on the synchronized acknowledge"
+
+# The registers are 32-bit words (interface description, section Ports)
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte address bits of 32-bit registers, ignored as the interface states"
