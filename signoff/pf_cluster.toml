@@ -19,6 +19,13 @@ lef = "build/engine/views/pf_engine.lef"
 gds = "build/engine/results/asap7/pf_engine/base/6_final.gds"
 lib = { slow = "build/engine/views/pf_engine_slow.lib", fast = "build/engine/views/pf_engine_fast.lib", typical = "build/engine/views/pf_engine_typical.lib" }
 
+# Power from the workload's traffic window, with the APB clock held at its signed-off 5 ns throughout (the bench's
+# other runs load the tables with a 0.4 ns APB clock, which the power check does not accept)
+[power]
+workload = "test=workload +apb_slow +watchdog_ns=1000000"
+from_ns = "perf_window_start_ns"
+to_ns = "perf_window_end_ns"
+
 # Kit macros with the project's own behavioural models
 [[macro]]
 name = "fakeram_256x64"

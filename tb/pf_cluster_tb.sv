@@ -161,15 +161,19 @@ module pf_cluster_tb;
   // The APB clock runs 1 ps slow and starts at an odd phase, so it slides across the core clock.
   // Bulk table loads and the register set-up of the traffic runs switch it to 0.4 ns. An access
   // then takes little more than its core-clock cycles, and at 5 ns the loads take most of a run.
+  // +apb_slow keeps it at 5 ns throughout, as for the power run, which may not clock faster than
+  // the signed-off period.
   bit apb_fast = 0;
+  bit apb_slow_only = 0;
 
   initial begin
+    apb_slow_only = $test$plusargs("apb_slow");
     pclk = 0;
     pclk_period = 5.001;
     #(1.737);
     forever begin
-      #(apb_fast ? 0.200 : 2.500) pclk = 1;
-      #(apb_fast ? 0.201 : 2.501) pclk = 0;
+      #(apb_fast && !apb_slow_only ? 0.200 : 2.500) pclk = 1;
+      #(apb_fast && !apb_slow_only ? 0.201 : 2.501) pclk = 0;
     end
   end
 
