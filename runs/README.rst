@@ -29,12 +29,12 @@ Figures through a macro rest on the SRAMs' typical-only views and are estimates.
      - 3,064
      - ``engine/runs.rst``, ``signoff.csv``
    * - ``pf_cluster``
-     - global route with its repair, detailed route unfinished at 1,240 violations (third pass)
-     - -42.7
-     - -0.11
-     - +9.5
+     - GDS with 811 router markers (third pass, ``top3g``), ``SIGNOFF FAIL`` with every miss listed
+     - -110.4
+     - -1.03
+     - -1.2
      - 0
-     -
+     - 811
      - 12,570
      - ``cluster/route_top3.rst``
    * - bench

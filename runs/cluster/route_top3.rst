@@ -209,3 +209,60 @@ Tried on the global-route database, with placement parasitics and without its ro
 
 Five ``clkbuf_engine`` inputs stay at 126 ps to 166 ps of slew on the clock nets to the engines, which repair_design does not touch.
 The ECO legalizes only its new cells, with every other cell locked, and routes again only the nets of new cells and the clock nets whose pins moved.
+
+Sign-off of the routed top
+--------------------------
+
+``signoff run signoff/pf_cluster.toml -j 12 -D variant=top3g`` ran every check on the routed top (commit a4a66c1, 37 minutes): ``SIGNOFF FAIL``, 20 checks passed, 4 not applicable, and gatesim, routing, power, ir, drc, lvs, slack, clocks, electrical and record failed.
+Both modes (``func`` and ``shift``) were timed at SS, TT and FF.
+
+.. code-block:: text
+
+   PASS  lock, design, bench, coverage, mutants, size, equiv, rtl, structure, crossings, placement, macros,
+         grid, corners, parasitics, sdc, constrained, exceptions, levels, goals
+   FAIL  slack        setup/func/SS -0.11042 ns, 57 of 27214 endpoints; hold/func/FF and hold/shift/FF -0.00122 ns, 5 endpoints
+   FAIL  electrical   slew/*/SS 54 pins over; worst cand_data[20] 0.5976 ns (at most 0.16)
+   FAIL  clocks       slew/func/TT and slew/shift/TT 81.056 ps (at most 60), 9 of 12973 pins
+   FAIL  routing      router markers as in the route's report; shorts: 170
+   FAIL  lvs          wells: 2280 n-wells reach no tap; shorts: 84
+   FAIL  drc          V6.S.1-2-3 187885, M4.W.3 5686, M6.W.2 1721, M4.AUX.3 44, M4.S.2 34, M4.S.1 26, V4.S.1-2-3 10, M5.S.2 8, M6.S.1 4
+   FAIL  gatesim      0 of 22: the engine's RTL assertions fire from random and all-ones starts
+   FAIL  power        the workload ran pclk at 0.4 ns during its table loads
+   ERROR ir           no workload power (the same cause)
+   ERROR record       no row for pf_cluster in runs/signoff.csv
+
+Two failures came from the configuration and were mended at once: the APB bridge's crossings and the two ignored address bits were not listed (``structure`` and ``crossings`` failed in a first run that was stopped; both pass in this one), and the power run's APB clock.
+The bench now takes ``+apb_slow``, which holds pclk at 5 ns, and the top's ``[power]`` names the workload's traffic window.
+``signoff run ... --only power,ir`` on commit f018ac7 then passed power and failed ir:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed; activity from 94333 to 99609 ns of the run's 102085
+   FAIL  ir           drop/VDD: 3.365 % (at most 1.5), 23.6 mV at u_engine_0 (48.306, 327.78)
+                      drop/VSS: 3.1909 % (at most 1.5), 22.3 mV at u_engine_7 (331.746, 92.611)
+   figures: power_mw=449.5
+
+Power (449.5 mW, each engine counted at its own run's 51.43 mW) rests on the SRAMs' typical-only views and is an estimate.
+
+What each miss needs, in the order of the next pass:
+
+- drc: 187,885 of the markers are V6 spacing in the grid's stacked vias from M5 to M8 (pdngen's default cut pitch), and 1,721 are the M6 landing pads of those stacks under the 1.6 um M8 straps. The grid needs a cut pitch that the deck accepts, or M6 and M7 straps of its own, before placement.
+- routing, lvs shorts and the smaller drc counts: the spine's unfinished route. The spine's M2 to M4 demand has to fall (a taller spine, or the 25% M4 reservation with a wider centre fence).
+- slack and electrical: the closure ECO on the routed database (``make cluster-eco``), below.
+- ir: the top is fed only at its seven M9 pin shapes per rail; the chip's bump plan has to be given as sources, or the top needs more M9 pins.
+- gatesim: the engine's accounting assertions need a guard on a reset having been seen, since its reset input is a register copy at the top that starts random. That is an RTL change, with this failing test as its reason, and the engine's sign-off must run again with it.
+- clocks: nine collector clock pins at 81 ps at typical need a leaf split or a stronger leaf driver.
+- lvs wells: the places listed lie inside the north-east engine, whose own run passes wells on the same GDS; whether every one of the 2,280 lies inside an engine was not traced.
+- M4.W.3 (5,686 markers along the north engines' south edge) was not traced either.
+
+Own checks on the routed top (``make checks-cluster CLUSTER_VARIANT=top3g``): the scan shift passes through all nine chains (39,753 flops, every bit intact after its chain's length), and no control output is unknown after reset (5 outputs, 200 cycles).
+
+Closure ECO on the routed database
+----------------------------------
+
+``make cluster-eco FLOW_VARIANT=top3e`` ran on a copy of the routed ``top3g`` (10 threads).
+On the routed database, with placement parasitics, it read the same four ``head_ok`` misses as at global route (-42.7 ps worst) before its edits and -3.8 ps after them, added the same 189 cells, and routed 275 nets again.
+Its first detailed route stopped at the start with DRT-1231 (``Pin u_apb/bytes_q\[16\]$_SDFF_PP0_/SI does not have access point``), on a register that the edits did not touch.
+The stage now also frees the nets of every cell within a micron of a new one, reads such pins from the router's messages and frees their nets, and routes again up to three times.
+That second attempt was stopped before its detailed route, to give the cores to the top's sign-off run, so the ECO's routed mode has not yet finished once, and no ECO database, GDS or sign-off exists.
+Its first report also gave a worst setup slack of -246.5 ps over all path groups on the placement estimate, which the ``head_ok`` listing does not show; that path was not examined.

@@ -11,11 +11,16 @@ The picture is the routed `pf_engine` (82.62 x 174.96 um, nine SRAM macros in tw
 
 **Status: not signed off.**
 The engine signs off (`SIGNOFF PASS`, every check of `signoff run signoff/pf_engine.toml`): setup +34.4 ps at SS, hold +10.1 ps at FF, static drop 0.24%, 51.4 mW on the workload (an estimate on the SRAMs' typical-only views), coverage 100% of lines and branches.
-The top routes globally with no overflow at global route (third pass, `runs/cluster/route_top3.rst`), at WNS -42.7 ps with four failing endpoints, but its detailed route had not finished (1,240 violations after its fifth pass, down from 42,036 after the first), so there is no top GDS and no sign-off of the top's layout yet.
-Its function checks pass (`signoff run signoff/pf_cluster.toml --only lock,design,bench,mutants,coverage`): 100% of lines and 97.8% of branches, mutants 29 of 30.
-All eleven bench runs pass at both levels with 8000 bytes per 1000 cycles, and from random, all-ones and all-zero power-up states.
-The project's own checks (`make checks-engine`, `runs/checks.rst`) pass on the engine.
-On the top they wait for its route, apart from the cell targets, which pass on the global-route database.
+The top is routed to GDS at full size (third pass, variant `top3g`, `runs/cluster/route_top3.rst`), but its detailed route stopped after six passes with 811 router markers in the spine.
+Its whole sign-off ran (`signoff run signoff/pf_cluster.toml`, both modes, SS, TT and FF): `SIGNOFF FAIL`, 20 checks pass and ten fail, each miss listed in `signoff/pending` with its figure.
+The misses: setup -110.4 ps on 57 endpoints and hold -1.2 ps on 5; 54 output pins over the 160 ps slew limit; clock-pin slew 81 ps on 9 pins; 187,885 V6 spacing markers in the grid's M5-to-M8 via stacks and smaller DRC counts; the unfinished route's shorts; static drop 3.4% against 1.5%; and gate-level simulation, where the engine's RTL assertions fire from random starts at the top.
+The closure ECO (`make cluster-eco`) has run only up to its detailed route on the routed top, so none of its repairs are in the GDS.
+Its function checks pass at the top: 100% of lines and 97.8% of branches, mutants 29 of 30, eleven bench runs with 8000 bytes per 1000 cycles.
+The project's own checks (`make checks-engine checks-cluster`, `runs/checks.rst`) pass on the engine; on the top the scan shift (nine chains), the control-X check, the clock skew through the hierarchy (96.2 ps at SS, limit 100 ps) and the cell targets pass, and flat timing fails with the same setup and hold misses.
+
+![Routed top](runs/cluster/pf_cluster.png)
+
+The picture is the routed `pf_cluster` (380.68 x 420.52 um): eight engines in a north row and a mirrored south row, and the spine between them.
 
 **RTL freeze.**
 The RTL is frozen at commit 0457d83 (`rtl/` has not changed since).
@@ -26,17 +31,17 @@ At freeze the outlines are 82.62 x 174.96 um for the engine and 380.68 x 420.52 
 
 | Target | Limit | Engine | Top | Run |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 943 ps | +34.4 ps, sign-off | -42.7 ps at global route, 4 endpoints (`head_ok`), placement parasitics | `runs/signoff.csv`, `runs/cluster/route_top3.rst` |
-| Hold at FF | 0 ps (A0), 10 ps margin for B0 | +10.1 ps, sign-off | +9.5 ps at global route (flow's estimate) | `runs/signoff.csv`, `runs/cluster/route_top3.rst` |
-| Data-net max transition | 160 ps (A0), 110 ps (B0) | passes sign-off | 51 outputs at 310 to 362 ps at global route, which the closure ECO repairs | `runs/cluster/route_top3.rst` |
-| Clock skew | 100 ps through the hierarchy | 31 ps in the engine | engines' registers 19 to 48 ps after the top's mean, estimated at the tree | `runs/engine/slew_hold.rst`, `runs/cluster/route_top3.rst` |
-| Hold buffers | under 8% of cell area | 3.8% | 2.65% at global route | `runs/engine/slew_hold.rst`, `runs/cluster/route_top3.rst` |
-| SLVT share | at most 35% of cells | 8.8% placed | 6.2% at global route | `runs/engine/contexts.rst`, `runs/cluster/route_top3.rst` |
+| Core clock, SS 0.63 V 100 C | 943 ps | +34.4 ps, sign-off | -110.4 ps, 57 endpoints (`head_ok`), sign-off of the routed top | `runs/signoff.csv`, `runs/cluster/route_top3.rst` |
+| Hold at FF | 0 ps (A0), 10 ps margin for B0 | +10.1 ps, sign-off | -1.2 ps, 5 endpoints, sign-off | `runs/signoff.csv`, `runs/cluster/route_top3.rst` |
+| Data-net max transition | 160 ps (A0), 110 ps (B0) | passes sign-off | 54 pins over, worst 598 ps (`cand_data`), sign-off; the closure ECO's repeaters are not yet in | `runs/cluster/route_top3.rst` |
+| Clock skew | 100 ps through the hierarchy | 31 ps in the engine | 96.2 ps at SS through the hierarchy (own check) | `runs/engine/slew_hold.rst`, `runs/cluster/route_top3.rst` |
+| Hold buffers | under 8% of cell area | 3.8% | 2.65% routed (4,576 cells, own check) | `runs/engine/slew_hold.rst`, `runs/cluster/route_top3.rst` |
+| SLVT share | at most 35% of cells | 8.8% placed | 6.17% routed (own check) | `runs/engine/contexts.rst`, `runs/cluster/route_top3.rst` |
 | Engine starting utilization | 53% | 53.1% | | `runs/engine/contexts.rst` |
-| Cells | 22,000 engine, 17,000 top (planned), at most 1.5 x 34,000 synthesized at the top | 18,116 synthesized | 48,023 synthesized, 75,082 at global route | `runs/engine/contexts.rst`, `runs/cluster/route_top3.rst` |
+| Cells | 22,000 engine, 17,000 top (planned), at most 1.5 x 34,000 synthesized at the top | 18,116 synthesized | 48,023 synthesized, 75,082 routed | `runs/engine/contexts.rst`, `runs/cluster/route_top3.rst` |
 | Spine height | 55 um planned | | 60 um, global route without overflow | `runs/cluster/route_top3.rst` |
 | B0 instances touched | at most 3% per level | 29 of 22,186 (0.13%) | not counted (no routed top) | `runs/engine/b0_count.rst` |
-| Static IR drop | 0.5% engine, 1.5% top (shares of 2% per rail) | 0.24%, sign-off | not run | `runs/engine/ir.rst` |
+| Static IR drop | 0.5% engine, 1.5% top (shares of 2% per rail) | 0.24%, sign-off | 3.37% VDD, 3.19% VSS, sign-off (fed at seven M9 pins a rail) | `runs/engine/ir.rst`, `runs/cluster/route_top3.rst` |
 | Sustained walk rate | 8000 bytes per 1000 cycles | 8000 (`+test=workload`, RTL) | 8000 | `signoff run --only bench` |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 97.8% | `signoff run --only coverage` |
 | Mutants | 85% (70% of control) | 27 of 30 | 29 of 30, 19 of 20 control | `runs/bench.rst` |
