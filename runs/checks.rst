@@ -127,6 +127,28 @@ To try the top's paths through the scripts, they were run by hand on the placed 
 
 The four sessions of the flat top took 43 minutes, two at a time, so expect about that once the top is routed.
 
+Results on the routed top
+-------------------------
+
+``make checks-cluster CLUSTER_VARIANT=top3g CHECKS_THREADS=2`` ran on the third pass's routed top (``6_final.v``, ``6_final.spef``) with the signed-off engine in all eight instances.
+The make stopped at flat timing, which fails; ``make checks-cluster-targets CLUSTER_VARIANT=top3g`` ran after it.
+
+* Scan shift passes: nine chains, 39,753 flops. Chains 0 to 7 hold 4,958 or 4,959 flops each (an engine's chain and its share of the top's flops), chain 8 the 87 ``pclk`` flops, and every pattern arrives intact after exactly its chain's length (Icarus, about 25 minutes).
+* Control outputs pass: ``hdr_ready``, ``pay_ready``, ``cand_valid``, ``apb_pready`` and ``apb_pslverr`` are known in all 201 samples after reset.
+* Flat timing fails, with the sign-off run's misses and nothing inside the engines (four sessions, 15 minutes on two threads):
+
+  .. code-block:: text
+
+     mode    corner                       setup                      hold
+     func    slow          -110.4 (-1031.3, 57)             23.2 (0.0, 0)
+     func    fast                153.0 (0.0, 0)            -1.2 (-1.2, 1)
+     shift   slow                708.1 (0.0, 0)             23.2 (0.0, 0)
+     shift   fast                830.5 (0.0, 0)            -1.2 (-1.2, 1)
+
+* Clock skew through the hierarchy passes: at the slow corner the top's 12,880 ``clk`` sinks arrive from 396.7 to 489.5 ps and the engines' registers from 426.5 to 492.9 ps, 96.2 ps in all against the 100 ps limit. The engines' registers lie 18 to 40 ps after the top's mean (434.4 ps).
+* Cell targets pass: hold buffers 4,576 cells, 333.6 um², 2.65% of the top's cell area; SLVT 4,631 of 75,082 cells, 6.17%.
+* The B0 count passes: the B0 limits (110 ps data slew, 10 ps hold uncertainty) would touch 1,349 of the top's 75,090 instances, 1.80% against the 3% limit: 200 nets over 110 ps and 1,149 buffers at 1,123 hold endpoints under 10 ps, over both modes (``build/checks/cluster/b0_count.rpt``).
+
 Failing runs
 ------------
 
@@ -188,7 +210,6 @@ The B0 count was shown to fail earlier, with its limit set to 0.1% and with a mi
 What is not checked yet
 -----------------------
 
-* Every check of the top waits for the routed top. The B0 count on the top (``count_b0.tcl`` through the top's flow settings) has not run at all, since the placed top has no SPEF.
 * The top's hold buffer and SLVT shares count the top's own cells. The engine's shares are checked on the engine.
 * The SRAMs have one typical view for every corner, so timing through them is an estimate.
 * Both corners read the same SPEF. The sign-off run's own extraction of the engine is the same file apart from its header, at every corner. You can give other parasitics with ``ENGINE_SPEF_SLOW``, ``ENGINE_SPEF_FAST``, ``CLUSTER_SPEF_SLOW`` and ``CLUSTER_SPEF_FAST``.

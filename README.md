@@ -40,7 +40,7 @@ At freeze the outlines are 82.62 x 174.96 um for the engine and 380.68 x 420.52 
 | Engine starting utilization | 53% | 53.1% | | `runs/engine/contexts.rst` |
 | Cells | 22,000 engine, 17,000 top (planned), at most 1.5 x 34,000 synthesized at the top | 18,116 synthesized | 48,023 synthesized, 75,082 routed | `runs/engine/contexts.rst`, `runs/cluster/route_top3.rst` |
 | Spine height | 55 um planned | | 60 um, global route without overflow | `runs/cluster/route_top3.rst` |
-| B0 instances touched | at most 3% per level | 29 of 22,186 (0.13%) | not counted (no routed top) | `runs/engine/b0_count.rst` |
+| B0 instances touched | at most 3% per level | 29 of 22,186 (0.13%) | 1,349 of 75,090 (1.80%), routed (own check) | `runs/engine/b0_count.rst`, `runs/checks.rst` |
 | Static IR drop | 0.5% engine, 1.5% top (shares of 2% per rail) | 0.24%, sign-off | 3.37% VDD, 3.19% VSS, sign-off (fed at seven M9 pins a rail) | `runs/engine/ir.rst`, `runs/cluster/route_top3.rst` |
 | Sustained walk rate | 8000 bytes per 1000 cycles | 8000 (`+test=workload`, RTL) | 8000 | `signoff run --only bench` |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 97.8% | `signoff run --only coverage` |
