@@ -263,6 +263,8 @@ Closure ECO on the routed database
 ``make cluster-eco FLOW_VARIANT=top3e`` ran on a copy of the routed ``top3g`` (10 threads).
 On the routed database, with placement parasitics, it read the same four ``head_ok`` misses as at global route (-42.7 ps worst) before its edits and -3.8 ps after them, added the same 189 cells, and routed 275 nets again.
 Its first detailed route stopped at the start with DRT-1231 (``Pin u_apb/bytes_q\[16\]$_SDFF_PP0_/SI does not have access point``), on a register that the edits did not touch.
-The stage now also frees the nets of every cell within a micron of a new one, reads such pins from the router's messages and frees their nets, and routes again up to three times.
-That second attempt was stopped before its detailed route, to give the cores to the top's sign-off run, so the ECO's routed mode has not yet finished once, and no ECO database, GDS or sign-off exists.
+The stage now also frees the nets of every cell within a micron of a new one, reads such pins from the router's messages and frees their nets, and routes again up to three times (``flow/cluster/eco.tcl``).
+A second attempt (``make cluster-eco NUM_CORES=8 ECO_ROUTE_END_ITERATION=0 FLOW_VARIANT=top3e``) freed 1,116 neighbours' nets, 1,391 in all, and stopped at the same pin with DRT-1231 after 28 minutes; no further net could be freed, since that pin's net was already among them.
+So the pin has lost its access points to a new cell beside it, not to an old wire, and freeing wires cannot mend it: the new cells need room beside their neighbours' pins when they are legalized (placement padding for the new cells, or a check of pin access before routing).
+The ECO's routed mode has therefore not finished once, and no ECO database, GDS or sign-off exists.
 Its first report also gave a worst setup slack of -246.5 ps over all path groups on the placement estimate, which the ``head_ok`` listing does not show; that path was not examined.
