@@ -14,7 +14,7 @@ The engine signs off (`SIGNOFF PASS`, every check of `signoff run signoff/pf_eng
 The top is routed to GDS at full size (third pass, variant `top3g`, `runs/cluster/route_top3.rst`), but its detailed route stopped after six passes with 811 router markers in the spine.
 Its whole sign-off ran (`signoff run signoff/pf_cluster.toml`, both modes, SS, TT and FF): `SIGNOFF FAIL`, 20 checks pass and ten fail, each miss listed in `signoff/pending` with its figure.
 The misses: setup -110.4 ps on 57 endpoints and hold -1.2 ps on 5; 54 output pins over the 160 ps slew limit; clock-pin slew 81 ps on 9 pins; 187,885 V6 spacing markers in the grid's M5-to-M8 via stacks and smaller DRC counts; the unfinished route's shorts; static drop 3.4% against 1.5%; and gate-level simulation, where the engine's RTL assertions fire from random starts at the top.
-The closure ECO (`make cluster-eco`) has run only up to its detailed route on the routed top, so none of its repairs are in the GDS.
+The closure ECO (`make cluster-eco`) has run only up to its detailed route on the routed top, where the router stops on a pin that a new cell blocks (DRT-1231), so none of its repairs are in the GDS, and `make signoff`, which runs the ECO, stops there too.
 Its function checks pass at the top: 100% of lines and 97.8% of branches, mutants 29 of 30, eleven bench runs with 8000 bytes per 1000 cycles.
 The project's own checks (`make checks-engine checks-cluster`, `runs/checks.rst`) pass on the engine; on the top the scan shift (nine chains), the control-X check, the clock skew through the hierarchy (96.2 ps at SS, limit 100 ps) and the cell targets pass, and flat timing fails with the same setup and hold misses.
 
