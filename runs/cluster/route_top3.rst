@@ -85,7 +85,7 @@ The stage then repaired slew, setup on the worst 5% of failing endpoints, and ho
 Detailed route
 --------------
 
-A first detailed route started at 16:52 on ten threads and ended unfinished in its sixth pass, when its session stopped.
+A first detailed route started at 16:52 on ten threads and was stopped, unfinished, in its sixth pass.
 The route that stands started again from the same ``5_1_grt.odb`` on 13 threads, with the passes capped at 0 to 5 (``DETAILED_ROUTE_END_ITERATION = 5`` in ``flow/cluster/config.mk``), so that the pass to GDS could finish.
 Both runs left the same count after each pass, so the router repeats exactly here.
 It took 3 h 38 min, at a peak of 23 GB:
