@@ -207,3 +207,4 @@ signoff-run:
 
 include ci.mk
 include checks.mk
+include docs.mk
