@@ -7,4 +7,5 @@ Prefilter cluster
    plan
    interface
    engine_ports
+   integration
    design_review

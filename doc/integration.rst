@@ -1,0 +1,373 @@
+Chip integration
+================
+
+The prefilter cluster ``pf_cluster`` is delivered as one hard block, 380.68 um wide and 420.52 um tall, with its eight DFA engines, 72 SRAM macros and its own power mesh inside.
+You place it, feed its flip-chip bumps, connect its ports and time it against its Liberty views.
+Headers and payload enter in the middle of the north edge, candidate records leave in the middle of the south edge, APB and test enter on the west edge, and the 528-bit packet store bus passes straight through from the west edge to the east edge.
+What the ports do is specified in *Cluster interface*, and the way the block is built behind them in *Cluster plan*.
+
+Revision A0 is built to GDS but is not signed off.
+Each figure on this page names the run that produced it, and the positions come from the routed top of the fourth pass (flow variant ``top5``, ``6_final.odb``), which is also the database from which the A0 views are written.
+
+Outline
+-------
+
+The origin is the lower left corner of the die, and the block is placed in R0 as the views describe it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Coordinates (um)
+   * - Die
+     - (0, 0) to (380.68, 420.52)
+   * - Core
+     - (7.02, 5.13) to (373.68, 415.26)
+   * - North engine row, R0
+     - y = 240.30 to 415.26
+   * - Spine
+     - y = 180.09 to 240.30
+   * - South engine row, MX
+     - y = 5.13 to 180.09
+   * - Engine columns, each 82.62 um wide
+     - x = 7.056, 101.664, 196.272 and 290.880 at their west edges
+   * - Centre channel, between columns 1 and 2
+     - x = 184.284 to 196.272
+
+The cluster routes its signals on M2 to M7 and its supply mesh on M8 and M9.
+Its abstract obstructs M1 to M9 over the whole outline, so you cannot route a chip net across it.
+A bus that has to cross the cluster from west to east takes the pass-through ports.
+
+Pins
+----
+
+Every signal pin lies on the die edge.
+The pin placer chose the order of the pins inside each group, so take the exact shapes from the abstract (``pf_cluster.lef``), which matches the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 42
+
+   * - Ports
+     - Edge
+     - Layers
+     - Span of the pin centres (um)
+   * - ``clk``
+     - north
+     - M5
+     - x = 190.284
+   * - ``rst_n``, ``hdr_*``, ``pay_*``
+     - north
+     - M5, M7
+     - x = 184.332 to 196.240
+   * - ``cand_*``
+     - south
+     - M5, M7
+     - x = 184.336 to 196.236
+   * - ``ps_in[527:0]``
+     - west
+     - M4, M6
+     - y = 181.164 to 239.248
+   * - ``ps_out[527:0]``
+     - east
+     - M4, M6
+     - y = 181.164 to 239.248
+   * - ``apb_*``, ``pclk``, ``presetn``, ``test_mode``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - west
+     - M4, M6
+     - y = 240.396 to 266.028
+
+The north and south groups sit inside the centre channel.
+The pass-through bus is placed bit by bit from the south, about 0.110 um apart, with even bits on M4 and odd bits on M6.
+Each ``ps_out`` bit stands at exactly the height of its ``ps_in`` bit, so a neighbour that abuts the cluster on the east can continue the bus without a jog.
+``ps_out`` is ``ps_in`` two ``clk`` cycles later, and the bus is not reset.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Notes
+   * - ``clk``
+     - 943 ps
+     - 10 ns
+     - Enters at the north centre and runs down the centre channel to the spine
+   * - ``pclk``
+     - 5 ns
+     - 10 ns
+     - Asynchronous to ``clk``, and serves only the APB side at the spine's west end
+
+Setup uncertainty is 28 ps and hold uncertainty 5 ps in A0 (10 ps in B0), with 5% derates.
+The Liberty views carry the cluster's clock insertion in their arcs, so you do not add it as a latency.
+The sign-off of the fourth pass (*Fourth pass of the top*, section *Sign-off of the routed top*) gives the mean clock arrival at the port registers as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 410.4 ps
+     - 309.2 ps
+     - 252.9 ps
+   * - ``pclk``
+     - 78.5 ps
+     - 57.2 ps
+     - 45.4 ps
+
+Both resets are active low, asserted asynchronously and released through a two-stage synchronizer in their own domain.
+Both clocks must run while either reset is low.
+*Cluster interface*, section *Clocks and resets*, gives each reset a minimum low time of 8 ``pclk`` cycles and 16 ``clk`` cycles, and both must be met:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Functional mode
+     - Shift mode
+   * - ``rst_n``
+     - 40 ns (8 ``pclk`` cycles bind)
+     - 160 ns (16 ``clk`` cycles bind)
+   * - ``presetn``
+     - 40 ns (8 ``pclk`` cycles bind)
+     - 160 ns (16 ``clk`` cycles bind)
+
+The constraints bound each reset input to one core period (943 ps) from the port to every register that it clears, and check no hold against it.
+In shift mode ``test_mode`` bypasses the synchronizers, and both resets must stay high while the chains shift.
+
+Port budgets
+------------
+
+Each budget is the share of the cycle that lies outside the cluster, set as input and output delay in the constraints (``pf_cluster_ports.sdc`` among the views).
+It counts from the mean clock arrival at the cluster's port registers, so the cluster's own insertion is not charged to the chip.
+Minimum delays are 0 on every port.
+The constraints assume a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output, with a transition limit of 160 ps in A0 and 110 ps in B0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 24 24
+
+   * - Interface
+     - Clock
+     - Inputs
+     - Outputs
+   * - Header and payload, north
+     - ``clk``
+     - 425 ps
+     - 425 ps
+   * - Candidates, south
+     - ``clk``
+     - 380 ps
+     - 380 ps
+   * - Pass-through, west in and east out
+     - ``clk``
+     - 330 ps
+     - 330 ps
+   * - APB, west
+     - ``pclk``
+     - 2,000 ps (40%)
+     - 2,000 ps (40%)
+   * - Scan chains 0 to 7, functional mode
+     - ``clk``
+     - 377.2 ps (40%)
+     - 377.2 ps (40%)
+   * - Scan chain 8, functional mode
+     - ``pclk``
+     - 2,000 ps (40%)
+     - 2,000 ps (40%)
+   * - Every port, shift mode
+     - both
+     - 4,000 ps (40%)
+     - 4,000 ps (40%)
+
+``test_mode`` and ``scan_en`` carry no budget in the functional and shift constraints, because each mode holds them constant (0 in functional mode, 1 in shift mode).
+The implementation constraints time them over ten functional cycles, which is one shift cycle, so change ``scan_en`` only between shift cycles.
+
+The port items of the fourth pass's sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Figure
+     - Where
+   * - Output setup, SS
+     - +219.8 ps
+     - ``cand_data[9]``
+   * - Output hold, FF
+     - +31.0 ps
+     - ``ps_out[391]``
+   * - Input hold, FF
+     - -14.0 ps, 331 endpoints
+     - ``ps_in`` to the pass-through's first stage
+   * - Port registers off the mean arrival, SS
+     - 45.0 ps (at most 47.2 ps)
+     - ``u_passthru/ps_out[393]``
+   * - Output transition, SS
+     - 57 pins over 160 ps, worst 383 ps
+     - ``cand_data[9]``
+
+Note that with the A0 database the ``ps_in`` paths need at least 14 ps more hold time from outside than the budget gives, and the candidate outputs arrive with transitions far over the limit.
+Both are open sign-off items of the top.
+
+Power
+-----
+
+The cluster is fed by flip-chip bumps on its M9 straps.
+Each rail has 56 bumps in 7 columns and 8 rows, 50 um apart both ways, and the two rails are offset by 25 um in both directions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Rail
+     - Bump columns, x (um)
+     - Bump rows, y (um)
+   * - VDD
+     - 56.02 + 50 i, i = 0 to 6
+     - 47.76 + 50 j, j = 0 to 7
+   * - VSS
+     - 31.02 + 50 i, i = 0 to 6
+     - 22.76 + 50 j, j = 0 to 7
+
+Each bump column stands over a bundle of five M9 straps, 2 um wide at a pitch of 4.5 um, which run the full core height (y = 5.121 to 415.269 um) and are the supply pins of the abstract.
+VDD has 35 straps and VSS 36, because one VSS strap at x = 372.02 um belongs to a bundle that the die edge cuts short, and it has no bump.
+``flow/cluster/bump_sources.tcl`` derives these points from the routed database, and the top's sign-off configuration takes one point on every strap under every bump (280 points a rail).
+If the chip's bump grid differs, the M9 bundles of the top's grid have to follow it and the points must be written again.
+
+The static drop limit of the specification is 2% per rail.
+It is shared as 1.7% for the top and 0.3% for the engine, because the drops add.
+The top's analysis ends at the engines' M5 supply pins and the engine's starts there.
+Sign-off takes every bump point as an ideal source, so any drop in front of the bumps is not in these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 22 12 24
+
+   * - Level
+     - VDD
+     - VSS
+     - Share
+     - Run
+   * - Top, fed at the bumps
+     - 3.61% (25.2 mV)
+     - 2.79% (19.5 mV)
+     - 1.7%
+     - sign-off of the fourth pass
+   * - Engine, from its pins
+     - 0.24% (1.70 mV)
+     - 0.23% (1.60 mV)
+     - 0.3%
+     - engine sign-off (*Engine static drop*)
+
+The top misses its share, and its worst drop lies inside an engine, at the middle of its height.
+The same sign-off measured 449.7 mW at TT on the sustained workload, of which 411.4 mW is the eight engines at 51.4 mW each.
+
+Scan
+----
+
+The cluster has nine chains.
+Chain ``e`` (0 to 7) runs on ``clk`` from ``scan_in[e]`` through engine ``e`` and then through the top's ``clk`` flops nearest that engine to ``scan_out[e]``.
+Chain 8 runs on ``pclk`` through the APB side alone, so no chain crosses between the clocks.
+Every flop is on a chain except the synchronizers' own stages.
+The clock gates take their test enable from ``scan_en``.
+
+To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets at 1, and run both clocks at 100 MHz.
+Every stage of an ASAP7 scan flop inverts, so a chain of odd length returns its pattern inverted.
+The chain record of the fourth pass (``make checks-cluster-scan CLUSTER_VARIANT=top5``) gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 20 46
+
+   * - Chain
+     - Clock
+     - Flops
+     - Output
+   * - 0 to 4, 6
+     - ``clk``
+     - 4,958
+     - as shifted in
+   * - 5, 7
+     - ``clk``
+     - 4,959
+     - inverted
+   * - 8
+     - ``pclk``
+     - 87
+     - inverted
+
+Each ``clk`` chain holds its engine's 3,349 flops.
+The scan shift check shifted a pattern through every chain of this database in simulation and got it back intact after exactly the chain's length (*Own sign-off checks*, section *Results on the fourth pass*).
+Capture with ``test_mode`` high and ``scan_en`` low is not one of the signed-off modes, so its timing has not been checked.
+
+Views
+-----
+
+A0 views are written from the routed databases, the engine's by ``make engine-views`` into ``build/engine/views`` and the top's by ``make cluster-views FLOW_VARIANT=top5`` into ``build/cluster/views/top5``.
+For chip integration you need the top's set, and the engine's set only to rebuild or to time the cluster flat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - View
+     - Engine
+     - Top
+   * - Abstract
+     - ``pf_engine.lef``
+     - ``pf_cluster.lef``
+   * - Liberty, SS, FF and TT
+     - ``pf_engine_slow.lib``, ``pf_engine_fast.lib``, ``pf_engine_typical.lib``
+     - ``pf_cluster_slow.lib``, ``pf_cluster_fast.lib``, ``pf_cluster_typical.lib``
+   * - Layout
+     - ``pf_engine.gds``
+     - ``pf_cluster.gds``, engines merged in
+   * - Netlist
+     - ``pf_engine.v``
+     - ``pf_cluster.v``
+   * - Parasitics
+     - ``pf_engine.spef``
+     - ``pf_cluster.spef``
+   * - Constraints
+     - ``pf_engine_func.sdc``, ``pf_engine_clock.sdc``, ``pf_engine_ports.sdc``
+     - ``pf_cluster_func.sdc``, ``pf_cluster_shift.sdc``, ``pf_cluster_clock.sdc``, ``pf_cluster_ports.sdc``
+
+Each corner's Liberty is written in a session that loads that corner alone.
+The GDS holds the four SRAM masters of the kit (``fakeram_256x64``, ``fakeram7_256x32``, ``fakeram7_64x21``, ``fakeregfile_64x64``) as empty cells, so the chip's layout must bring their real layouts.
+
+Revision B0 is being built.
+Its views come from ``make engine-b0-views`` and ``make cluster-b0-views``, and no B0 view has been signed off yet.
+B0 keeps the outline, the pins, the clock tree and the macros of A0, so a floorplan made with the A0 abstract holds for B0 as well.
+
+Estimates
+---------
+
+The kit's SRAM Liberty has one typical view for every corner.
+The following figures rest on it and are estimates:
+
+* every timing path inside an engine that passes through an SRAM, at SS and at FF (the engine's constraints derate the SRAMs by 10% each way for this reason)
+* the power of the engines (51.4 mW each, of which 44.3 mW is in the SRAMs, with the specification's assumed SRAM power added) and so the cluster's 449.7 mW
+* the static drop at both levels, which rests on that power
+
+The cluster's own port timing does not depend on the SRAM views, because every engine port is registered at the engine's boundary.
+
+Open items
+----------
+
+The sign-off of the fourth pass (``signoff run signoff/pf_cluster.toml -D variant=top5``, commit 3a43171) gave ``SIGNOFF FAIL`` with 22 checks passed.
+Its misses stand in the project's pending list, and those that you see at the block's boundary are listed above.
+Inside the block, setup misses by 159.0 ps on 10 endpoints of the dispatcher, and four register clock pins reach 77.8 ps of transition at TT (limit 60 ps).
+The detailed route left 482 router markers, most of them at the header unit's gated clock roots, and sign-off traced 47 shorts there.
+The closure ECO on this pass (variant ``top5e``) is not part of the hand-off.
