@@ -1,0 +1,405 @@
+Runs
+====
+
+This table holds every run of the flow that decided something, at both levels and failed ones too, with the record that describes it.
+Setup slack (WNS) and TNS are at the slow corner and hold slack is the worst over the corners.
+They come from the flow's own timer up to global routing, with ideal clocks before the clock tree, and from sign-off's extraction once a level reached GDS.
+A figure marked as an estimate comes from an ECO tried on placement parasitics.
+Overflow is the global router's total, or its congested edges where the cell says so.
+DRC is the detailed router's marker count when it stopped.
+Area is the utilization of the engine's core (cells, taps and macros) and the top's standard cell area, taps included, as each level's records give them.
+Figures through an SRAM rest on the SRAMs' typical-only views and are estimates.
+Record paths are relative to this folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 5 22 17 7 6 6 7 6 6 10
+
+   * - Level
+     - Rev.
+     - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - ``pf_engine``
+     - A0
+     - 16 contexts, planned outline
+     - placement
+     - +75
+     - 0
+     - -6.9
+     -
+     -
+     - 48.1%
+     - ``engine/contexts.rst``
+   * - ``pf_engine``
+     - A0
+     - 24 contexts, 82.62 um outline
+     - placement
+     - +86
+     - 0
+     - -7.0
+     -
+     -
+     - 53.7%
+     - ``engine/contexts.rst``
+   * - ``pf_engine``
+     - A0
+     - SRAM clocks on the nearest leaf
+     - clock tree
+     - +8.9
+     - 0
+     - +9.4
+     -
+     -
+     -
+     - ``engine/clock_tree.rst``
+   * - ``pf_engine``
+     - A0
+     - SRAM clock buffers, macros abutting
+     - detailed route, stopped at 4 markers
+     - +3.6
+     - 0
+     - +9.2
+     - 0
+     - 4
+     -
+     - ``engine/route.rst``
+   * - ``pf_engine``
+     - A0
+     - Macros stacked 0.48 um apart
+     - GDS, sign-off failed on scan enable slew
+     - +21.5
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 55.1%
+     - ``engine/route.rst``
+   * - ``pf_engine``
+     - A0
+     - Slew repair on the routed wires
+     - detailed route, stopped (DRT-1231)
+     -
+     -
+     -
+     -
+     - 191
+     -
+     - ``engine/route.rst``
+   * - ``pf_engine``
+     - A0
+     - Scan enable over a shift cycle, fitted wire RC, hold margin 15 ps
+     - GDS, sign-off of timing, layout, decks and logic
+     - +24.8
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 56.1%
+     - ``engine/slew_hold.rst``, ``engine/b0_count.rst``
+   * - ``pf_engine``
+     - A0
+     - M5 straps 0.312 um every 2.7 um, full-width stacks
+     - GDS, sign-off of power, drop, timing, layout and decks
+     - +18.7
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 56.2%
+     - ``engine/ir.rst``
+   * - ``pf_engine``
+     - A0
+     - Same straps, stacks to the rails at three cuts
+     - GDS, ``SIGNOFF PASS`` (tree of d785831)
+     - +34.4
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 56.1%
+     - ``engine/ir.rst``, ``signoff.csv``
+   * - ``pf_engine``
+     - B0
+     - ECO on the signed-off A0 engine
+     - being built
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``pf_cluster``
+     - A0
+     - Stand-in views, 55 um spine
+     - global route
+     - -700
+     - -403
+     -
+     - 2,551
+     -
+     -
+     - ``r12_spine/README.rst``
+   * - ``pf_cluster``
+     - A0
+     - Stand-in abstract of the placed engine, 70 um spine
+     - global route
+     -
+     -
+     -
+     - 105,495
+     -
+     -
+     - ``r12_spine/README.rst``
+   * - ``pf_cluster``
+     - A0
+     - Engine's views, 55 um, default placer step
+     - global placement, stopped (GPL-0307)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``cluster/placement.rst``
+   * - ``pf_cluster``
+     - A0
+     - Engine's views, 55 um, step 1.03
+     - global placement, stalled and stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``cluster/placement.rst``
+   * - ``pf_cluster``
+     - A0
+     - Engine's views, 55 um, virtual timing repairs, scan stitched
+     - global route
+     - -1,529
+     - -1,004
+     - -4.3
+     - 119
+     -
+     - 8,966
+     - ``cluster/placement.rst``
+   * - ``pf_cluster``
+     - A0
+     - The same at a 65 um spine
+     - global route
+     - -1,368
+     - -1,008
+     - -7.5
+     - 513
+     -
+     - 9,009
+     - ``r12_spine/README.rst``
+   * - ``pf_cluster``
+     - A0
+     - Setup repair after placement (RTL of 2678a1c)
+     - detailed placement
+     - -1,029
+     - -391
+     - -5.5
+     -
+     -
+     - 8,975
+     - ``cluster/place_repair.rst``
+   * - ``pf_cluster``
+     - A0
+     - Implementation SDC, chain ends in the west, pass-through columns outside the centre fence (RTL of 2678a1c)
+     - global route (spine check)
+     - -904
+     - -382
+     - -7.0
+     - 0
+     -
+     - 9,132
+     - ``cluster/place_flow.rst``, ``r12_spine/README.rst``
+   * - ``pf_cluster``
+     - A0
+     - Clock tree and global route (RTL of 2678a1c)
+     - detailed route, stopped in its second pass
+     - -687
+     - -301
+     - -40.2
+     - 0
+     - 31,556 after pass 0
+     -
+     - ``cluster/clock_tree.rst``, ``cluster/route.rst``
+   * - ``pf_cluster``
+     - A0
+     - The flow unchanged on the restructured RTL of ff0c76f
+     - global route
+     - -428
+     - -86
+     - -5.0
+     - 0
+     -
+     -
+     - ``cluster/route.rst``
+   * - ``pf_cluster``
+     - A0
+     - Fanout trees at resize, buffer runs removed before setup repair (RTL of 130f154, ``top2a``)
+     - detailed placement
+     - -139
+     - -2.3
+     - -4.5
+     -
+     -
+     -
+     - ``cluster/place_trees.rst``
+   * - ``pf_cluster``
+     - A0
+     - The same with no adder map and SLVT allowed (``top2b``)
+     - detailed placement
+     - 0
+     - 0
+     - -3.7
+     -
+     -
+     -
+     - ``cluster/place_trees.rst``
+   * - ``pf_cluster``
+     - A0
+     - Two rounds of repair after placement (RTL of 8bb4768, ``top2c``)
+     - detailed placement
+     - -68
+     - -0.5
+     - -4.5
+     -
+     -
+     -
+     - ``cluster/place_trees.rst``
+   * - ``pf_cluster``
+     - A0
+     - Second pass, one round of repair after placement (RTL of 8bb4768, ``top2``)
+     - global route, 1,140 congested edges after 40 rounds
+     - -90
+     - -0.98
+     - +8.0
+     - 1,140 edges
+     -
+     -
+     - ``cluster/route_top2.rst``
+   * - ``pf_cluster``
+     - A0
+     - Third pass, 60 um spine and fences at 45%, platform reservation on every layer (frozen RTL, ``top3``)
+     - global route, stopped after 27 rounds
+     - -44
+     - -0.17
+     - +9.6
+     - 159 edges
+     -
+     -
+     - ``cluster/route_top3.rst``
+   * - ``pf_cluster``
+     - A0
+     - The same with 15% reserved on M4 and 10% on M6 (``top3g``), at global route
+     - global route and its repair
+     - -42.7
+     - -0.11
+     - +9.5
+     - 0
+     -
+     -
+     - ``cluster/route_top3.rst``
+   * - ``pf_cluster``
+     - A0
+     - Third pass routed (``top3g``)
+     - GDS, ``SIGNOFF FAIL`` with 20 checks passed
+     - -110.4
+     - -1.03
+     - -1.2
+     - 0
+     - 811
+     - 12,570
+     - ``cluster/route_top3.rst``
+   * - ``pf_cluster``
+     - A0
+     - Closure ECO on the routed third pass (``top3e``)
+     - ECO detailed route, stopped twice (DRT-1231)
+     - -3.8 (estimate)
+     -
+     -
+     -
+     -
+     -
+     - ``cluster/route_top3.rst``
+   * - ``pf_cluster``
+     - A0
+     - Grid trials on the routed third pass (``top3p``, ``top3q``, ``top3r``)
+     - sign-off of power and drop only, 4.65% to 2.71% on VDD
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``cluster/route_top4.rst``
+   * - ``pf_cluster``
+     - A0
+     - Fourth pass, bump-fed grid, engine's tap, pass-through stages at the spine's ends (``top5``), at global route
+     - global route and its repair
+     - -99.8 (estimate)
+     -
+     -
+     - 0
+     -
+     -
+     - ``cluster/route_top4.rst``
+   * - ``pf_cluster``
+     - A0
+     - Closure ECO on the fourth pass's global route
+     - ECO without routing, placement estimate
+     - -55.3 (estimate)
+     -
+     -
+     -
+     -
+     -
+     - ``cluster/route_top4.rst``
+   * - ``pf_cluster``
+     - A0
+     - Fourth pass routed (``top5``)
+     - GDS, ``SIGNOFF FAIL`` with 22 checks passed
+     - -159.0
+     - -0.72
+     - -14.0
+     - 0
+     - 482
+     - 12,680
+     - ``cluster/route_top4.rst``
+   * - ``pf_cluster``
+     - A0
+     - Closure ECO on the routed fourth pass (``top5e``)
+     - GDS, sign-off of slack, electrical and clocks only
+     - -105.4
+     - -0.43
+     - -18.2
+     -
+     - 3,046
+     -
+     - ``cluster/route_top4.rst``
+   * - ``pf_cluster``
+     - B0
+     - ECO on the routed A0 top
+     - being built
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
+The B0 rows stay empty until its ECO has run at each level.
+The own checks of the routed levels (scan shift, control outputs, flat timing, clock skew, cell targets and the B0 count) are recorded in ``checks.rst``, and the testbench runs in ``bench.rst``.
