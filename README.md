@@ -5,52 +5,68 @@ Headers and reassembled payload enter on its north edge, eight hardened DFA engi
 Software loads the tables over APB, and a 528-bit packet store bus passes through the cluster from west to east.
 The design is SystemVerilog, built in the ASAP7 kit with OpenROAD-flow-scripts and the project's own Tcl stages.
 
-![Routed engine](runs/engine/pf_engine.png)
+![Routed top by unit](runs/cluster/pf_cluster_units.png)
 
-The picture is the routed `pf_engine` (82.62 x 174.96 um, nine SRAM macros in two mirrored columns and a south row, pins on the south edge).
+The routed `pf_cluster` of the fourth pass (variant `top5`, 380.68 x 420.52 um), drawn from its database by `flow/cluster/picture_floorplan.py` (`make cluster-units-picture`).
+The engines are light grey with their nine SRAMs each in dark grey, the north row placed R0 and the south row MX so that every engine's pins face the spine.
+In the spine the APB block is purple, the header unit green, the dispatcher blue and the collector orange, and the two pass-through register columns at the spine's ends are black.
+The top's other cells (clock tree, repair buffers, reset synchronizers) are mid grey, and the power grid is left out.
 
-**Status: not signed off.**
-The engine signs off (`SIGNOFF PASS`, every check of `signoff run signoff/pf_engine.toml`): setup +34.4 ps at SS, hold +10.1 ps at FF, static drop 0.24%, 51.4 mW on the workload (an estimate on the SRAMs' typical-only views), coverage 100% of lines and branches.
-The top is routed to GDS at full size, most recently in its fourth pass (variant `top5`, `runs/cluster/route_top4.rst`), whose detailed route stopped as planned after six passes with 482 router markers (811 in the third pass), 457 of them at one spot in the spine where the header unit's gated clock roots crowd.
+## Targets and results
+
+Revision A0 is measured below, and the B0 column is filled once the B0 ECO has been signed off at each level.
+Engine figures come from its sign-off on the tree of commit d785831 (`runs/signoff.csv`).
+Top figures come from the fourth pass: its sign-off at commit 3a43171 (`runs/cluster/route_top4.rst`) and the project's own checks recorded in commit 8b04b48 (`runs/checks.rst`), both on the frozen RTL of commit 0457d83.
+
+| Target | Limit | Engine, A0 | Top, A0 | B0 | Run |
+|---|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C | 943 ps | +34.4 ps | -159.0 ps, 10 endpoints (`head_ok`) | | `runs/signoff.csv`, `runs/cluster/route_top4.rst` |
+| Hold at FF | 0 ps with 5 ps uncertainty (A0), 10 ps (B0) | +10.1 ps | -14.0 ps, 331 endpoints (pass-through first stage) | | `runs/signoff.csv`, `runs/cluster/route_top4.rst` |
+| Data-net max transition | 160 ps (A0), 110 ps (B0) | passes, no net over 110 ps | 57 pins over 160 ps, worst 383 ps (`cand_data`) | | `runs/engine/ir.rst`, `runs/cluster/route_top4.rst` |
+| Clock skew through the hierarchy | 100 ps | 31 ps in the engine | 127.4 ps at SS (own check fails) | | `runs/engine/slew_hold.rst`, `runs/checks.rst` |
+| Hold buffers | under 8% of cell area | 3.83% | 2.48% (4,315 cells) | | `runs/checks.rst` |
+| SLVT share | at most 35% of cells | 7.99% | 6.77% | | `runs/checks.rst` |
+| Engine starting utilization | 53% | 53.1% | | | `runs/engine/contexts.rst` |
+| Cells | 22,000 engine and 17,000 top planned, at most 1.5 x 34,000 synthesized at the top | 18,116 synthesized | 48,023 synthesized, 75,910 routed | | `runs/signoff.csv`, `runs/cluster/route_top4.rst` |
+| Spine height | 55 um planned | | 60 um, global route without overflow | | `runs/cluster/route_top3.rst` |
+| B0 instances touched | at most 3% per level | 31 of 22,154 (0.14%) | 2,036 of 75,918 (2.68%) | | `runs/engine/ir.rst`, `runs/checks.rst` |
+| Static IR drop | 2% per rail, shared as 0.3% engine and 1.7% top | 0.24% | 3.61% VDD, 2.79% VSS, fed at the flip-chip bumps | | `runs/engine/ir.rst`, `runs/cluster/route_top4.rst` |
+| Sustained walk rate | 8000 bytes per 1000 cycles | 8000 | 8000 | | `runs/signoff.csv`, `runs/bench.rst` |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 97.8% | | `runs/bench.rst` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 | 29 of 30, 19 of 20 | | `runs/bench.rst` |
+
+SRAM timing and power rest on the kit's typical-only views, so every slack that passes through a macro, the power (51.4 mW an engine, 449.7 mW for the cluster) and the static drop are estimates.
+Every run, with its stage, slack, overflow, router markers and area, is listed in `runs/runs.rst`.
+
+## Status
+
+**Not signed off.**
+The engine signs off (`SIGNOFF PASS`, every check of `signoff run signoff/pf_engine.toml`).
+Its routed layout is 82.62 x 174.96 um, with its nine SRAM macros in two mirrored columns and a south row, and its pins on the south edge.
+
+The top is routed to GDS at full size, most recently in its fourth pass (variant `top5`), whose detailed route stopped as planned after six passes with 482 router markers (811 in the third pass), 457 of them at one spot in the spine where the header unit's gated clock roots crowd.
 The fourth pass's grid feeds the top at its flip-chip bumps, as sign-off now does (`flow/cluster/bump_sources.tcl`), its M5-to-M8 via stacks keep the deck's V6 spacing and M6 width, and the top uses the engine's tap cell.
+Its sign-off gave `SIGNOFF FAIL` with 22 checks passed (20 in the third pass, `top3g`), and each miss stands in `signoff/pending` with its figure.
 Its final report reads setup -159.0 ps at SS (the dispatcher's `head_ok` paths), hold -13.8 ps (the pass-through's first stage) and 352 pins over the 110 ps repair target (candidate outputs up to 383 ps).
-The closure ECO (`make cluster-eco`) now routes on the routed database: on the fourth pass (`top5e`) it took setup to -105.4 ps and the output slews under the limit, but routing 1,880 nets again left 3,046 router markers and hold at -18.7 ps, so it is not part of `make signoff` until its repairs move ahead of detailed routing.
-The third pass (variant `top3g`, `runs/cluster/route_top3.rst`) is the last one whose whole sign-off is recorded: `SIGNOFF FAIL` with 20 checks passed, each miss listed in `signoff/pending` with its figure.
-Since then its gate-level runs pass (22 of 22, after the engine's assertion guard), and its static drop fed at the bumps reads 9.3%, and 3.6% with the fourth pass's grid (limit 1.5%).
-The top's M4.W.3 markers lie inside the engines' SRAM black boxes, which sign-off leaves out only for the top's own instances: that item stays open as a tool limitation, and `make checks-cluster-nested` stands in for it (all 5,686 markers of the third pass lie on SRAM supply pins).
-Its function checks pass at the top: 100% of lines and 97.8% of branches, mutants 29 of 30, eleven bench runs with 8000 bytes per 1000 cycles.
-The project's own checks (`make checks-engine checks-cluster`, `runs/checks.rst`) pass on the engine; on the fourth pass of the top the scan shift (nine chains), the control-X check, the cell targets, the B0 count and the nested black-box check pass, flat timing fails with the sign-off run's setup and hold misses, and the clock skew through the hierarchy fails at 127.4 ps at SS (limit 100 ps; 96.2 ps in the third pass), the pass-through's second stage at the spine's east end clocking early against the engines.
+Its static drop, fed at the bumps, reads 3.61% on VDD and 2.79% on VSS against the top's share of 1.7% (9.3% on the third pass's grid).
 
-![Routed top](runs/cluster/pf_cluster.png)
+The closure ECO (`make cluster-eco`) routes on the routed database.
+On the fourth pass (`top5e`) it took setup to -105.4 ps and the output slews under the limit, but routing 1,880 nets again left 3,046 router markers and hold at -18.7 ps, so it is not part of `make signoff` until its repairs move ahead of detailed routing.
 
-The picture is the routed `pf_cluster` of the fourth pass (380.68 x 420.52 um, `make cluster-picture FLOW_VARIANT=top5`): eight engines in a north row and a mirrored south row, the spine between them with its horizontal M6 buses, and the M8 straps every 2.5 um and M9 bundles of the grid.
+The top's M4.W.3 markers lie inside the engines' SRAM black boxes, which sign-off leaves out only for the top's own instances.
+That item stays open as a tool limitation, and `make checks-cluster-nested` stands in for it (all 5,451 markers of the fourth pass lie on SRAM supply pins).
+The function checks pass at the top (eleven bench runs with 8000 bytes per 1000 cycles, gate-level 22 of 22).
+The project's own checks (`make checks-engine checks-cluster`) pass on the engine.
+On the fourth pass of the top the scan shift (nine chains), the control-X check, the cell targets, the B0 count and the nested black-box check pass, flat timing fails with the sign-off run's setup and hold misses, and the clock skew through the hierarchy fails at 127.4 ps at SS (96.2 ps in the third pass), the pass-through's second stage at the spine's east end clocking early against the engines.
+
+Hand-off views of revision A0 are built by `make engine-views` and `make cluster-views FLOW_VARIANT=top5`, and `doc/integration.rst` describes what chip integration needs from them.
+Revision B0 is being built (`make engine-b0-views cluster-b0-views`).
 
 **RTL freeze.**
 The RTL is frozen at commit 0457d83.
 A later RTL change needs a reason from a report, a review finding or a failing test, recorded with it.
 Since freeze, one change: the engine's simulation-only assertions check only after a reset of eight cycles or more (commit 209b134), because the top's gate-level runs, whose reset registers start at random, failed 0 of 22 on them. The synthesized engine netlist is unchanged, and the engine's sign-off passes again with it.
 At freeze the outlines are 82.62 x 174.96 um for the engine and 380.68 x 420.52 um for the top, derived in `doc/plan.rst` (section Floorplan).
-
-## Targets and results
-
-| Target | Limit | Engine | Top | Run |
-|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 943 ps | +34.4 ps, sign-off | -159.0 ps, 10 endpoints (`head_ok`), sign-off of the fourth pass before its ECO | `runs/signoff.csv`, `runs/cluster/route_top4.rst` |
-| Hold at FF | 0 ps (A0), 10 ps margin for B0 | +10.1 ps, sign-off | -14.0 ps, 331 endpoints (pass-through first stage), sign-off of the fourth pass | `runs/signoff.csv`, `runs/cluster/route_top4.rst` |
-| Data-net max transition | 160 ps (A0), 110 ps (B0) | passes sign-off | 57 pins over, worst 383 ps (`cand_data`), sign-off of the fourth pass before the ECO's repeaters | `runs/cluster/route_top4.rst` |
-| Clock skew | 100 ps through the hierarchy | 31 ps in the engine | 127.4 ps at SS through the hierarchy, fourth pass (own check fails; 96.2 ps in the third) | `runs/engine/slew_hold.rst`, `runs/checks.rst` |
-| Hold buffers | under 8% of cell area | 3.8% | 2.48% routed (4,315 cells, own check, fourth pass) | `runs/engine/slew_hold.rst`, `runs/checks.rst` |
-| SLVT share | at most 35% of cells | 8.8% placed | 6.77% routed (own check, fourth pass) | `runs/engine/contexts.rst`, `runs/checks.rst` |
-| Engine starting utilization | 53% | 53.1% | | `runs/engine/contexts.rst` |
-| Cells | 22,000 engine, 17,000 top (planned), at most 1.5 x 34,000 synthesized at the top | 18,116 synthesized | 48,023 synthesized, 75,910 routed (fourth pass) | `runs/engine/contexts.rst`, `runs/cluster/route_top4.rst` |
-| Spine height | 55 um planned | | 60 um, global route without overflow | `runs/cluster/route_top3.rst` |
-| B0 instances touched | at most 3% per level | 29 of 22,186 (0.13%) | 2,036 of 75,918 (2.68%), fourth pass (own check) | `runs/engine/b0_count.rst`, `runs/checks.rst` |
-| Static IR drop | 0.5% engine, 1.5% top (shares of 2% per rail) | 0.24%, sign-off | 3.61% VDD, 2.79% VSS, sign-off of the fourth pass fed at the flip-chip bumps | `runs/engine/ir.rst`, `runs/cluster/route_top4.rst` |
-| Sustained walk rate | 8000 bytes per 1000 cycles | 8000 (`+test=workload`, RTL) | 8000 | `signoff run --only bench` |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 97.8% | `signoff run --only coverage` |
-| Mutants | 85% (70% of control) | 27 of 30 | 29 of 30, 19 of 20 control | `runs/bench.rst` |
-
-SRAM timing rests on the kit's typical-only views, so every slack figure that passes through a macro is an estimate.
 
 ## Using the repository
 
@@ -68,6 +84,7 @@ Build output goes to `build/`, which you can make a link to a large disk.
 | `make cluster-cts cluster-grt cluster-route` | top clock tree and routing |
 | `make cluster-eco cluster-finish` | the top's closure ECO on the routed database, then its final report and GDS |
 | `make cluster-views engine-views` | hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) |
+| `make cluster-units-picture` | the unit picture of the routed top at the head of this file (`UNITS_VARIANT` picks the variant) |
 | `make signoff` | both levels from a clean checkout to GDS, then the sign-off command at each level and the own checks (about eight hours; not yet run end to end; the top's closure ECO is left out, since it leaves more router markers than it finds) |
 | `make checks-engine checks-cluster` | the project's own checks on the routed levels |
 | `signoff run signoff/pf_engine.toml` | the whole sign-off of one level (`pf_cluster.toml` for the top) |
@@ -78,4 +95,5 @@ Build output goes to `build/`, which you can make a link to a large disk.
 - `doc/interface.rst`: ports, registers and rules, as seen from outside
 - `doc/engine_ports.rst`: the engine boundary
 - `doc/design_review.rst`: review findings and the tests that cover them
-- `runs/`: run records, with the table of engine runs in `runs/engine/runs.rst`
+- `doc/integration.rst`: what chip integration needs to place, feed, clock and connect the cluster
+- `runs/`: run records, with one table of every run at both levels in `runs/runs.rst`
