@@ -183,24 +183,140 @@ cluster-clean:
 # The variant that signoff/pf_cluster.toml judges
 SIGNOFF_VARIANT ?= top5
 SIGNOFF_OUT = build/signoff
+SIGNOFF_TIMES = $(SIGNOFF_OUT)/times.log
+SIGNOFF_STAGES = $(SIGNOFF_OUT)/stages
 
-.PHONY: signoff signoff-build signoff-run
-signoff: signoff-build signoff-run
+# Threads of each stage. Stages that run side by side must fit 15 cores and 48 GB together: the engine's flow runs
+# alone, the top's flow (its detailed route peaks at 23 GB) beside the engine's sign-off and own checks, and the top's
+# sign-off beside its views and own checks.
+SIGNOFF_ENGINE_THREADS ?= 15
+SIGNOFF_CLUSTER_THREADS ?= 12
+SIGNOFF_JUDGE_THREADS ?= 12
+SIGNOFF_SIDE_THREADS ?= 3
 
-# Build both levels to GDS and their views, the engine first since the top reads its views. The top's closure ECO
-# is left out: on the fourth pass it routed 1,880 nets again and left 3,046 router markers where there had been 482.
-signoff-build:
-	$(MAKE) --no-print-directory engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-finish
-	$(MAKE) --no-print-directory engine-views engine-b0-count engine-picture
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(SIGNOFF_VARIANT) cluster-synth cluster-floorplan cluster-place cluster-cts \
-	  cluster-grt cluster-route cluster-finish cluster-views cluster-picture
+# Later stages, such as revision B0: make targets run in the order given, with NUM_CORES, ECO_THREADS and
+# CHECKS_THREADS set to the stage's threads. Engine stages run on the side threads once the engine's own checks are
+# done, beside the top's flow. Top stages run on the top's threads once its sign-off and own checks are done.
+# signoff-config-NAME judges signoff/NAME.toml. The lists are read in recipes only, so a makefile included further
+# down can set them.
+SIGNOFF_ENGINE_EXTRA ?=
+SIGNOFF_CLUSTER_EXTRA ?=
 
-# Run the sign-off command at each level, then the project's own checks
-signoff-run:
-	signoff run signoff/pf_engine.toml --out $(SIGNOFF_OUT)/pf_engine
-	signoff run signoff/pf_cluster.toml -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_OUT)/pf_cluster
-	$(MAKE) --no-print-directory checks-engine checks-engine-faults
-	$(MAKE) --no-print-directory checks-cluster CLUSTER_VARIANT=$(SIGNOFF_VARIANT)
+# Stage stamps in the times log. A failed stage is logged and marked, and the stages after it in its lane still run;
+# signoff-build and signoff-run fail at the end on any mark. A failed flow stops every stage that needs its database.
+stage_start = mkdir -p $(SIGNOFF_STAGES) && rm -f $(SIGNOFF_STAGES)/$@.failed && \
+  date +%s > $(SIGNOFF_STAGES)/$@.start && echo "$$(date '+%F %T') $@ started $(1)" | tee -a $(SIGNOFF_TIMES)
+stage_minutes = $$(( ($$(date +%s) - $$(cat $(SIGNOFF_STAGES)/$@.start) + 30) / 60 ))
+stage_failed = touch $(SIGNOFF_STAGES)/$@.failed
+stage_end = result=$$(test -e $(SIGNOFF_STAGES)/$@.failed && echo failed || echo ended); \
+  echo "$$(date '+%F %T') $@ $$result after $(stage_minutes) min" | tee -a $(SIGNOFF_TIMES)
+stage_stop = { $(stage_failed); $(stage_end); exit 1; }
+stages_passed = cd $(SIGNOFF_STAGES) && failed=$$(ls $(addsuffix .failed,$(1)) 2>/dev/null | sed 's/\.failed$$//'); \
+  test -z "$$failed" || { echo "$@: failed stages:" $$failed; exit 1; }
+
+.PHONY: signoff signoff-build signoff-run signoff-engine-flow signoff-engine-reports signoff-engine-judge \
+  signoff-engine-checks signoff-engine-extra signoff-cluster-flow signoff-cluster-views signoff-cluster-judge \
+  signoff-cluster-checks signoff-cluster-nested signoff-cluster-extra
+
+# Every stage as soon as its inputs exist. Each stage pins its own threads, so make's job count only bounds how many
+# stages run at once.
+signoff:
+	@$(call stage_start,for variant $(SIGNOFF_VARIANT))
+	$(MAKE) --no-print-directory -j 4 --keep-going signoff-build signoff-run || $(stage_stop)
+	@$(stage_end)
+
+signoff-build: signoff-engine-flow signoff-engine-reports signoff-cluster-flow signoff-cluster-views
+	@$(call stages_passed,$^)
+
+signoff-run: signoff-engine-judge signoff-engine-checks signoff-engine-extra signoff-cluster-judge \
+  signoff-cluster-checks signoff-cluster-nested signoff-cluster-extra
+	@$(call stages_passed,$^)
+
+# Each stage's own make runs one job at a time (-j1), since the flow's makefile races on its SDC files under a
+# parallel make. The engine's views are written again only when its final database is newer than them, because new
+# views send the top's flow back to synthesis, which reads the engine's Liberty.
+signoff-engine-flow:
+	@$(call stage_start,on $(SIGNOFF_ENGINE_THREADS) threads)
+	$(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_ENGINE_THREADS) engine-synth engine-floorplan \
+	  engine-place engine-cts engine-grt engine-route engine-finish || $(stage_stop)
+	if [ ! -e $(ENGINE_VIEWS)/pf_engine_slow.lib ] || \
+	  [ $(ENGINE_RESULTS)/6_final.odb -nt $(ENGINE_VIEWS)/pf_engine_slow.lib ]; then \
+	  $(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_ENGINE_THREADS) engine-views; fi || $(stage_stop)
+	@$(stage_end)
+
+# Engine lane beside the top's flow
+signoff-engine-reports: signoff-engine-flow
+	@$(call stage_start,on $(SIGNOFF_SIDE_THREADS) threads)
+	$(MAKE) --no-print-directory -j1 -k NUM_CORES=$(SIGNOFF_SIDE_THREADS) engine-b0-count engine-picture \
+	  || $(stage_failed)
+	@$(stage_end)
+
+signoff-engine-judge: signoff-engine-reports
+	@$(call stage_start,on $(SIGNOFF_SIDE_THREADS) threads)
+	signoff run signoff/pf_engine.toml -j $(SIGNOFF_SIDE_THREADS) --out $(SIGNOFF_OUT)/pf_engine || $(stage_failed)
+	@$(stage_end)
+
+signoff-engine-checks: signoff-engine-judge
+	@$(call stage_start,on $(SIGNOFF_SIDE_THREADS) threads)
+	$(MAKE) --no-print-directory -j1 -k CHECKS_THREADS=$(SIGNOFF_SIDE_THREADS) checks-engine checks-engine-faults \
+	  || $(stage_failed)
+	@$(stage_end)
+
+signoff-engine-extra: signoff-engine-checks
+	@$(call stage_start,on $(SIGNOFF_SIDE_THREADS) threads)
+	for target in $(SIGNOFF_ENGINE_EXTRA); do \
+	  $(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_SIDE_THREADS) ECO_THREADS=$(SIGNOFF_SIDE_THREADS) \
+	    CHECKS_THREADS=$(SIGNOFF_SIDE_THREADS) $$target || $(stage_failed); \
+	done
+	@$(stage_end)
+
+# The top to GDS. Its closure ECO is left out: on the fourth pass it routed 1,880 nets again and left 3,046 router
+# markers where there had been 482.
+signoff-cluster-flow: signoff-engine-flow
+	@$(call stage_start,on $(SIGNOFF_CLUSTER_THREADS) threads)
+	$(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_CLUSTER_THREADS) FLOW_VARIANT=$(SIGNOFF_VARIANT) \
+	  cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-finish \
+	  || $(stage_stop)
+	@$(stage_end)
+
+# The top's sign-off, whose levels check reads the engine's run
+signoff-cluster-judge: signoff-cluster-flow signoff-engine-judge
+	@$(call stage_start,on $(SIGNOFF_JUDGE_THREADS) threads)
+	signoff run signoff/pf_cluster.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JUDGE_THREADS) \
+	  --out $(SIGNOFF_OUT)/pf_cluster || $(stage_failed)
+	@$(stage_end)
+
+# Beside it, on the side threads once the engine lane is done, the top's views and picture and then its own checks.
+# The nested black-box check reads the sign-off's DRC markers, so it waits for both.
+signoff-cluster-views: signoff-cluster-flow signoff-engine-extra
+	@$(call stage_start,on $(SIGNOFF_SIDE_THREADS) threads)
+	$(MAKE) --no-print-directory -j1 -k NUM_CORES=$(SIGNOFF_SIDE_THREADS) FLOW_VARIANT=$(SIGNOFF_VARIANT) \
+	  cluster-views cluster-picture || $(stage_failed)
+	@$(stage_end)
+
+signoff-cluster-checks: signoff-cluster-views
+	@$(call stage_start,on $(SIGNOFF_SIDE_THREADS) threads)
+	$(MAKE) --no-print-directory -j1 -k CHECKS_THREADS=$(SIGNOFF_SIDE_THREADS) CLUSTER_VARIANT=$(SIGNOFF_VARIANT) \
+	  checks-cluster-scan checks-cluster-x checks-cluster-timing checks-cluster-targets || $(stage_failed)
+	@$(stage_end)
+
+signoff-cluster-nested: signoff-cluster-judge signoff-cluster-checks
+	@$(call stage_start,on 1 thread)
+	$(MAKE) --no-print-directory -j1 CLUSTER_VARIANT=$(SIGNOFF_VARIANT) \
+	  NESTED_VIOLATIONS=$(SIGNOFF_OUT)/pf_cluster/drc/violations.txt checks-cluster-nested || $(stage_failed)
+	@$(stage_end)
+
+signoff-cluster-extra: signoff-cluster-nested
+	@$(call stage_start,on $(SIGNOFF_CLUSTER_THREADS) threads)
+	for target in $(SIGNOFF_CLUSTER_EXTRA); do \
+	  $(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_CLUSTER_THREADS) ECO_THREADS=$(SIGNOFF_CLUSTER_THREADS) \
+	    CHECKS_THREADS=$(SIGNOFF_CLUSTER_THREADS) $$target || $(stage_failed); \
+	done
+	@$(stage_end)
+
+# Whole sign-off of one configuration, for the lists of later stages
+signoff-config-%:
+	signoff run signoff/$*.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$*
 
 # ---------------------------------------------------------------------------
 # Continuous integration
