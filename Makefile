@@ -286,18 +286,18 @@ signoff-cluster-judge: signoff-cluster-flow signoff-engine-judge
 	  --out $(SIGNOFF_OUT)/pf_cluster || $(stage_failed)
 	@$(stage_end)
 
-# Beside it, on the side threads once the engine lane is done, the top's views and picture and then its own checks.
-# The nested black-box check reads the sign-off's DRC markers, so it waits for both.
-signoff-cluster-views: signoff-cluster-flow signoff-engine-extra
-	@$(call stage_start,on $(SIGNOFF_SIDE_THREADS) threads)
-	$(MAKE) --no-print-directory -j1 -k NUM_CORES=$(SIGNOFF_SIDE_THREADS) FLOW_VARIANT=$(SIGNOFF_VARIANT) \
-	  cluster-views cluster-picture || $(stage_failed)
-	@$(stage_end)
-
-signoff-cluster-checks: signoff-cluster-views
+# Beside it, on the side threads once the engine lane is done, the top's own checks and then its views and picture.
+# The nested black-box check reads the sign-off's DRC markers, so it waits for the sign-off and the other checks.
+signoff-cluster-checks: signoff-cluster-flow signoff-engine-extra
 	@$(call stage_start,on $(SIGNOFF_SIDE_THREADS) threads)
 	$(MAKE) --no-print-directory -j1 -k CHECKS_THREADS=$(SIGNOFF_SIDE_THREADS) CLUSTER_VARIANT=$(SIGNOFF_VARIANT) \
 	  checks-cluster-scan checks-cluster-x checks-cluster-timing checks-cluster-targets || $(stage_failed)
+	@$(stage_end)
+
+signoff-cluster-views: signoff-cluster-checks
+	@$(call stage_start,on $(SIGNOFF_SIDE_THREADS) threads)
+	$(MAKE) --no-print-directory -j1 -k NUM_CORES=$(SIGNOFF_SIDE_THREADS) FLOW_VARIANT=$(SIGNOFF_VARIANT) \
+	  cluster-views cluster-picture || $(stage_failed)
 	@$(stage_end)
 
 signoff-cluster-nested: signoff-cluster-judge signoff-cluster-checks
@@ -306,7 +306,7 @@ signoff-cluster-nested: signoff-cluster-judge signoff-cluster-checks
 	  NESTED_VIOLATIONS=$(SIGNOFF_OUT)/pf_cluster/drc/violations.txt checks-cluster-nested || $(stage_failed)
 	@$(stage_end)
 
-signoff-cluster-extra: signoff-cluster-nested
+signoff-cluster-extra: signoff-cluster-nested signoff-cluster-views
 	@$(call stage_start,on $(SIGNOFF_CLUSTER_THREADS) threads)
 	for target in $(SIGNOFF_CLUSTER_EXTRA); do \
 	  $(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_CLUSTER_THREADS) ECO_THREADS=$(SIGNOFF_CLUSTER_THREADS) \
