@@ -186,17 +186,17 @@ SIGNOFF_OUT = build/signoff
 SIGNOFF_TIMES = $(SIGNOFF_OUT)/times.log
 SIGNOFF_STAGES = $(SIGNOFF_OUT)/stages
 
-# Threads of each stage. Stages that run side by side must fit 15 cores and 48 GB together: the engine's flow runs
-# alone, the top's flow (its detailed route peaks at 23 GB) beside the engine's sign-off and own checks, and the top's
-# sign-off beside its views and own checks.
+# Threads of each stage. Stages that run side by side must fit 15 cores and 48 GB together. The engine's flow runs
+# alone. The top's flow (its detailed route peaks at 23 GB) then runs beside the engine's lane, and the top's sign-off
+# beside the top's own checks and its reports on one thread.
 SIGNOFF_ENGINE_THREADS ?= 15
 SIGNOFF_CLUSTER_THREADS ?= 12
-SIGNOFF_JUDGE_THREADS ?= 12
 SIGNOFF_SIDE_THREADS ?= 3
+SIGNOFF_CHECK_THREADS ?= 2
 
 # Later stages, such as revision B0: make targets run in the order given, with NUM_CORES, ECO_THREADS and
 # CHECKS_THREADS set to the stage's threads. Engine stages run on the side threads once the engine's own checks are
-# done, beside the top's flow. Top stages run on the top's threads once its sign-off and own checks are done.
+# done, beside the top's flow. Top stages run on the top's threads once its sign-off, checks and reports are done.
 # signoff-config-NAME judges signoff/NAME.toml. The lists are read in recipes only, so a makefile included further
 # down can set them.
 SIGNOFF_ENGINE_EXTRA ?=
@@ -214,9 +214,9 @@ stage_stop = { $(stage_failed); $(stage_end); exit 1; }
 stages_passed = cd $(SIGNOFF_STAGES) && failed=$$(ls $(addsuffix .failed,$(1)) 2>/dev/null | sed 's/\.failed$$//'); \
   test -z "$$failed" || { echo "$@: failed stages:" $$failed; exit 1; }
 
-.PHONY: signoff signoff-build signoff-run signoff-engine-flow signoff-engine-reports signoff-engine-judge \
-  signoff-engine-checks signoff-engine-extra signoff-cluster-flow signoff-cluster-views signoff-cluster-judge \
-  signoff-cluster-checks signoff-cluster-nested signoff-cluster-extra
+.PHONY: signoff signoff-build signoff-run signoff-engine-flow signoff-engine-gds signoff-engine-reports \
+  signoff-engine-judge signoff-engine-checks signoff-engine-extra signoff-cluster-flow signoff-cluster-gds \
+  signoff-cluster-judge signoff-cluster-checks signoff-cluster-reports signoff-cluster-nested signoff-cluster-extra
 
 # Every stage as soon as its inputs exist. Each stage pins its own threads, so make's job count only bounds how many
 # stages run at once.
@@ -225,20 +225,26 @@ signoff:
 	$(MAKE) --no-print-directory -j 4 --keep-going signoff-build signoff-run || $(stage_stop)
 	@$(stage_end)
 
-signoff-build: signoff-engine-flow signoff-engine-reports signoff-cluster-flow signoff-cluster-views
+signoff-build: signoff-engine-flow signoff-engine-reports signoff-cluster-flow signoff-cluster-reports
 	@$(call stages_passed,$^)
 
 signoff-run: signoff-engine-judge signoff-engine-checks signoff-engine-extra signoff-cluster-judge \
   signoff-cluster-checks signoff-cluster-nested signoff-cluster-extra
 	@$(call stages_passed,$^)
 
+# Flows to GDS without the placed and final reports, which run later on the side threads
+signoff-engine-gds:
+	$(ENGINE_FLOW) finish
+
+signoff-cluster-gds:
+	$(CLUSTER_FLOW) finish
+
 # Each stage's own make runs one job at a time (-j1), since the flow's makefile races on its SDC files under a
 # parallel make. The engine's views are written again only when its final database is newer than them, because new
 # views send the top's flow back to synthesis, which reads the engine's Liberty.
 signoff-engine-flow:
 	@$(call stage_start,on $(SIGNOFF_ENGINE_THREADS) threads)
-	$(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_ENGINE_THREADS) engine-synth engine-floorplan \
-	  engine-place engine-cts engine-grt engine-route engine-finish || $(stage_stop)
+	$(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_ENGINE_THREADS) signoff-engine-gds || $(stage_stop)
 	if [ ! -e $(ENGINE_VIEWS)/pf_engine_slow.lib ] || \
 	  [ $(ENGINE_RESULTS)/6_final.odb -nt $(ENGINE_VIEWS)/pf_engine_slow.lib ]; then \
 	  $(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_ENGINE_THREADS) engine-views; fi || $(stage_stop)
@@ -247,8 +253,8 @@ signoff-engine-flow:
 # Engine lane beside the top's flow
 signoff-engine-reports: signoff-engine-flow
 	@$(call stage_start,on $(SIGNOFF_SIDE_THREADS) threads)
-	$(MAKE) --no-print-directory -j1 -k NUM_CORES=$(SIGNOFF_SIDE_THREADS) engine-b0-count engine-picture \
-	  || $(stage_failed)
+	$(MAKE) --no-print-directory -j1 -k NUM_CORES=$(SIGNOFF_SIDE_THREADS) engine-place-report engine-final-report \
+	  engine-b0-count engine-picture || $(stage_failed)
 	@$(stage_end)
 
 signoff-engine-judge: signoff-engine-reports
@@ -275,29 +281,28 @@ signoff-engine-extra: signoff-engine-checks
 signoff-cluster-flow: signoff-engine-flow
 	@$(call stage_start,on $(SIGNOFF_CLUSTER_THREADS) threads)
 	$(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_CLUSTER_THREADS) FLOW_VARIANT=$(SIGNOFF_VARIANT) \
-	  cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-finish \
-	  || $(stage_stop)
+	  signoff-cluster-gds || $(stage_stop)
 	@$(stage_end)
 
 # The top's sign-off, whose levels check reads the engine's run
 signoff-cluster-judge: signoff-cluster-flow signoff-engine-judge
-	@$(call stage_start,on $(SIGNOFF_JUDGE_THREADS) threads)
-	signoff run signoff/pf_cluster.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JUDGE_THREADS) \
+	@$(call stage_start,on $(SIGNOFF_CLUSTER_THREADS) threads)
+	signoff run signoff/pf_cluster.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_CLUSTER_THREADS) \
 	  --out $(SIGNOFF_OUT)/pf_cluster || $(stage_failed)
 	@$(stage_end)
 
-# Beside it, on the side threads once the engine lane is done, the top's own checks and then its views and picture.
-# The nested black-box check reads the sign-off's DRC markers, so it waits for the sign-off and the other checks.
+# Beside it, once the engine lane is done, the top's own checks and its reports and views. The nested black-box
+# check reads the sign-off's DRC markers, so it waits for the sign-off and the other checks.
 signoff-cluster-checks: signoff-cluster-flow signoff-engine-extra
-	@$(call stage_start,on $(SIGNOFF_SIDE_THREADS) threads)
-	$(MAKE) --no-print-directory -j1 -k CHECKS_THREADS=$(SIGNOFF_SIDE_THREADS) CLUSTER_VARIANT=$(SIGNOFF_VARIANT) \
+	@$(call stage_start,on $(SIGNOFF_CHECK_THREADS) threads)
+	$(MAKE) --no-print-directory -j1 -k CHECKS_THREADS=$(SIGNOFF_CHECK_THREADS) CLUSTER_VARIANT=$(SIGNOFF_VARIANT) \
 	  checks-cluster-scan checks-cluster-x checks-cluster-timing checks-cluster-targets || $(stage_failed)
 	@$(stage_end)
 
-signoff-cluster-views: signoff-cluster-checks
-	@$(call stage_start,on $(SIGNOFF_SIDE_THREADS) threads)
-	$(MAKE) --no-print-directory -j1 -k NUM_CORES=$(SIGNOFF_SIDE_THREADS) FLOW_VARIANT=$(SIGNOFF_VARIANT) \
-	  cluster-views cluster-picture || $(stage_failed)
+signoff-cluster-reports: signoff-cluster-flow signoff-engine-extra
+	@$(call stage_start,on 1 thread)
+	$(MAKE) --no-print-directory -j1 -k NUM_CORES=1 FLOW_VARIANT=$(SIGNOFF_VARIANT) cluster-place-report \
+	  cluster-final-report cluster-views cluster-picture || $(stage_failed)
 	@$(stage_end)
 
 signoff-cluster-nested: signoff-cluster-judge signoff-cluster-checks
@@ -306,7 +311,7 @@ signoff-cluster-nested: signoff-cluster-judge signoff-cluster-checks
 	  NESTED_VIOLATIONS=$(SIGNOFF_OUT)/pf_cluster/drc/violations.txt checks-cluster-nested || $(stage_failed)
 	@$(stage_end)
 
-signoff-cluster-extra: signoff-cluster-nested signoff-cluster-views
+signoff-cluster-extra: signoff-cluster-nested signoff-cluster-reports
 	@$(call stage_start,on $(SIGNOFF_CLUSTER_THREADS) threads)
 	for target in $(SIGNOFF_CLUSTER_EXTRA); do \
 	  $(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_CLUSTER_THREADS) ECO_THREADS=$(SIGNOFF_CLUSTER_THREADS) \
