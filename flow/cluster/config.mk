@@ -79,10 +79,16 @@ export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 # Power grid
 export PDN_TCL = $(CLUSTER_FLOW)/pdn.tcl
 export BUMP_PITCH = 50
+# Mesh over the engines (pdn.tcl): strap width and the pitch of each VDD and VSS pair on M6 and M7
+export ENGINE_MESH_WIDTH ?= 0.544
+export ENGINE_MESH_M6_PITCH ?= 3.2
+export ENGINE_MESH_M7_PITCH ?= 1.8
 
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CLUSTER_FLOW)/spine.tcl
 export PLACE_DENSITY = 0.50
+# The head fence holds the dispatcher's head_ok loop, which has many nets to the rest of the spine
+export HEAD_DENSITY ?= 0.45
 # With the engine's real views the placer diverged at the default step of 1.05 (GPL-0307, iteration 800, HPWL up
 # 15% in ten iterations), so its step is capped lower.
 export MAX_PLACE_STEP_COEF = 1.03
@@ -123,6 +129,10 @@ export PRE_CTS_TCL = $(CLUSTER_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(CLUSTER_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_REPAIR_ITERATIONS ?= 100
+# Clock nets shorter than this (um, half perimeter) lose the tree's double spacing, and each engine's clock buffer
+# is measured on this many of the nearest tree nets
+export CLOCK_NDR_SPAN = 40
+export ENGINE_TAP_TRIALS = 4
 
 # Global route
 # Congestion is allowed, so that the stage always writes its database and overflow report for a judgement before
@@ -130,13 +140,18 @@ export CTS_REPAIR_ITERATIONS ?= 100
 # of slew and hold fell to -40 ps. The setup repair there has no cap of its own, so it takes the worst 5% of the
 # failing endpoints only.
 export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/grt_post.tcl
+# Output nets longer than this get repeaters along the centre channel, ahead of global routing
+export PORT_REPEATER_SPAN = 60
+export PORT_REPEATER_CELL = BUFx4f_ASAP7_75t_R
+# Extra hold margin in ps on ps_in to the pass-through's first stage, repaired after global routing
+export PS_IN_HOLD_EXTRA ?= 20
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export TNS_END_PERCENT = 5
-# Detailed routing: passes 0 to 5 (the router runs its passes up to and including this number). A pass over the
-# spine takes 25 to 40 minutes on 13 threads, and pass 4 left 1,240 violations (from 42,036 after pass 0). What is
-# left stands in the route's DRC report and in sign-off's routing and drc checks, until the spine's M2 to M4
-# demand falls.
-export DETAILED_ROUTE_END_ITERATION = 5
+# Detailed routing stops on its own once clean. Passes 0 to 8 are a guard against a run that does not converge: a
+# pass over the spine takes 20 to 40 minutes on 12 threads while thousands of markers are left, and make
+# cluster-route fails if any marker remains.
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # Closure ECO on the routed top (make cluster-eco): the registers that start the head_ok paths get a clock buffer
 # of their own each, which launches them ECO_EARLY_PS earlier; registers named in ECO_LATE_REGISTERS get a buffer
@@ -145,9 +160,6 @@ export ECO_EARLY_REGISTERS = u_dispatch/head_valid* u_dispatch/head_clear_q* u_d
 export ECO_EARLY_PS ?= 150
 export ECO_LATE_REGISTERS ?=
 export ECO_LATE_CELL = BUFx2_ASAP7_75t_R
-# Output nets longer than this get repeaters along the channel
-export ECO_PORT_SPAN = 60
-export ECO_PORT_CELL = BUFx4f_ASAP7_75t_R
 # Detailed route attempts, each after freeing the nets whose pins the router found no access to, and the passes
 # of each: the first routes the new nets and repairs, and a pass over the spine's left violations takes about
 # half an hour

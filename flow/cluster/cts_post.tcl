@@ -7,6 +7,41 @@ source $::env(CLUSTER_FLOW)/tree_nets.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Drop the double spacing on short clock nets
+# The tree builder gives every root net double spacing, also the short ones behind each clock gate, and the
+# header's gated roots, packed together, held most of the fourth pass's router markers. Only nets that span more
+# than CLOCK_NDR_SPAN um keep the rule.
+set kept_ndr 0
+set dropped_ndr 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$span < $::env(CLOCK_NDR_SPAN)} {
+    $net setNonDefaultRule NULL
+    incr dropped_ndr
+  } else {
+    incr kept_ndr
+  }
+}
+puts "clock tree: double spacing kept on $kept_ndr nets, dropped on $dropped_ndr short nets"
+
 # Read the engine's insertion delay from its timing view, midway between its shortest and longest clock paths
 set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *pf_engine_slow.lib]
 if {$view eq ""} {
@@ -31,24 +66,23 @@ puts [format "clock tree: registers' mean arrival %.1f ps at the %s corner, engi
 set tree [tree_nets $corner]
 puts "clock tree: [llength $tree] buffered nets"
 
-# Return the tree net whose estimated arrival at a buffer at x y is nearest the goal, with that estimate. The
-# estimate adds the buffer's delay and an Elmore delay of an M5 wire from the tree buffer.
-proc pick {tree x y goal} {
-  set best ""
+# Return the tree nets whose estimated arrival at a buffer at x y is nearest the goal, best first, each with its
+# estimate. The estimate adds the buffer's delay and an Elmore delay of an M5 wire from the tree buffer.
+proc rank {tree x y goal count} {
+  set ranked {}
   foreach candidate $tree {
     lassign $candidate net arrival tree_x tree_y
     set length [ord::dbu_to_microns [expr {abs($tree_x - $x) + abs($tree_y - $y)}]]
     set estimate [buffer_estimate $arrival $length]
-    if {$best eq "" || abs($estimate - $goal) < abs($best_estimate - $goal)} {
-      set best $net
-      set best_estimate $estimate
-    }
+    lappend ranked [list [expr {abs($estimate - $goal)}] $net $estimate]
   }
-  return [list $best $best_estimate]
+  return [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]]
 }
 
 # Give each engine a clock buffer beside its pin, fed from the tree net that brings the engine's registers nearest
 # the top registers' mean arrival
+# The estimate alone left the engines' pins 7 to 60 ps late in the fourth pass, so the best few are each measured
+# on the placement's parasitics and the nearest is kept.
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set count 0
 foreach entry $engine_clock_pins {
@@ -70,10 +104,25 @@ foreach entry $engine_clock_pins {
   [$buffer findITerm Y] connect $net
   $iterm connect $net
 
-  lassign [pick $tree $pin_x $y [expr {$target - $insertion}]] best estimate
+  # measure the best few
+  set goal [expr {$target - $insertion}]
+  set best ""
+  foreach candidate [rank $tree $pin_x $y $goal $::env(ENGINE_TAP_TRIALS)] {
+    lassign $candidate distance tree_net estimate
+    [$buffer findITerm A] connect $tree_net
+    estimate_parasitics -placement
+    set arrival [pin_arrival [$inst getName]/$pin_name $corner]
+    puts [format "clock tree: %s from %s, estimated %.1f ps, measured %.1f ps for %.1f" [$inst getName] \
+      [$tree_net getName] $estimate $arrival $goal]
+    if {$best eq "" || abs($arrival - $goal) < abs($best_arrival - $goal)} {
+      set best $tree_net
+      set best_arrival $arrival
+    }
+    [$buffer findITerm A] disconnect
+  }
   [$buffer findITerm A] connect $best
-  puts [format "clock tree: %s on %s through %s, estimated at %.1f ps for %.1f" [$inst getName] [$best getName] \
-    [$buffer getName] $estimate [expr {$target - $insertion}]]
+  puts [format "clock tree: %s on %s through %s, measured at %.1f ps for %.1f" [$inst getName] [$best getName] \
+    [$buffer getName] $best_arrival $goal]
   incr count
 }
 

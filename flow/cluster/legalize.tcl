@@ -12,7 +12,20 @@ set reach [ord::microns_to_dbu 40.0]
 # Collect the fences
 set fences [dict create]
 foreach region [$block getRegions] {
-  dict set fences [$region getName] [list [lindex [$region getGroups] 0] [lindex [$region getBoundaries] 0]]
+  dict set fences [$region getName] [list [lindex [$region getGroups] 0] [$region getBoundaries]]
+}
+
+# Return the box of a fence nearest a point in x
+proc nearest_box {boxes x} {
+  set best ""
+  foreach box $boxes {
+    set distance [expr {$x < [$box xMin] ? [$box xMin] - $x : ($x >= [$box xMax] ? $x - [$box xMax] : 0)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $box
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 # Collect the new cells: movable standard cells in no group
@@ -89,7 +102,7 @@ dict for {id inst} $loose {
   } else {
     lassign [$inst getLocation] x y
     dict for {name entry} $fences {
-      set box [lindex $entry 1]
+      set box [nearest_box [lindex $entry 1] $x]
       if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] - $reach && $y < [$box yMax] + $reach} {
         set fence $name
       }
@@ -101,8 +114,9 @@ dict for {id inst} $loose {
   }
 
   # Draw a cell that lies beyond the reach of its fence to the fence's edge, where the detailed placer can find room
-  lassign [dict get $fences $fence] group box
+  lassign [dict get $fences $fence] group boxes
   lassign [$inst getLocation] x y
+  set box [nearest_box $boxes $x]
   if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] - $reach || $y >= [$box yMax] + $reach} {
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]

@@ -49,4 +49,14 @@ foreach inst [$block getInsts] {
 }
 set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 define_pdn_grid -macro -name engine -cells [lsort -unique $engines] -voltage_domains CORE -halo $halo
-add_pdn_connect -grid engine -layers {M5 M8} {*}$stack_vias
+# The drop analysis loads each engine pin at its middle, so an engine's 73 mA enters along one row, 20 to 30 um
+# from the nearest bump row; every layer here has about 0.4 ohm a square, and with only the M9 bundles to carry it
+# north and south the engines held the worst drop (3.61%). The top routes almost nothing over the engines on M6
+# and M7 (0.22% of M7 in the fourth pass, whose pins all leave through the centre channels), so both carry a mesh
+# there: M7 straps run beside the M9 bundles north and south, and M6 straps tie every engine M5 pin to them.
+set mesh_width $::env(ENGINE_MESH_WIDTH)
+add_pdn_stripe -grid engine -layer M6 -width $mesh_width -spacing 0.3 -pitch $::env(ENGINE_MESH_M6_PITCH) -offset 0.6
+add_pdn_stripe -grid engine -layer M7 -width $mesh_width -spacing 0.3 -pitch $::env(ENGINE_MESH_M7_PITCH) -offset 0.6
+add_pdn_connect -grid engine -layers {M5 M6} {*}$stack_vias
+add_pdn_connect -grid engine -layers {M6 M7} {*}$stack_vias
+add_pdn_connect -grid engine -layers {M7 M8} {*}$stack_vias

@@ -30,18 +30,21 @@ proc cell_area {cells} {
   return $area
 }
 
-# Fence a group of instances into a box given in um
-proc fence {name cells x_low y_low x_high y_high} {
+# Fence a group of instances into boxes given in um
+proc fence {name cells boxes} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [ord::microns_to_dbu $x_low] [ord::microns_to_dbu $y_low] \
-    [ord::microns_to_dbu $x_high] [ord::microns_to_dbu $y_high]
+  foreach box $boxes {
+    lassign $box x_low y_low x_high y_high
+    odb::dbBox_create $region [ord::microns_to_dbu $x_low] [ord::microns_to_dbu $y_low] \
+      [ord::microns_to_dbu $x_high] [ord::microns_to_dbu $y_high]
+    puts [format "spine: %s box x %.1f to %.1f, y %.1f to %.1f" $name $x_low $x_high $y_low $y_high]
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst $cells {
     $group addInst $inst
   }
-  puts [format "spine: %s fenced, %d cells, %.0f um2, x %.1f to %.1f, y %.1f to %.1f" \
-    $name [llength $cells] [cell_area $cells] $x_low $x_high $y_low $y_high]
+  puts [format "spine: %s fenced, %d cells, %.0f um2" $name [llength $cells] [cell_area $cells]]
 }
 
 # Collect the cells of each unit by instance name
@@ -67,7 +70,7 @@ foreach unit $units {
 set apb [dict get $members u_apb]
 set apb_width [expr {[cell_area $apb] / ($density * ($spine_high - $spine_low))}]
 set apb_low [expr {$outline::core_low_x + 2.0}]
-fence apb $apb $apb_low $spine_low [expr {$apb_low + $apb_width}] $spine_high
+fence apb $apb [list [list $apb_low $spine_low [expr {$apb_low + $apb_width}] $spine_high]]
 
 # Put the pass-through stages near the ends of the spine
 # The first stands just east of the APB fence and the second near the east end. Inside the centre fence, at one
@@ -78,15 +81,51 @@ set column_gap 4.0
 set west_column [expr {$apb_low + $apb_width + $column_gap}]
 set east_column [expr {$outline::core_low_x + $length - $column_gap}]
 
-# Fence the header unit, dispatcher and collector together between the two stages
+# Fence the dispatcher's head logic at the centre
+# Every table's head_ok register both starts and ends the loop through take, advance and the tables' next head_ok,
+# so the loop's whole one-cycle neighbourhood (the fan-in and fan-out cones of those registers) gets a box of its
+# own at the spine's centre. Inside the whole-span centre fence of the fourth pass the tables spread over 156 um and
+# the loop ran 25 cells deep, 13 of them buffers, missing by 159 ps.
+set heads [get_cells -hierarchical {*head_ok$_DFF_P_}]
+if {[llength $heads] != 8} {
+  utl::error FLW 113 "spine: found [llength $heads] head_ok registers, expected 8"
+}
+set cone [get_fanin -to [get_pins -of_objects $heads -filter "lib_pin_name == D"] -flat -only_cells]
+set cone [concat $cone [get_fanout -from [get_pins -of_objects $heads -filter "direction == output"] -flat -only_cells]]
+set centre {}
+foreach unit {u_header u_dispatch u_collect} {
+  foreach inst [dict get $members $unit] {
+    dict set centre $inst 1
+  }
+}
+set head {}
+foreach cell $cone {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[dict exists $centre $inst] && [dict get $centre $inst]} {
+    dict set centre $inst 0
+    lappend head $inst
+  }
+}
+set head_width [expr {[cell_area $head] / ($::env(HEAD_DENSITY) * ($spine_high - $spine_low))}]
+set head_low [expr {$outline::centre_x - $head_width / 2.0}]
+set head_high [expr {$outline::centre_x + $head_width / 2.0}]
+fence head $head [list [list $head_low $spine_low $head_high $spine_high]]
+
+# Fence the rest of the header unit, dispatcher and collector on either side, between the two stages
 # Sized at UNIT_DENSITY, the fence left 30 um of the spine empty at its ends while the header's west end placed at
 # 90% and kept most of the detailed router's markers, so it takes the whole span between the stages instead.
-set centre [concat [dict get $members u_header] [dict get $members u_dispatch] [dict get $members u_collect]]
+set others {}
+dict for {inst free} $centre {
+  if {$free} {
+    lappend others $inst
+  }
+}
 set centre_low [expr {$west_column + $column_gap}]
 set centre_high [expr {$east_column - $column_gap}]
-fence centre $centre $centre_low $spine_low $centre_high $spine_high
+fence centre $others [list [list $centre_low $spine_low $head_low $spine_high] \
+  [list $head_high $spine_low $centre_high $spine_high]]
 puts [format "spine: centre fence at %.2f of the synthesized area (UNIT_DENSITY %.2f)" \
-  [expr {[cell_area $centre] / (($centre_high - $centre_low) * ($spine_high - $spine_low))}] $density]
+  [expr {[cell_area $others] / (($centre_high - $centre_low - $head_width) * ($spine_high - $spine_low))}] $density]
 
 # Find the pass-through stages from the bus ports
 set bits [llength [get_ports {ps_in[*]}]]

@@ -23,9 +23,9 @@ foreach layer [[ord::get_db_tech] getLayers] {
 # Count the nets that cross each cut of the spine on each horizontal layer: just outside the centre fence, at the
 # centre, and in the middle of the spine's west and east ends
 set centre [$block findRegion centre]
-set fence [lindex [$centre getBoundaries] 0]
-set fence_west [expr {[ord::dbu_to_microns [$fence xMin]] - 1.0}]
-set fence_east [expr {[ord::dbu_to_microns [$fence xMax]] + 1.0}]
+set boxes [$centre getBoundaries]
+set fence_west [expr {[ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]] - 1.0}]
+set fence_east [expr {[ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]] + 1.0}]
 set cuts [list \
   "west end" [expr {($outline::core_low_x + $fence_west) / 2.0}] \
   "west of centre" $fence_west \
