@@ -136,8 +136,12 @@ cluster-cts:
 cluster-grt:
 	$(CLUSTER_FLOW) grt
 
+# The route stage fails while the router's markers remain, though its database is written
 cluster-route:
 	$(CLUSTER_FLOW) route
+	@markers=$$(grep -c "violation type" $(CLUSTER_REPORTS)/5_route_drc.rpt); \
+	  echo "cluster-route: $${markers:-no} router markers in $(CLUSTER_REPORTS)/5_route_drc.rpt"; \
+	  test "$$markers" = 0
 
 # Closure ECO on the routed top, written as the fill stage's database so that cluster-finish takes it up
 cluster-eco:
