@@ -280,12 +280,12 @@ signoff-engine-extra: signoff-engine-checks
 	done
 	@$(stage_end)
 
-# The top to GDS. Its closure ECO is left out: on the fourth pass it routed 1,880 nets again and left 3,046 router
-# markers where there had been 482.
+# The top to GDS, through cluster-route, which fails while router markers remain. Its closure ECO is left out: on
+# the fourth pass it routed 1,880 nets again and left 3,046 router markers where there had been 482.
 signoff-cluster-flow: signoff-engine-flow
 	@$(call stage_start,on $(SIGNOFF_CLUSTER_THREADS) threads)
 	$(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_CLUSTER_THREADS) FLOW_VARIANT=$(SIGNOFF_VARIANT) \
-	  signoff-cluster-gds || $(stage_stop)
+	  cluster-route signoff-cluster-gds || $(stage_stop)
 	@$(stage_end)
 
 # The top's sign-off, whose levels check reads the engine's run
