@@ -332,4 +332,5 @@ signoff-config-%:
 
 include ci.mk
 include checks.mk
+include eco.mk
 include docs.mk

@@ -1,0 +1,8 @@
+# Engine constraints for the timing views, revision B0
+
+# The test controls are left free, so that the views also carry the scan arcs
+set timing_view 1
+set clk_period 943
+source constraints/pf_engine_b0_clock.sdc
+
+source constraints/pf_engine_ports.sdc
