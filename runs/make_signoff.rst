@@ -40,7 +40,7 @@ Once the top is routed, its sign-off takes 12 threads, its own checks 2 and its 
      - engine reports
      - 3
      - ``signoff run signoff/pf_engine.toml``
-     - 21 and 30 min, thread count not recorded
+     - 30 min on 3 threads (``SIGNOFF PASS``), measured for this record
    * - ``signoff-engine-checks``
      - engine sign-off
      - 3
@@ -84,7 +84,8 @@ Once the top is routed, its sign-off takes 12 threads, its own checks 2 and its 
 
 The engine's times come from its base build (``build/engine/logs/asap7/pf_engine/base``), on 8 threads.
 The top's come from the fourth pass (``build/cluster/logs/asap7/pf_cluster/top5``), which ran on 6 threads up to global route, on 12 for detailed route and on 4 to finish.
-The sign-off times are those of the engine's two recorded runs and of the fourth pass's run with ``-j 8``, and the own check times are those of the same builds.
+The engine's sign-off was run on 3 threads for this record, on the same engine, while the machine carried other work.
+The top's sign-off time is that of the fourth pass's run with ``-j 8``, and the own check times are those of the same builds.
 
 The top's flow goes through ``cluster-route``, which fails while the router's markers remain.
 That failure stops the top's sign-off, checks and reports, while the engine's lane runs to its end.
@@ -96,7 +97,7 @@ Total
 -----
 
 The engine's flow, the top's flow and the top's sign-off lie on the critical path.
-The engine's lane (about 1 to 1.5 hours expected on 3 threads) ends well inside the top's flow, and the top's own checks run beside its sign-off.
+The engine's lane (about 40 min) ends well inside the top's flow, and the top's own checks run beside its sign-off.
 
 .. list-table:: Critical path
    :header-rows: 1
