@@ -129,9 +129,9 @@ export PRE_CTS_TCL = $(CLUSTER_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(CLUSTER_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_REPAIR_ITERATIONS ?= 100
-# Clock nets shorter than this (um, half perimeter) lose the tree's double spacing, and each engine's clock buffer
+# Clock nets shorter than this (um, bounding box half perimeter) lose the tree's double spacing, and each engine's clock buffer
 # is measured on this many of the nearest tree nets
-export CLOCK_NDR_SPAN = 40
+export CLOCK_NDR_SPAN = 60
 export ENGINE_TAP_TRIALS = 4
 
 # Global route

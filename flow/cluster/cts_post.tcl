@@ -9,8 +9,8 @@ estimate_parasitics -placement
 
 # Drop the double spacing on short clock nets
 # The tree builder gives every root net double spacing, also the short ones behind each clock gate, and the
-# header's gated roots, packed together, held most of the fourth pass's router markers. Only nets that span more
-# than CLOCK_NDR_SPAN um keep the rule.
+# header's gated roots (40 to 50 um each), packed together, held most of the fourth pass's router markers. Only
+# nets that span more than CLOCK_NDR_SPAN um keep the rule.
 set kept_ndr 0
 set dropped_ndr 0
 foreach net [$block getNets] {

@@ -111,21 +111,33 @@ set head_low [expr {$outline::centre_x - $head_width / 2.0}]
 set head_high [expr {$outline::centre_x + $head_width / 2.0}]
 fence head $head [list [list $head_low $spine_low $head_high $spine_high]]
 
-# Fence the rest of the header unit, dispatcher and collector on either side, between the two stages
-# Sized at UNIT_DENSITY, the fence left 30 um of the spine empty at its ends while the header's west end placed at
-# 90% and kept most of the detailed router's markers, so it takes the whole span between the stages instead.
-set others {}
-dict for {inst free} $centre {
-  if {$free} {
-    lappend others $inst
-  }
-}
+# Fence the rest of the spine's units on either side, between the two stages
+# A fence of two boxes around the head fence was placed by the global placer as one box over both, and the
+# detailed placer then carried 3,491 cells more than 30 um. So each side is a fence of its own: the header unit and
+# the tables of the two west engine columns to the west, the collector, the tables of the east columns and the
+# rest of the dispatcher to the east. Both ends reach the pass-through stages.
 set centre_low [expr {$west_column + $column_gap}]
 set centre_high [expr {$east_column - $column_gap}]
-fence centre $others [list [list $centre_low $spine_low $head_low $spine_high] \
-  [list $head_high $spine_low $centre_high $spine_high]]
-puts [format "spine: centre fence at %.2f of the synthesized area (UNIT_DENSITY %.2f)" \
-  [expr {[cell_area $others] / (($centre_high - $centre_low - $head_width) * ($spine_high - $spine_low))}] $density]
+set west {}
+set east {}
+dict for {inst free} $centre {
+  if {!$free} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match u_header* $name]
+      || ([regexp {^u_dispatch/gen_engine\[([0-9]+)\]} $name -> engine] && $engine % $outline::columns < 2)} {
+    lappend west $inst
+  } else {
+    lappend east $inst
+  }
+}
+fence west $west [list [list $centre_low $spine_low $head_low $spine_high]]
+fence east $east [list [list $head_high $spine_low $centre_high $spine_high]]
+foreach side {west east} low [list $centre_low $head_high] high [list $head_low $centre_high] {
+  puts [format "spine: %s fence at %.2f of the synthesized area (UNIT_DENSITY %.2f)" $side \
+    [expr {[cell_area [set $side]] / (($high - $low) * ($spine_high - $spine_low))}] $density]
+}
 
 # Find the pass-through stages from the bus ports
 set bits [llength [get_ports {ps_in[*]}]]

@@ -20,10 +20,9 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
-# Count the nets that cross each cut of the spine on each horizontal layer: just outside the centre fence, at the
+# Count the nets that cross each cut of the spine on each horizontal layer: just outside the west and east fences, at the
 # centre, and in the middle of the spine's west and east ends
-set centre [$block findRegion centre]
-set boxes [$centre getBoundaries]
+set boxes [concat [[$block findRegion west] getBoundaries] [[$block findRegion east] getBoundaries]]
 set fence_west [expr {[ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]] - 1.0}]
 set fence_east [expr {[ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]] + 1.0}]
 set cuts [list \
