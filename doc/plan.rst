@@ -19,18 +19,30 @@ Levels and units
    * - Level
      - Instances
      - Contents
-     - Planned cells
+     - Synthesized cells
    * - ``pf_cluster``
      - top
      - header unit, dispatcher, collector, APB register block, pass-through pipeline, reset synchronizers
-     - 17,000 of its own
+     - 48,023 of its own
    * - ``pf_engine``
      - ``u_engine_0`` to ``u_engine_7``
      - flow contexts, payload buffer, issue, walk pipeline, match queue and rule walker, table port
-     - 22,000 each
+     - 18,116 each, at 24 contexts
 
 Engines 0 to 3 form the north row and engines 4 to 7 the south row, numbered from west to east.
-The cluster holds about 193,000 placed cells and 72 SRAM macros.
+Synthesis gives 192,951 cells for the whole cluster, and it holds 72 SRAM macros.
+
+The first estimates were 22,000 cells for the engine and 17,000 for the top.
+The engine came out smaller even at the largest accepted ``NUM_CONTEXTS`` (below), and no logic is added to reach the estimate.
+The top came out at almost three times its estimate, mostly in the dispatcher's flow table.
+The table holds an entry for every context of every engine, 192 entries at 24 contexts, each with its flow tag, a tag comparator for the beat lookup and another for the header probe, and its payload credits.
+Its eight engine slices alone take 24,576 cells, more than the whole estimate, and the rest of the dispatcher 4,451.
+The collector with its input buffers (8,131 cells), the header unit with its 24 range comparators (6,011) and the 1,056 pass-through flops (2,112 cells, with an inverter each) make up most of the rest.
+
+The size check of sign-off fails a level whose synthesized netlist exceeds 1.5 times its ``cells`` setting.
+The top's setting is 34,000, so it must stay under 51,000 cells, and 48,023 leaves about 3,000 cells, or 6%.
+Any RTL change at the top, in particular one that adds contexts or widens the flow table, must be checked against that bound before it lands.
+The engine's setting of 44,000 leaves it far below its own bound of 66,000.
 
 .. list-table:: Units
    :header-rows: 1
@@ -79,8 +91,10 @@ The cluster holds about 193,000 placed cells and 72 SRAM macros.
 SRAMs, clock gates and synchronizers are instantiated only through their wrappers (``pf_sram_*``, ``pf_rf_64x64``, ``pf_clock_gate``, ``pf_sync``).
 
 ``NUM_CONTEXTS`` in ``pf_pkg`` sets the flow contexts of every engine and moves the engine's size more than anything else.
-It is 16 as planned, and any value from 8 to 24 keeps the rated throughput.
-Set it once, after the first synthesis, to the value that brings the engine nearest 22,000 cells, and then redo the engine outline below.
+Any value from 8 to 24 keeps the rated throughput.
+It was set once, after the first synthesis, to the value that brings the engine nearest 22,000 cells.
+That is 24, the largest accepted value, at 18,116 cells (13,928 at 16 contexts), and the engine outline below is derived at that size.
+Each context adds 8 entries to the top's flow table, about 1,000 cells at the top, so the value is also bound by the top's size check.
 
 Memories
 --------
@@ -583,11 +597,14 @@ The static drop limit of 2% per rail is shared between the levels, because their
      - Share
      - At 0.70 V
    * - Top
-     - 1.5%
-     - 10.5 mV
+     - 1.7%
+     - 11.9 mV
    * - Engine, from its own pins
-     - 0.5%
-     - 3.5 mV
+     - 0.3%
+     - 2.1 mV
+
+The first division gave the top 1.5% and the engine 0.5%.
+The shares were divided again at RTL freeze from the routed engine's measured drop of 0.24% (below), which leaves the engine a margin of 0.06% and gives the rest to the top, whose grid carries the larger drop.
 
 The SRAMs are assumed to take 2.0 mW per 256x64, 1.2 mW per 256x32, 0.9 mW per 64x64 and 0.5 mW per 64x21, which is 14.6 mW an engine and 116.8 mW for the cluster.
 Sign-off adds these figures to the SRAMs' own Liberty power, so on the workload an engine's SRAMs take 44.3 mW, and the payload buffer alone 6.7 mW.
@@ -604,7 +621,9 @@ Between the SRAMs, the largest load is a clock buffer of about 46 uA.
 The via stacks from the straps down to the rails keep three cuts at each level (15.4 ohm), about as narrow as under the old 0.12 um straps, because full-width stacks every 0.54 um would block a fifth of the M3 tracks.
 Midway between two straps the buffer is fed over 1.35 um of M1 and M2 rail (28 ohm/um for the pair) and a stack from each side, which gives 1.2 mV.
 A row that ends at an SRAM's pin edge is fed from one side only, and the offset keeps every such end within 1.2 um of a strap, so a clock buffer there sees at most 2.2 mV.
-The worst case is thus about 2.2 mV (0.31%) against 3.5 mV, and the margin covers the SRAM power, which rests on typical-only models.
+The estimate for the worst case is thus about 2.2 mV (0.31%).
+The routed engine measured 1.70 mV (0.24%) on VDD at the payload buffer and 1.60 mV (0.23%) on VSS at a clock buffer between the SRAMs, against its share of 2.1 mV.
+The remaining 0.4 mV must cover the SRAM power, which rests on typical-only models.
 The straps take 26% of M5.
 The engine's share holds only if the top's feeds also close over the SRAM columns.
 The platform gives M8 and M9 no resistance, so set their resistance from the kit's extraction rules before you run the flow's own drop analysis.
