@@ -84,10 +84,15 @@ proc mark_changes {reason} {
 }
 
 # Repair data nets to the B0 slew limit
-# The resizer warns that it has no estimated parasitics (EST-0027). Unchanged nets keep the extracted SPEF, and the
-# few nets it adds are timed without wire until the finish stage extracts them.
+# Slew repair must see the wires of the nets that it splits, and without estimates it takes them as bare pins
+# (EST-0027), which on the top left 325 pins over the limit. Every net is therefore estimated from placement for
+# this step, with the layer figures fitted to extraction, and the extraction is read again afterwards. From then
+# on the resizer estimates only the nets that it changes.
+estimate_parasitics -placement
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 mark_changes slew
+read_parasitics
+report_b0 "slew repaired, new nets estimated"
 
 # Repair hold at the fast corner
 # Buffers may take setup slack down to zero, but no further.
@@ -100,7 +105,7 @@ foreach name [dict keys $a0_masters] {
     utl::error FLW 802 "eco: the repair removed $name."
   }
 }
-report_b0 "repaired, new nets unextracted"
+report_b0 "hold repaired, new nets estimated"
 
 # Legalize the changed cells only
 set locked {}
@@ -110,7 +115,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-source_env_var_if_exists ECO_PRE_LEGALIZE_TCL
+# Let the level place its new cells first, such as the top's fences
+if {[env_var_exists_and_non_empty ECO_PRE_LEGALIZE_TCL]} {
+  source $::env(ECO_PRE_LEGALIZE_TCL)
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -172,8 +180,10 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $own nets of changed cells and [expr {[dict size $touched] - $own}] of their neighbours"
 
-# Free the level's own further nets, if it has a step for that
-source_env_var_if_exists ECO_PRE_ROUTE_TCL
+# Let the level free further nets, such as those with old wires cut over a pin
+if {[env_var_exists_and_non_empty ECO_PRE_ROUTE_TCL]} {
+  source $::env(ECO_PRE_ROUTE_TCL)
+}
 
 # Route the collected nets again
 dict for {name net} $touched {
