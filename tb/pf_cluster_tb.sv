@@ -233,11 +233,15 @@ module pf_cluster_tb;
   int auto_min_length = 1;
   int auto_max_length = 300;
   int match_rate = 20;
+  int first_beat_delay = 0;
 
   // agent counters
   longint headers_taken = 0;
   longint beats_taken = 0;
+  longint bytes_taken = 0;
   longint records_taken = 0;
+  longint last_header_cycle = 0;
+  longint header_gap_shortest = 1 << 30;
   int unknown_expected = 0;
   bit unknown_flag = 0;
   int reset_edges = 0;
@@ -391,6 +395,9 @@ module pf_cluster_tb;
   endfunction
 
   function automatic void take_header();
+    if (headers_taken > 0 && cycle - last_header_cycle < header_gap_shortest)
+      header_gap_shortest = cycle - last_header_cycle;
+    last_header_cycle = cycle;
     header_flow.start(cycle);
     headers_taken++;
     live.push_back(header_flow);
@@ -414,6 +421,7 @@ module pf_cluster_tb;
       beats_taken++;
       return;
     end
+    bytes_taken += beat_flow.beats_sent == beat_flow.beats - 1 ? beat_flow.data.size() - 8 * beat_flow.beats_sent : 8;
     beat_flow.take_beat(cycle);
     beats_taken++;
     if (beat_flow.complete()) begin
@@ -509,7 +517,8 @@ module pf_cluster_tb;
     end else begin
       for (int i = 0; i < open_flows.size() && choice == null; i++) begin
         round_robin = round_robin % open_flows.size();
-        if (open_flows[round_robin].beats_sent < open_flows[round_robin].beat_limit)
+        if (open_flows[round_robin].beats_sent < open_flows[round_robin].beat_limit &&
+            cycle - open_flows[round_robin].accept_cycle >= first_beat_delay)
           choice = open_flows[round_robin];
         round_robin++;
       end
@@ -1523,7 +1532,6 @@ module pf_cluster_tb;
     table_read(2, TABLE_RULE, word, refused_probe);
 
     // an engine that still holds a flow is not idle
-    load_header_registers();
     set_run_en(8'h01);
     flow = new_flow(40, 100);
     flow.beat_limit = 2;
@@ -1584,7 +1592,7 @@ module pf_cluster_tb;
     beat_order = ORDER_ROUND;
     ready_mode = READY_HIGH;
     traffic_on = 1;
-    wait_cycles(1500);
+    wait_cycles(600);
 
     beats_before = beats_taken;
     stop_cycle = cycle;
@@ -1610,7 +1618,7 @@ module pf_cluster_tb;
       fail($sformatf("only %0d beats went in while engine %0d was stopped", beats_taken - beats_before, engine));
     progress($sformatf("tables: %0d beats went in while engine %0d was stopped", beats_taken - beats_before, engine));
     set_run_en(8'hFF);
-    wait_cycles(1000);
+    wait_cycles(300);
     auto_flows = 0;
     cut_flows();
     drain(20000, "write under traffic");
@@ -1771,16 +1779,18 @@ module pf_cluster_tb;
     progress("tables: range, root and default group precedence checked");
   endtask
 
-  // The long flows must have given records beyond offset 2,047
-  function automatic void check_long_offsets();
-    int highest = 0;
-    foreach (every_flow[i])
-      foreach (every_flow[i].seen[j])
-        if (every_flow[i].seen[j].offset > highest)
-          highest = every_flow[i].seen[j].offset;
-    progress($sformatf("tables: highest record offset %0d", highest));
-    if (highest < 2048)
-      fail($sformatf("bench fault: no record beyond offset 2047 (highest %0d)", highest));
+  // Each long flow must have given records beyond its offset limit
+  function automatic void check_long_offsets(pf_flow flows[$], int limit);
+    int highest;
+    foreach (flows[i]) begin
+      highest = 0;
+      foreach (flows[i].seen[j])
+        if (flows[i].seen[j].offset > highest)
+          highest = flows[i].seen[j].offset;
+      if (highest <= limit)
+        fail($sformatf("bench fault: flow %04h of %0d bytes gave no record beyond offset %0d (highest %0d)", flows[i].tag,
+                       flows[i].data.size(), limit, highest));
+    end
   endfunction
 
   // Every range and root register keeps its own value through writes and reads of the others
@@ -1826,6 +1836,9 @@ module pf_cluster_tb;
 
   task automatic test_tables();
     int engine = 1 + (5 * seed) % 7;
+    pf_flow flows_2k[$];
+    pf_flow flows_4k[$];
+    pf_flow holders[$];
     open_case("base");
     check_reset_values("after power-up");
     reg_expect(REG_ERROR, 0, "after power-up");
@@ -1833,26 +1846,63 @@ module pf_cluster_tb;
     check_field_masks();
     check_access_kinds();
     progress("tables: reset values, field masks, access kinds and unmapped addresses checked");
-    check_register_isolation();
 
     // every word that walks read, and a sample of the rest, is loaded and read back
     pick_words(16);
     load_tables(8'hFF, 1);
     load_header_registers(1);
 
-    // Engine 0 walks flows of more than 2,048 bytes while the other engine is read back, so
-    // that record offsets use their upper bits. Each flow takes five cycles a byte.
-    set_run_en(8'h01);
+    // While the registers are checked and one engine is read back, the others walk long flows, so
+    // that record offsets use their upper bits. Engine 0 takes five flows of more than 2,048 bytes
+    // in contexts 0 to 4, and every other engine e one flow of more than 4,096 bytes in context 3e,
+    // behind short flows whose beats wait until it has its context. A flow alone on its engine
+    // takes five cycles a byte.
     traffic_on = 1;
     beat_order = ORDER_ROUND;
     ready_mode = READY_HIGH;
-    for (int i = 0; i < 5; i++)
-      queue_flow(new_flow($urandom_range(2600, 2200), 40));
+    apb_fast = 1;
+    for (int e = 0; e < 8; e++) begin
+      if (e == engine)
+        continue;
+      set_run_en(8'd1 << e);
+      for (int i = 0; i < (e == 0 ? 5 : 3 * e + 1); i++) begin
+        pf_flow flow = new_flow(e == 0 ? $urandom_range(2600, 2200) : i < 3 * e ? 8 : $urandom_range(4400, 4200), 40);
+        if (e == 0)
+          flows_2k.push_back(flow);
+        else if (i == 3 * e)
+          flows_4k.push_back(flow);
+        else begin
+          flow.beat_limit = 0;
+          holders.push_back(flow);
+        end
+        queue_flow(flow);
+      end
+      // The dispatcher places a header a few cycles after taking it, on an engine that runs then.
+      while (!(waiting.size() == 0 && !header_held))
+        @(posedge clk);
+      wait_cycles(30);
+    end
+    set_run_en(8'hFF & ~(8'd1 << engine));
+    apb_fast = 0;
+    foreach (holders[i])
+      holders[i].beat_limit = 1 << 30;
+
+    // Every header is in, so the register check cannot change a flow's group.
+    check_register_isolation();
+    load_header_registers(1);
+
+    // read the first and last word of each table at 5 ns, and the whole sample with the fast clock
+    check_readback(engine, 0);
+    apb_fast = 1;
     check_readback(engine, 1);
-    drain(20000, "long flows");
-    check_long_offsets();
+    apb_fast = 0;
+    drain(30000, "long flows");
+    check_long_offsets(flows_2k, 2047);
+    check_long_offsets(flows_4k, 4095);
+    progress($sformatf("tables: %0d flows of more than 2,048 bytes and %0d of more than 4,096 bytes gave records beyond those offsets",
+                       flows_2k.size(), flows_4k.size()));
     set_run_en(0);
-    wait_idle(8'h01, 50);
+    wait_idle(8'hFF, 50);
     // the spot checks of the other engines and of a write to several engines use the fast APB clock
     apb_fast = 1;
     for (int other = 0; other < 8; other++)
@@ -1863,7 +1913,6 @@ module pf_cluster_tb;
     check_command_errors();
     progress("tables: every refused TBL_CMD case checked");
 
-    load_header_registers();
     check_write_under_traffic();
     check_error_bits();
     check_precedence();
@@ -1909,6 +1958,144 @@ module pf_cluster_tb;
     load_header_registers(1);
   endtask
 
+  // Exactly five contexts with data keep an engine walking a byte in every cycle. Four engines at
+  // a time take five flows each, behind flows that hold their lowest contexts without data, so
+  // that every context number is among the five on some engine. Each flow stays four beats ahead
+  // of its walk, and the port then takes one beat in eight cycles for each engine.
+  task automatic check_five_contexts();
+    int held[8] = '{0, 5, 19, 10, 15, 3, 8, 13};
+    int window = 640;
+    for (int half = 0; half < 2; half++) begin
+      pf_flow holders[$];
+      pf_flow walkers[$];
+      pf_flow flow;
+      longint start;
+      longint beats;
+
+      // give each engine its flows while it alone runs
+      apb_fast = 1;
+      for (int e = 4 * half; e < 4 * half + 4; e++) begin
+        set_run_en(8'd1 << e);
+        for (int i = 0; i < held[e] + 5; i++) begin
+          flow = new_flow(i < held[e] ? 8 : 320, 0);
+          flow.beat_limit = 0;
+          if (i < held[e])
+            holders.push_back(flow);
+          else
+            walkers.push_back(flow);
+          queue_flow(flow);
+        end
+        // The dispatcher places a header a few cycles after taking it, on an engine that runs then.
+        while (!(waiting.size() == 0 && !header_held))
+          @(posedge clk);
+        wait_cycles(30);
+      end
+      set_run_en(8'hFF);
+      apb_fast = 0;
+
+      // Fill every buffer, then count the beats that the returned credits let in. The count
+      // swings around its mean with the turns of the round robin, and 640 cycles hold whole turns.
+      foreach (walkers[i])
+        walkers[i].beat_limit = 1 << 30;
+      wait_cycles(150);
+      start = cycle;
+      beats = beats_taken;
+      wait_cycles(window);
+      beats = beats_taken - beats;
+      progress($sformatf("flows: engines %0d to %0d with five flows each took %0d beats in %0d cycles", 4 * half, 4 * half + 3, beats,
+                         cycle - start));
+      if (beats < (cycle - start) * 97 / 200)
+        fail($sformatf("flows: engines %0d to %0d with five flows each took %0d beats in %0d cycles, so they walked less than a byte a cycle",
+                       4 * half, 4 * half + 3, beats, cycle - start));
+      cut_flows();
+      foreach (holders[i])
+        holders[i].beat_limit = 1 << 30;
+      drain(20000, "five flows on each engine");
+    end
+  endtask
+
+  // Offer flows of one length without a pause and measure what the port carries
+  task automatic measure_flow_rate(input int length, input int delay, output longint bytes, output longint headers, output longint cycles);
+    longint start;
+    auto_flows = 1;
+    auto_min_length = length;
+    auto_max_length = length;
+    match_rate = 0;
+    max_open = 64;
+    first_beat_delay = delay;
+    wait_cycles(250);
+    start = cycle;
+    bytes = bytes_taken;
+    headers = headers_taken;
+    header_gap_shortest = 1 << 30;
+    wait_cycles(500);
+    cycles = cycle - start;
+    bytes = bytes_taken - bytes;
+    headers = headers_taken - headers;
+    progress($sformatf("flows: %0d-byte flows, first beat %s: %0d bytes and %0d headers in %0d cycles, %0d bytes per 1000 cycles", length,
+                       delay == 0 ? "at once" : $sformatf("%0d cycles after the header", delay + 1), bytes, headers, cycles,
+                       bytes * 1000 / cycles));
+  endtask
+
+  // A header goes in every third cycle while they keep coming, so only flows of three full beats
+  // or more can fill the port. A first beat that comes before its header has a context waits at
+  // the head of the input queue, so 24-byte flows also need their first beat a little later.
+  task automatic check_short_flows();
+    longint bytes;
+    longint headers;
+    longint cycles;
+    longint taken[$];
+    longint count_start;
+    bit full_24;
+    set_run_en(8'hFF);
+
+    measure_flow_rate(16, 0, bytes, headers, cycles);
+    if (header_gap_shortest != 3 || headers < cycles / 3 - 1 || headers > cycles / 3 + 1)
+      fail($sformatf("flows: %0d headers in %0d cycles, at least %0d cycles apart, while headers kept coming", headers, cycles,
+                     header_gap_shortest));
+    $display("FIGURE header_interval_cycles %.2f", real'(cycles) / real'(headers));
+    measure_flow_rate(24, 7, bytes, headers, cycles);
+    full_24 = bytes >= 8 * cycles - 32;
+    if (!full_24)
+      fail($sformatf("flows: 24-byte flows with their first beat 8 cycles after the header carried %0d bytes in %0d cycles", bytes, cycles));
+    measure_flow_rate(24, 0, bytes, headers, cycles);
+    measure_flow_rate(32, 0, bytes, headers, cycles);
+    if (bytes < 8 * cycles - 32)
+      fail($sformatf("flows: 32-byte flows carried %0d bytes in %0d cycles", bytes, cycles));
+    if (full_24)
+      $display("FIGURE shortest_rated_flow_bytes 24");
+    auto_flows = 0;
+    first_beat_delay = 0;
+    max_open = 1000;
+    drain(20000, "short flows");
+
+    // After 16 cycles without a header, four go in back to back and the rest every third cycle.
+    hold_beats = 1;
+    for (int round = 0; round < 2; round++) begin
+      longint previous = last_header_cycle;
+      taken.delete();
+      hold_headers = 1;
+      count_start = headers_taken;
+      for (int i = 0; i < 10; i++)
+        queue_flow(new_flow(8, 0));
+      while (cycle < last_header_cycle + 15)
+        @(posedge clk);
+      hold_headers = 0;
+      while (headers_taken < count_start + 10) begin
+        @(posedge clk);
+        if (headers_taken > count_start + taken.size())
+          taken.push_back(last_header_cycle);
+      end
+      for (int i = 1; i < taken.size(); i++)
+        if (i < 4 ? taken[i] - taken[i-1] != 1 : taken[i] - taken[i-1] < 3)
+          fail($sformatf("flows: after a pause, header %0d went in %0d cycles after the one before", i + 1, taken[i] - taken[i-1]));
+      progress($sformatf("flows: %0d cycles after the last header, ten went in over %0d cycles, the first four back to back",
+                         taken[0] - previous, taken[$] - taken[0]));
+    end
+    hold_beats = 0;
+    drain(2000, "header burst");
+  endtask
+
   task automatic test_flows();
     int engine;
     int made = 0;
@@ -1932,6 +2119,8 @@ module pf_cluster_tb;
       queue_flow(new_flow($urandom_range(120, 17), 120));
     drain(10000, "five flows");
     progress($sformatf("flows: one flow alone and five flows on engine %0d checked", engine));
+    check_five_contexts();
+    check_short_flows();
 
     // fill every context and payload word of engine 0, with every root in a match state
     // The beats wait until every header is in, so that each context receives them in turn and
