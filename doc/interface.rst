@@ -136,6 +136,10 @@ Headers
 A header is accepted only when a flow context can be reserved for it on a running engine, and ``hdr_ready`` says so.
 ``hdr_ready`` is low while every context of every running engine is busy or held for an accepted header, while every engine is stopped, and while the core logic is in reset.
 
+Headers go in at most once every three cycles, except after a pause.
+After 16 cycles without a header, four can go in on consecutive cycles, and each later one goes in at least three cycles after the one before.
+While headers keep coming and contexts are free, one goes in every third cycle.
+
 The header unit compares ``hdr_proto`` and ``hdr_dport`` with the 24 range entries (``RANGE_n``).
 The first enabled entry, in order of ``n``, whose protocol equals ``hdr_proto`` and whose range holds ``hdr_dport`` (low and high ports included) gives the flow its port group.
 A header that matches no entry takes the group in ``DEFAULT_GROUP``.
@@ -172,6 +176,13 @@ Each engine walks one byte in every cycle in which at least five of its contexts
 The cluster then walks 8 bytes per cycle, 8.48 GB/s or 67.8 Gb/s at 1.06 GHz.
 The input keeps every engine at that rate when it keeps at least five flows with data on every engine, interleaves the beats of different flows, and lets no flow run more than four beats ahead of its walk.
 A flow that runs further ahead stops the payload stream for every engine until its engine catches up.
+
+Each flow needs a header, so short flows limit what the input can supply.
+With a header every third cycle, flows shorter than 24 bytes cannot fill the payload port.
+A short last beat takes a whole cycle of the port, so the port carries 8 bytes in every cycle only with flows whose length is a multiple of 8 bytes.
+A beat whose flow has not yet been given a context waits at the head of the input queue and holds the beats behind it.
+Flows of 24 bytes therefore keep the rated rate only when the first beat of each flow goes in at least 8 cycles after its header.
+Flows of 32 bytes or more keep it also when the first beat follows the header at once.
 
 Walk
 ----
