@@ -2053,7 +2053,7 @@ module pf_cluster_tb;
     if (header_gap_shortest != 3 || headers < cycles / 3 - 1 || headers > cycles / 3 + 1)
       fail($sformatf("flows: %0d headers in %0d cycles, at least %0d cycles apart, while headers kept coming", headers, cycles,
                      header_gap_shortest));
-    $display("FIGURE header_interval_cycles %.2f", real'(cycles) / real'(headers));
+    progress($sformatf("flows: while headers kept coming, one went in every %.2f cycles", real'(cycles) / real'(headers)));
     measure_flow_rate(24, 7, bytes, headers, cycles);
     full_24 = bytes >= 8 * cycles - 32;
     if (!full_24)
@@ -2063,7 +2063,7 @@ module pf_cluster_tb;
     if (bytes < 8 * cycles - 32)
       fail($sformatf("flows: 32-byte flows carried %0d bytes in %0d cycles", bytes, cycles));
     if (full_24)
-      $display("FIGURE shortest_rated_flow_bytes 24");
+      progress("flows: the shortest flows that fill the port are 24 bytes long");
     auto_flows = 0;
     first_beat_delay = 0;
     max_open = 1000;
