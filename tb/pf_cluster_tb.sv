@@ -234,6 +234,7 @@ module pf_cluster_tb;
   int auto_max_length = 300;
   int match_rate = 20;
   int first_beat_delay = 0;
+  bit end_in_match = 0;
 
   // agent counters
   longint headers_taken = 0;
@@ -318,6 +319,19 @@ module pf_cluster_tb;
     end
   endfunction
 
+  // Put a match string of the flow's group at its end, where it fits, so that the flow usually
+  // ends in a match state and needs a final read
+  function automatic void end_with_match(pf_flow flow);
+    byte unsigned pattern[$];
+    byte unsigned bytes[$];
+    matches_of(root_of[group_of(flow.proto, flow.dport)], pattern);
+    if (pattern.size() == 0 || pattern.size() > flow.data.size())
+      return;
+    for (int i = 0; i < flow.data.size() - pattern.size(); i++)
+      bytes.push_back(flow.data[i]);
+    flow.set_data({bytes, pattern});
+  endfunction
+
   function automatic pf_flow new_flow(int length, int rate);
     bit [7:0] proto;
     bit [15:0] dport;
@@ -328,6 +342,8 @@ module pf_cluster_tb;
     tag = fresh_tag();
     flow = new(flow_count++, tag, proto, dport);
     fill_payload(flow, length, rate);
+    if (end_in_match)
+      end_with_match(flow);
     return flow;
   endfunction
 
@@ -2040,6 +2056,8 @@ module pf_cluster_tb;
   // A header goes in every third cycle while they keep coming, so only flows of three full beats
   // or more can fill the port. A first beat that comes before its header has a context waits at
   // the head of the input queue, so 24-byte flows also need their first beat a little later.
+  // The flows end in match states, and their final reads must not cost a byte slot in a
+  // saturated cycle, so the performance counters must show eight bytes in each.
   task automatic check_short_flows();
     longint bytes;
     longint headers;
@@ -2047,7 +2065,13 @@ module pf_cluster_tb;
     longint taken[$];
     longint count_start;
     bit full_24;
+    bit [31:0] walked;
+    bit [31:0] saturated;
     set_run_en(8'hFF);
+    apb_fast = 1;
+    reg_write(REG_PERF_CTRL, 2);
+    apb_fast = 0;
+    end_in_match = 1;
 
     measure_flow_rate(16, 0, bytes, headers, cycles);
     if (header_gap_shortest != 3 || headers < cycles / 3 - 1 || headers > cycles / 3 + 1)
@@ -2067,6 +2091,16 @@ module pf_cluster_tb;
     auto_flows = 0;
     first_beat_delay = 0;
     max_open = 1000;
+    end_in_match = 0;
+    apb_fast = 1;
+    reg_write(REG_PERF_CTRL, 1);
+    reg_read(REG_PERF_BYTES, walked);
+    reg_read(REG_PERF_CYCLES, saturated);
+    apb_fast = 0;
+    progress($sformatf("flows: short flows ending in match states walked %0d bytes in %0d saturated cycles", walked, saturated));
+    if (saturated < 200 || 64'(walked) != 64'(saturated) * 8)
+      fail($sformatf("flows: short flows walked %0d bytes in %0d saturated cycles, eight engines walk %0d", walked, saturated,
+                     64'(saturated) * 8));
     drain(20000, "short flows");
 
     // After 16 cycles without a header, four go in back to back and the rest every third cycle.
