@@ -146,7 +146,7 @@ export PORT_REPEATER_SPAN = 60
 export PORT_REPEATER_CELL = BUFx4f_ASAP7_75t_R
 # Extra hold margin in ps on ps_in to the pass-through's first stage, repaired after global routing
 export PS_IN_HOLD_EXTRA ?= 20
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export TNS_END_PERCENT = 5
 # Detailed routing stops on its own once clean. Passes 0 to 8 are a guard against a run that does not converge: a
 # pass over the spine takes 20 to 40 minutes on 12 threads while thousands of markers are left, and make
