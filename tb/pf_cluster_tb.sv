@@ -1872,7 +1872,8 @@ module pf_cluster_tb;
     // that record offsets use their upper bits. Engine 0 takes five flows of more than 2,048 bytes
     // in contexts 0 to 4, and every other engine e one flow of more than 4,096 bytes in context 3e,
     // behind short flows whose beats wait until it has its context. A flow alone on its engine
-    // takes five cycles a byte.
+    // takes five cycles a byte. Each long flow ends with a match string, so that it gives a
+    // record near its end whatever the random bytes before.
     traffic_on = 1;
     beat_order = ORDER_ROUND;
     ready_mode = READY_HIGH;
@@ -1883,6 +1884,8 @@ module pf_cluster_tb;
       set_run_en(8'd1 << e);
       for (int i = 0; i < (e == 0 ? 5 : 3 * e + 1); i++) begin
         pf_flow flow = new_flow(e == 0 ? $urandom_range(2600, 2200) : i < 3 * e ? 8 : $urandom_range(4400, 4200), 40);
+        if (e == 0 || i == 3 * e)
+          end_with_match(flow);
         if (e == 0)
           flows_2k.push_back(flow);
         else if (i == 3 * e)
