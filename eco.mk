@@ -109,7 +109,9 @@ checks-engine-b0-targets:
 
 # The routed A0 variant (FLOW_VARIANT) that the ECO starts from. Data nets are repaired to 10% under 110 ps, as
 # in the top's A0 flow, and hold to 2 ps over B0's uncertainty, for the spread between the flow's extraction and
-# sign-off's. Detailed routing keeps the closure ECO's two passes (ECO_ROUTE_END_ITERATION in the top's config).
+# sign-off's. Output ports over the limit get repeaters down their channel first (PORT_REPEATER_SPAN and
+# PORT_REPEATER_CELL in the top's config). Detailed routing keeps the closure ECO's two passes
+# (ECO_ROUTE_END_ITERATION in the top's config).
 CLUSTER_B0_VARIANT ?= base
 CLUSTER_B0_WORK = build/cluster_b0
 CLUSTER_B0_A0 = $(CLUSTER_WORK)/results/asap7/pf_cluster/$(CLUSTER_B0_VARIANT)
@@ -137,6 +139,7 @@ cluster-b0-eco:
 	$(CLUSTER_B0_FLOW) ECO_START_ODB=$(CLUSTER_B0_START)/6_final.odb ECO_START_SPEF=$(CLUSTER_B0_START)/6_final.spef \
 	  ECO_SDC=constraints/pf_cluster_b0_eco.sdc ECO_SLEW_MARGIN=$(CLUSTER_B0_SLEW_MARGIN) \
 	  ECO_HOLD_MARGIN=$(CLUSTER_B0_HOLD_MARGIN) ECO_MARKER_LIMIT=$(CLUSTER_B0_MARKERS) \
+	  ECO_PRE_REPAIR_TCL=$(abspath eco/port_repeaters.tcl) \
 	  ECO_PRE_LEGALIZE_TCL=$(abspath flow/cluster/legalize.tcl) ECO_PRE_ROUTE_TCL=$(abspath eco/stranded.tcl) \
 	  RUN_SCRIPT=eco/b0.tcl RUN_LOG_NAME_STEM=6_0_eco run
 

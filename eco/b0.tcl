@@ -49,12 +49,16 @@ proc report_b0 {stage} {
     $stage $setup $hold $short $margin $::env(ECO_HOLD_MARGIN) $over]
 }
 report_b0 "A0 with B0 constraints"
+
+# Keep the pins over the slew limit on A0's extraction, for the level's own repairs below
+sta::redirect_string_begin
 report_check_types -max_slew -violators
+set a0_slew_report [sta::redirect_string_end]
+puts $a0_slew_report
 report_checks -path_delay min -group_path_count 5 -format end
 
 # Keep fill out of the way of the repairs
 remove_fillers
-global_route -start_incremental
 
 # Record the A0 masters, so that every change can be marked with its reason
 set a0_masters [dict create]
@@ -83,12 +87,25 @@ proc mark_changes {reason} {
   puts "eco: $count instances added or resized for $reason"
 }
 
-# Repair data nets to the B0 slew limit
+# Let the level mend what the resizer leaves alone, such as the top's long output nets
+# This comes before the estimates: insert_buffer crashed in its legalization (SIGFPE in pointOffMacro) once the
+# parasitics came from a global route.
+if {[env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL]} {
+  source $::env(ECO_PRE_REPAIR_TCL)
+}
+
+# Route every net globally, and follow the changes from here on
+global_route -start_incremental
+
+# Estimate every net for the slew repair
 # Slew repair must see the wires of the nets that it splits, and without estimates it takes them as bare pins
 # (EST-0027), which on the top left 325 pins over the limit. Every net is therefore estimated from placement for
-# this step, with the layer figures fitted to extraction, and the extraction is read again afterwards. From then
-# on the resizer estimates only the nets that it changes.
+# this step, and the extraction is read again afterwards. From then on the resizer estimates only the nets that it
+# changes. An estimate from the global route is not used: the routed database's own guides leave some nets
+# incomplete (RSZ-0074).
 estimate_parasitics -placement
+
+# Repair data nets to the B0 slew limit
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 mark_changes slew
 read_parasitics

@@ -101,5 +101,9 @@ The flow's report therefore covers the functional mode, as for A0, and shift mod
 Not covered
 -----------
 
+The detailed router also rewires nets that the ECO did not free, among them 86 of the engine's 443 clock nets (the root net ``clk``, the context tag clocks and some leaf nets).
+Sign-off's frozen clock tree compares the tree's cells, places and sinks, which are unchanged, and the tree's latency and skew moved by less than 0.1 ps (206.5 ps and 30.5 ps at SS).
+The wires themselves were not held.
+
 The ``record`` check was not applicable, since the run wrote its figures with ``--record``, and the B0 rows of ``runs/signoff.csv`` are not committed yet.
 The flow's timer leaves new nets unextracted during the ECO, so its own B0 figures for them are estimates until the finish stage extracts the layout.
