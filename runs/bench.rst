@@ -287,3 +287,105 @@ Two survivors remain.
 Records are unchanged, and only the saturated-cycle count moves, while engine 3 has exactly five contexts with data and context 11 is one of them, which no run sets up.
 ``offset_q`` bit 12 stuck at 0 in context 6 of engine 2 needs a flow of more than 4,096 bytes in that context.
 The engine's own assertions were switched off (``+verilator+noassert``) in the runs from random starts, as described above.
+
+Mutant survivors, header rate and short flows
+---------------------------------------------
+
+The mutant check of the top left two survivors on the bench above, both in engine copies, and the engine's own check one control survivor that the ports can see:
+
+.. code-block:: text
+
+   25,all,survived,,rtl/engine/pf_eng_ctx.sv:96: u_engine_3.u_ctx.g_ctx[11].assigned_q inverted
+   97,control,survived,,"rtl/engine/pf_eng_ctx.sv:165: u_engine_2.u_ctx.g_ctx[6].offset_q[12] stuck at 0 (Yosys's $dff, pin Q, bit 12 of 16)"
+   98,control,survived,,"rtl/engine/pf_eng_issue.sv:257: u_issue.f_load stuck at 0 in '!rst_n || f_load', in the logic of u_issue.f_wait"
+
+Mutant 25 lets context 11 of engine 3 count as assigned only every other cycle, so an engine with exactly five contexts holding data, one of them context 11, walks less than a byte a cycle.
+The flows run now gives four engines at a time exactly five flows each, behind flows that hold the engine's lowest contexts without data.
+The five start at context 0, 5, 19, 10, 15, 3, 8 and 13 on engines 0 to 7, so every context number is among the five on some engine.
+Each flow stays four beats ahead of its walk, and the port then takes the credits that the walks return, one beat in eight cycles for each engine.
+A window of 500 cycles read 242 of 250 beats on the unchanged RTL, because the count swings with the turns of the round robin, so the run counts 640 cycles, which read exactly 320, and asks for 97% of that.
+
+Mutant 97 needs a record beyond offset 4,095 from context 6 of engine 2.
+While the registers are checked and one engine is read back, the tables run now gives every other engine e one flow of 4,200 to 4,400 bytes in context 3e, behind short flows whose beats wait until it has its context, and engine 0 keeps its five flows of 2,200 to 2,600 bytes.
+Each of these flows ends with a match string, because with seed 4 a flow of 4,211 bytes had given no record beyond offset 4,064.
+
+Mutant 98 keeps the final-read wait counter running across final reads, so a read skips a byte slot before it has waited 16 cycles.
+The short flows of the flows run (below) now end in match states, so every engine makes a final read every few cycles, and the performance counters over them must show eight bytes in each saturated cycle.
+
+Each new test was tried in a scratch build of the mutated design before the full checks:
+
+.. code-block:: text
+
+   top mutant 25 test=flows: BENCH ERROR 27549 ns cycle 29213: flows: engines 0 to 3 with five flows each took 261 beats in 640 cycles, so they walked less than a byte a cycle
+   top mutant 97 test=tables: BENCH ERROR 53755 ns cycle 57004: record rule 103 flow ff53 offset 36: expected rule 103 offset 4132 next, and it is owed nowhere
+   engine mutant 98 test=flows: BENCH ERROR 31865 ns cycle 33791: flows: short flows walked 5077 bytes in 637 saturated cycles, eight engines walk 5096
+
+The dispatcher takes a header every third cycle, because it probes the flow table, checks the probe against the live tags and commits the context in three steps (``probe``, ``phase_q``, ``decide_q``), and its header queue holds four headers ahead of that.
+The flows run measures the rate with flows of one length offered without a pause, up to 64 open, over 500 cycles each:
+
+.. list-table:: Short flows, flows run, seed 1
+   :header-rows: 1
+
+   * - Flow length
+     - First beat
+     - Headers in 500 cycles
+     - Bytes per 1000 cycles
+   * - 16 bytes
+     - at once
+     - 166
+     - 5,344
+   * - 24 bytes
+     - 8 cycles after the header
+     - 166
+     - 8,000
+   * - 24 bytes
+     - at once
+     - 164
+     - 7,456
+   * - 32 bytes
+     - at once
+     - 126
+     - 8,000
+
+Headers went in every 3.01 cycles while they kept coming, and ten headers offered after 16 cycles without one went in at cycles 0, 1, 2, 3, 7 and then every third cycle.
+So 24 bytes is the shortest flow that fills the port, with its first beat at least 8 cycles after the header, since a first beat that reaches the head of the input queue before its header has a context holds the beats behind it.
+A sweep in a scratch build, with windows of 1,000 or 2,000 cycles and 48 to 128 open flows, gave 8,000 for 24-byte flows with the first beat 7 or more cycles after the header, 7,753 at 5 cycles and 7,601 to 7,833 at once, 8,000 at once for every length from 32 to 96 bytes, and 5,326 to 5,334 for 16 bytes.
+One setting, 96-byte flows with the first beat 17 cycles after the header, read 7,964, and it was not followed up.
+*Cluster interface*, sections *Headers* and *Rated throughput*, now states these rules.
+
+The tables run had spent 11.5 us at 5 ns on the register check before the long flows, and 26.5 us at 5 ns on the readback of one engine.
+The register check now runs while the long flows walk, the readback reads the first and last word of each table at 5 ns and the rest of the sample at 0.4 ns, and two reloads of the header registers at 5 ns, which wrote the values that the registers already held, are gone.
+The write under traffic warms up for 600 cycles instead of 1,500, and waits 300 instead of 1,000 after the engine starts again.
+A faster APB clock for the loads did not pay: at 0.1 ns a base load fell from 24.2 us to 21.3 us of simulated time, but took more processor time, because every ``pclk`` edge costs time too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Mutants at the top, all modules and control logic
+     - 29 of 30, 19 of 20
+     - 30 of 30, 20 of 20
+   * - Mutants at the engine, all modules and control logic
+     - 27 of 30, 18 of 20
+     - 27 of 30, 20 of 20
+   * - Simulated time, all runs (tables, flows)
+     - 409 us (106, 38)
+     - 396 us (87, 44)
+   * - ``rtl_simulation_s``, top
+     - 46.1 s
+     - 35.3, 42.2, 39.1 and 44.8 s in four checks
+   * - ``rtl_simulation_s``, engine
+     - 39.8 s
+     - 38.8, 40.5 and 41.0 s in three checks
+   * - Processor time, both benches side by side, four pairs
+     - 181.4 s
+     - 168.5 s
+
+The figures after come from ``signoff run --only lock,design,bench,mutants`` at each level (``build/signoff/tests_cluster`` and ``tests_engine``), with all four checks passing, and ``FIGURE bytes_per_kcycle`` still 8000 over 2,140 saturated cycles.
+The machine carried other jobs with a load of 5 to 14, and the same bench read from 35.3 to 44.8 s at the top, so the 40 s aim is met only on a quiet machine.
+The four side-by-side pairs ran the old and new bench at the same time, and the new one took 7% less processor time in sum, although one pair went the other way.
+All eleven runs also passed from four starts (``+verilator+rand+reset+2`` with seeds 1 to 3, and ``+verilator+rand+reset+1``), and the flows and tables runs with ``+seed`` 1 to 8.
+The engine's three survivors are those explained above: the round-robin mask bit, the busy flag and the held ``rel_ctx``, none of which the ports can see.
+Coverage and the gate-level check were not run on the new bench.
