@@ -14,26 +14,26 @@ The top's other cells (clock tree, repair buffers, reset synchronizers) are mid 
 
 ## Targets and results
 
-Revision A0 is measured below, and the B0 column is filled once the B0 ECO has been signed off at each level.
-Engine figures come from its sign-off on the tree of commit d785831 (`runs/signoff.csv`).
+Revision A0 is measured below, and the B0 column holds the engine's B0, signed off on the tree of commit 4afd011 (`runs/engine/b0_eco.rst`); the top's B0 waits for a routed top that signs off.
+Engine figures come from its sign-off on the tree of commit d785831 (`runs/signoff.csv`), which passed again under the re-divided drop share (0.3%) and the outline goal on the tree of commit 89b99a3.
 Top figures come from the fourth pass: its sign-off at commit 3a43171 (`runs/cluster/route_top4.rst`) and the project's own checks recorded in commit 8b04b48 (`runs/checks.rst`), both on the frozen RTL of commit 0457d83.
 
 | Target | Limit | Engine, A0 | Top, A0 | B0 | Run |
 |---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 943 ps | +34.4 ps | -159.0 ps, 10 endpoints (`head_ok`) | | `runs/signoff.csv`, `runs/cluster/route_top4.rst` |
-| Hold at FF | 0 ps with 5 ps uncertainty (A0), 10 ps (B0) | +10.1 ps | -14.0 ps, 331 endpoints (pass-through first stage) | | `runs/signoff.csv`, `runs/cluster/route_top4.rst` |
-| Data-net max transition | 160 ps (A0), 110 ps (B0) | passes, no net over 110 ps | 57 pins over 160 ps, worst 383 ps (`cand_data`) | | `runs/engine/ir.rst`, `runs/cluster/route_top4.rst` |
-| Clock skew through the hierarchy | 100 ps | 31 ps in the engine | 127.4 ps at SS (own check fails) | | `runs/engine/slew_hold.rst`, `runs/checks.rst` |
-| Hold buffers | under 8% of cell area | 3.83% | 2.48% (4,315 cells) | | `runs/checks.rst` |
-| SLVT share | at most 35% of cells | 7.99% | 6.77% | | `runs/checks.rst` |
+| Core clock, SS 0.63 V 100 C | 943 ps | +34.4 ps | -159.0 ps, 10 endpoints (`head_ok`) | +34.4 ps (engine) | `runs/signoff.csv`, `runs/cluster/route_top4.rst`, `runs/engine/b0_eco.rst` |
+| Hold at FF | 0 ps with 5 ps uncertainty (A0), 10 ps (B0) | +10.1 ps | -14.0 ps, 331 endpoints (pass-through first stage) | +5.9 ps with 10 ps (engine) | `runs/signoff.csv`, `runs/cluster/route_top4.rst`, `runs/engine/b0_eco.rst` |
+| Data-net max transition | 160 ps (A0), 110 ps (B0) | passes, no net over 110 ps | 57 pins over 160 ps, worst 383 ps (`cand_data`) | 105.2 ps worst (engine) | `runs/engine/ir.rst`, `runs/cluster/route_top4.rst`, `runs/engine/b0_eco.rst` |
+| Clock skew through the hierarchy | 100 ps | 31 ps in the engine | 127.4 ps at SS (own check fails) | 44.6 ps (engine, own check) | `runs/engine/slew_hold.rst`, `runs/checks.rst`, `runs/engine/b0_eco.rst` |
+| Hold buffers | under 8% of cell area | 3.83% | 2.48% (4,315 cells) | 3.76% (engine) | `runs/checks.rst`, `runs/engine/b0_eco.rst` |
+| SLVT share | at most 35% of cells | 7.99% | 6.77% | 8.05% (engine) | `runs/checks.rst`, `runs/engine/b0_eco.rst` |
 | Engine starting utilization | 53% | 53.1% | | | `runs/engine/contexts.rst` |
 | Cells | 22,000 engine and 17,000 top planned, at most 1.5 x 34,000 synthesized at the top | 18,116 synthesized | 48,023 synthesized, 75,910 routed | | `runs/signoff.csv`, `runs/cluster/route_top4.rst` |
 | Spine height | 55 um planned | | 60 um, global route without overflow | | `runs/cluster/route_top3.rst` |
-| B0 instances touched | at most 3% per level | 31 of 22,154 (0.14%) | 2,036 of 75,918 (2.68%) | | `runs/engine/ir.rst`, `runs/checks.rst` |
-| Static IR drop | 2% per rail, shared as 0.3% engine and 1.7% top | 0.24% | 3.61% VDD, 2.79% VSS, fed at the flip-chip bumps | | `runs/engine/ir.rst`, `runs/cluster/route_top4.rst` |
+| B0 instances touched | at most 3% per level | 31 of 22,154 (0.14%) | 2,036 of 75,918 (2.68%) | 7 of 22,154 added (0.03%, engine) | `runs/engine/ir.rst`, `runs/checks.rst`, `runs/engine/b0_eco.rst` |
+| Static IR drop | 2% per rail, shared as 0.3% engine and 1.7% top | 0.24% | 3.61% VDD, 2.79% VSS, fed at the flip-chip bumps | 0.243% (engine) | `runs/engine/ir.rst`, `runs/cluster/route_top4.rst`, `runs/engine/b0_eco.rst` |
 | Sustained walk rate | 8000 bytes per 1000 cycles | 8000 | 8000 | | `runs/signoff.csv`, `runs/bench.rst` |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 97.8% | | `runs/bench.rst` |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 | 29 of 30, 19 of 20 | | `runs/bench.rst` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20 | 30 of 30, 20 of 20 | | `runs/bench.rst` |
 
 SRAM timing and power rest on the kit's typical-only views, so every slack that passes through a macro, the power (51.4 mW an engine, 449.7 mW for the cluster) and the static drop are estimates.
 Every run, with its stage, slack, overflow, router markers and area, is listed in `runs/runs.rst`.
@@ -75,7 +75,7 @@ Build output goes to `build/`, which you can make a link to a large disk.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks that run on every change (about 30 minutes, one at a time, since the flow's own makefile does not run in parallel under it): model tests, bench and mutants at both levels, the engine through global placement with its floorplan and scan check, and the early constraint checks of both levels |
+| `make ci` | the checks that run on every change (about 20 minutes on 8 threads in two lanes, the top's function checks beside the rest): model tests, bench, coverage and mutants at both levels, the engine through global placement with its floorplan and scan check, and the early constraint checks of both levels |
 | `make engine-place` | engine synthesis, floorplan and global placement |
 | `make engine-cts engine-grt engine-route engine-finish` | engine clock tree, routing and GDS |
 | `make engine-views` | the engine's abstract LEF and Liberty views for the top |
@@ -85,7 +85,7 @@ Build output goes to `build/`, which you can make a link to a large disk.
 | `make cluster-eco cluster-finish` | the top's closure ECO on the routed database, then its final report and GDS |
 | `make cluster-views engine-views` | hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) |
 | `make cluster-units-picture` | the unit picture of the routed top at the head of this file (`UNITS_VARIANT` picks the variant) |
-| `make signoff` | both levels from a clean checkout to GDS, then the sign-off command at each level and the own checks (about eight hours; not yet run end to end; the top's closure ECO is left out, since it leaves more router markers than it finds) |
+| `make signoff` | both levels from a clean checkout to GDS, then the sign-off command at each level and the own checks, with independent stages side by side and each stage's wall time in `build/signoff/times.log` (about 5 h 55 min estimated from earlier stage logs in `runs/make_signoff.rst`; not yet run end to end; the top's closure ECO is left out, and the top stops at `cluster-route` while router markers remain) |
 | `make checks-engine checks-cluster` | the project's own checks on the routed levels |
 | `signoff run signoff/pf_engine.toml` | the whole sign-off of one level (`pf_cluster.toml` for the top) |
 
