@@ -166,3 +166,44 @@ The database was timed with sign-off's functional constraints and the propagated
    Slew: 31 pins over the repair target of 110 ps
 
 Against the fourth pass at the same point (-99.8 ps on the ``head_ok`` family), setup is within 2.1 ps of closure on one endpoint.
+
+Detailed route
+--------------
+
+``top7s`` was routed with passes 0 to 4 (``DETAILED_ROUTE_END_ITERATION=4`` on the command line, against 8 in ``config.mk``), so that the pass and its sign-off fit one working session.
+On 12 threads it took 1 h 24 min (22.9 GB at its peak), against 3 h 5 min for six passes of the fourth pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Pass
+     - Minutes (12 threads)
+     - Violations
+     - Fourth pass
+   * - 0
+     - 17
+     - 50,043
+     - 38,070
+   * - 1
+     - 22
+     - 19,425
+     - 10,621
+   * - 2
+     - 16
+     - 16,475
+     - 9,113
+   * - 3
+     - 13
+     - 5,083
+     - 1,497
+   * - 4
+     - 10
+     - 3,154
+     - 641
+
+Total wire length is 927,080 um.
+The 3,154 markers left (995 shorts, 1,060 end-of-line keep-outs, 551 metal spacing) lie mostly at the head fence's east edge: 2,393 between x = 200 and 240 um, the spot where global routing overflowed with the detailed router's reserve, and 357 between x = 40 and 60 um in the header unit.
+By layer they are 1,234 on M2, 821 on M4 and 646 on M3.
+The header's gated clock roots, without their double spacing, no longer stand out.
+The route therefore fails its stage (``make cluster-route`` stops on markers), and class 2 of the closure stays open: the head fence must be wider, so that global routing meets its capacity with the usual reserve.
