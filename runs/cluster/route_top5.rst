@@ -205,5 +205,5 @@ On 12 threads it took 1 h 24 min (22.9 GB at its peak), against 3 h 5 min for si
 Total wire length is 927,080 um.
 The 3,154 markers left (995 shorts, 1,060 end-of-line keep-outs, 551 metal spacing) lie mostly at the head fence's east edge: 2,393 between x = 200 and 240 um, the spot where global routing overflowed with the detailed router's reserve, and 357 between x = 40 and 60 um in the header unit.
 By layer they are 1,234 on M2, 821 on M4 and 646 on M3.
-The header's gated clock roots, without their double spacing, no longer stand out.
+Only 125 of the markers involve a clock net (18 of the 357 in the header unit), where 172 of the fourth pass's 482 involved the header's gated clock roots alone.
 The route therefore fails its stage (``make cluster-route`` stops on markers), and class 2 of the closure stays open: the head fence must be wider, so that global routing meets its capacity with the usual reserve.
