@@ -7,9 +7,10 @@ The design is SystemVerilog, built in the ASAP7 kit with OpenROAD-flow-scripts a
 
 ![Routed top by unit](runs/cluster/pf_cluster_units.png)
 
-The routed `pf_cluster` of the fourth pass (variant `top5`, 380.68 x 420.52 um), drawn from its database by `flow/cluster/picture_floorplan.py` (`make cluster-units-picture`).
+The routed `pf_cluster` of the fifth pass (variant `top7s`, 380.68 x 420.52 um), drawn from its database by `flow/cluster/picture_floorplan.py` (`make cluster-units-picture UNITS_VARIANT=top7s`).
 The engines are light grey with their nine SRAMs each in dark grey, the north row placed R0 and the south row MX so that every engine's pins face the spine.
 In the spine the APB block is purple, the header unit green, the dispatcher blue and the collector orange, and the two pass-through register columns at the spine's ends are black.
+The dispatcher's head logic stands in its own fence at the spine's centre, between the header unit and the west tables on one side and the collector and the east tables on the other.
 The top's other cells (clock tree, repair buffers, reset synchronizers) are mid grey, and the power grid is left out.
 
 ## Targets and results
@@ -44,11 +45,13 @@ Every run, with its stage, slack, overflow, router markers and area, is listed i
 The engine signs off (`SIGNOFF PASS`, every check of `signoff run signoff/pf_engine.toml`).
 Its routed layout is 82.62 x 174.96 um, with its nine SRAM macros in two mirrored columns and a south row, and its pins on the south edge.
 
-The top is routed to GDS at full size, most recently in its fourth pass (variant `top5`), whose detailed route stopped as planned after six passes with 482 router markers (811 in the third pass), 457 of them at one spot in the spine where the header unit's gated clock roots crowd.
-The fourth pass's grid feeds the top at its flip-chip bumps, as sign-off now does (`flow/cluster/bump_sources.tcl`), its M5-to-M8 via stacks keep the deck's V6 spacing and M6 width, and the top uses the engine's tap cell.
-Its sign-off gave `SIGNOFF FAIL` with 22 checks passed (20 in the third pass, `top3g`), and each miss stands in `signoff/pending` with its figure.
-Its final report reads setup -159.0 ps at SS (the dispatcher's `head_ok` paths), hold -13.8 ps (the pass-through's first stage) and 352 pins over the 110 ps repair target (candidate outputs up to 383 ps).
-Its static drop, fed at the bumps, reads 3.61% on VDD and 2.79% on VSS against the top's share of 1.7% (9.3% on the third pass's grid).
+The top is routed to GDS at full size, most recently in its fifth pass (variant `top7s`, `runs/cluster/route_top5.rst`).
+The fifth pass fences the dispatcher's `head_ok` loop in a 50 um box at the spine's centre, puts an M6 and M7 mesh over the engines, drops the tree's double spacing on short clock nets, measures each engine's clock tap, and repairs the output slews and the pass-through's hold ahead of detailed routing.
+Its placement meets setup with ideal clocks, and on sign-off's constraints its global route missed setup by 2.1 ps on one endpoint and met hold.
+The head fence is too dense for its wiring, though: global routing met its capacity only with less reserve for the detailed router on the horizontal layers, and the detailed route (five passes in 1 h 24 min) left 3,154 router markers, 2,393 of them at the head fence's east edge.
+Its final report (extracted, sign-off's functional constraints) reads setup -68.4 ps at SS on 20 endpoints (the detours there, on a `head_ok` register and a table's clock-gate enable), hold met at FF (+0.8 ps), and 778 pins over the 110 ps repair target, the worst 262.8 ps at an engine clock buffer's input.
+The grid over the engines read 1.61% on VDD and 1.51% on VSS, within the top's 1.7% share, when it was rebuilt on the routed fourth pass (3.61% and 2.79% with the fourth pass's grid); the drop maps of each grid are in `runs/cluster/drop/`.
+The fourth pass (variant `top5`) is the last whose whole sign-off is recorded: `SIGNOFF FAIL` with 22 checks passed, and each miss stands in `signoff/pending` with its figure.
 
 The closure ECO (`make cluster-eco`) routes on the routed database.
 On the fourth pass (`top5e`) it took setup to -105.4 ps and the output slews under the limit, but routing 1,880 nets again left 3,046 router markers and hold at -18.7 ps, so it is not part of `make signoff` until its repairs move ahead of detailed routing.
