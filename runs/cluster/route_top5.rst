@@ -207,3 +207,53 @@ The 3,154 markers left (995 shorts, 1,060 end-of-line keep-outs, 551 metal spaci
 By layer they are 1,234 on M2, 821 on M4 and 646 on M3.
 Only 125 of the markers involve a clock net (18 of the 357 in the header unit), where 172 of the fourth pass's 482 involved the header's gated clock roots alone.
 The route therefore fails its stage (``make cluster-route`` stops on markers), and class 2 of the closure stays open: the head fence must be wider, so that global routing meets its capacity with the usual reserve.
+
+Final report of the routed top
+------------------------------
+
+The finish stages ran as ORFS steps on the variant (``do-5_3_fillcell`` to ``do-gds``), then ``make cluster-final-report FLOW_VARIANT=top7s`` (sign-off's functional SDC, extracted parasitics):
+
+.. code-block:: text
+
+   Cells: 75986 logic cells (12973 flops), plan 17000
+   SLVT: 5679 cells, 7.5% (limit 35%)
+   Setup at the slow corner
+   wns max -68.37
+   tns max -1018.77
+   u_dispatch/gen_engine[2].u_table/gen_ctx[5].u_gate.u_cell/ENA (ICGx1_ASAP7_75t_R) 1164.96 1233.34  -68.37 (VIOLATED)
+   u_dispatch/gen_engine[4].u_table/head_ok$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1323.97 1392.04  -68.07 (VIOLATED)
+   Hold, propagated clock
+   wns min 0.00
+   u_dispatch/head_data[39]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)  319.76  320.54    0.78 (MET)
+   clkbuf_engine_4/A                     160.00  262.78 -102.78 (VIOLATED)
+   Slew: 778 pins over the repair target of 110 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (final report)
+     - Fourth pass (``top5``)
+     - Fifth pass (``top7s``)
+   * - Setup WNS, TNS at SS
+     - -159.0 ps, -0.72 ns (10 endpoints)
+     - -68.4 ps, -1.02 ns (20 endpoints)
+   * - Hold WNS at FF
+     - -13.8 ps (331 endpoints, ``ps_in`` to the first stage)
+     - +0.8 ps
+   * - Worst output pin slew
+     - 382.8 ps (``cand_data[9]``)
+     - under 160 ps; worst pin 262.8 ps at ``clkbuf_engine_4/A``
+   * - Router markers
+     - 482
+     - 3,154
+
+Setup lost 66 ps between the global route's estimate and the extraction, on the paths that cross the head fence's east edge, where the router's detours are.
+The engine clock buffer's input is fed from a tree net chosen by its measured arrival, 30 to 40 um away, and its slew is over the limit; its wire needs a repeater or a nearer tree net of the same arrival.
+
+What the next pass needs
+------------------------
+
+* A wider head fence (``HEAD_DENSITY`` about 0.33, 68 um), so that global routing meets its capacity with the usual reserve and detailed routing converges; the horizontal reserve then goes back to 25%, 15% and 10%.
+* A repeater limit on the engines' clock buffer inputs (or a candidate list bounded by distance) in ``cts_post.tcl``.
+* Hold margin for B0 at the fast corner: the worst hold slack is +0.8 ps with 5 ps of uncertainty, and B0's 10 ps needs the ECO's hold repair.
