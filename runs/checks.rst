@@ -170,6 +170,25 @@ The make stopped at flat timing, and ``make checks-cluster-targets CLUSTER_VARIA
 * The nested black-box check passes: all 5,451 M4.W.3 markers of the sign-off run lie on SRAM supply pins inside the engines.
 * The B0 count passes: the B0 limits would touch 2,036 of the top's 75,918 instances, 2.68% against the 3% limit (144 nets over 110 ps and 1,892 buffers at 1,038 hold endpoints under 10 ps), up from 1.80% in the third pass; 532 of those hold endpoints and 1,370 of the buffers are the pass-through's first stage (``u_passthru/west_q``).
 
+Results on the fifth pass
+-------------------------
+
+``make -k checks-cluster-scan checks-cluster-x checks-cluster-timing checks-cluster-targets CLUSTER_VARIANT=top7s CHECKS_THREADS=2 CLUSTER_SCAN_SIMULATOR=verilator`` ran on the fifth pass with the flow's extraction (``6_final.spef``) at both corners; the nested black-box check waits for the sign-off run's DRC markers.
+
+* The scan record traces all nine chains (12,961 top flops), and the scan shift passes in Verilator (39,753 flops).
+* Control outputs pass (5 outputs, 200 cycles).
+* Flat timing fails on setup only; hold now passes in both modes:
+
+  .. code-block:: text
+
+     func    slow           -68.4 (-1017.0, 52)              8.5 (0.0, 0)
+     func    fast                154.4 (0.0, 0)              0.8 (0.0, 0)
+     FAIL  timing func slow: setup slack -68.4 ps, 52 failing endpoints
+
+* Clock skew through the hierarchy fails at the slow corner at 156.1 ps (127.4 ps in the fourth pass), from ``u_engine_4``'s SRAM clock (432.5 ps) to ``u_dispatch/head_data[27]`` (588.6 ps). The top's own registers spread from 434.8 to 588.6 ps, and engines 1 and 3 arrive 50 to 60 ps after the other six (mean 513.2 and 519.6 ps against 458.6 to 472.5 ps), though the tree stage measured all eight within 10 ps of the top's mean on placement parasitics. At the fast corner it passes at 97.0 ps.
+* Cell targets pass: hold buffers 4,418 cells, 322.1 um², 2.54% of the cell area; SLVT 5,679 of 75,986 cells, 7.47%.
+* The B0 count passes and falls: the B0 limits would touch 1,243 of the top's 75,994 instances, 1.64% against the 3% limit (253 nets over 110 ps and 990 buffers at 989 hold endpoints under 10 ps), against 2.68% in the fourth pass, above the engine-like share of 1.5% that the closure aimed for.
+
 Failing runs
 ------------
 
