@@ -17,21 +17,21 @@ The top's other cells (clock tree, repair buffers, reset synchronizers) are mid 
 
 Revision A0 is measured below, and the B0 column holds the engine's B0, signed off on the tree of commit 4afd011 (`runs/engine/b0_eco.rst`); the top's B0 waits for a routed top that signs off.
 Engine figures come from its sign-off on the tree of commit d785831 (`runs/signoff.csv`), which passed again under the re-divided drop share (0.3%) and the outline goal on the tree of commit 89b99a3.
-Top figures come from the fourth pass: its sign-off at commit 3a43171 (`runs/cluster/route_top4.rst`) and the project's own checks recorded in commit 8b04b48 (`runs/checks.rst`), both on the frozen RTL of commit 0457d83.
+Top figures come from the fifth pass (variant `top7s`): its sign-off at commit 947aadc and the project's own checks (`runs/cluster/route_top5.rst`, `runs/checks.rst`), on the frozen RTL of commit 0457d83.
 
 | Target | Limit | Engine, A0 | Top, A0 | B0 | Run |
 |---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 943 ps | +34.4 ps | -159.0 ps, 10 endpoints (`head_ok`) | +34.4 ps (engine) | `runs/signoff.csv`, `runs/cluster/route_top4.rst`, `runs/engine/b0_eco.rst` |
-| Hold at FF | 0 ps with 5 ps uncertainty (A0), 10 ps (B0) | +10.1 ps | -14.0 ps, 331 endpoints (pass-through first stage) | +5.9 ps with 10 ps (engine) | `runs/signoff.csv`, `runs/cluster/route_top4.rst`, `runs/engine/b0_eco.rst` |
-| Data-net max transition | 160 ps (A0), 110 ps (B0) | passes, no net over 110 ps | 57 pins over 160 ps, worst 383 ps (`cand_data`) | 105.2 ps worst (engine) | `runs/engine/ir.rst`, `runs/cluster/route_top4.rst`, `runs/engine/b0_eco.rst` |
-| Clock skew through the hierarchy | 100 ps | 31 ps in the engine | 127.4 ps at SS (own check fails) | 44.6 ps (engine, own check) | `runs/engine/slew_hold.rst`, `runs/checks.rst`, `runs/engine/b0_eco.rst` |
-| Hold buffers | under 8% of cell area | 3.83% | 2.48% (4,315 cells) | 3.76% (engine) | `runs/checks.rst`, `runs/engine/b0_eco.rst` |
-| SLVT share | at most 35% of cells | 7.99% | 6.77% | 8.05% (engine) | `runs/checks.rst`, `runs/engine/b0_eco.rst` |
+| Core clock, SS 0.63 V 100 C | 943 ps | +34.4 ps | -68.4 ps, 51 endpoints (across the head fence's east edge) | +34.4 ps (engine) | `runs/signoff.csv`, `runs/cluster/route_top5.rst`, `runs/engine/b0_eco.rst` |
+| Hold at FF | 0 ps with 5 ps uncertainty (A0), 10 ps (B0) | +10.1 ps | met (+0.8 ps) | +5.9 ps with 10 ps (engine) | `runs/signoff.csv`, `runs/cluster/route_top5.rst`, `runs/engine/b0_eco.rst` |
+| Data-net max transition | 160 ps (A0), 110 ps (B0) | passes, no net over 110 ps | 15 pins over 160 ps, worst 262.8 ps (an engine clock buffer's input); outputs under the limit | 105.2 ps worst (engine) | `runs/engine/ir.rst`, `runs/cluster/route_top5.rst`, `runs/engine/b0_eco.rst` |
+| Clock skew through the hierarchy | 100 ps | 31 ps in the engine | 156.1 ps at SS (own check fails) | 44.6 ps (engine, own check) | `runs/engine/slew_hold.rst`, `runs/checks.rst`, `runs/engine/b0_eco.rst` |
+| Hold buffers | under 8% of cell area | 3.83% | 2.54% (4,418 cells) | 3.76% (engine) | `runs/checks.rst`, `runs/engine/b0_eco.rst` |
+| SLVT share | at most 35% of cells | 7.99% | 7.47% | 8.05% (engine) | `runs/checks.rst`, `runs/engine/b0_eco.rst` |
 | Engine starting utilization | 53% | 53.1% | | | `runs/engine/contexts.rst` |
-| Cells | 22,000 engine and 17,000 top planned, at most 1.5 x 34,000 synthesized at the top | 18,116 synthesized | 48,023 synthesized, 75,910 routed | | `runs/signoff.csv`, `runs/cluster/route_top4.rst` |
+| Cells | 22,000 engine and 17,000 top planned, at most 1.5 x 34,000 synthesized at the top | 18,116 synthesized | 48,023 synthesized, 75,986 routed | | `runs/signoff.csv`, `runs/cluster/route_top5.rst` |
 | Spine height | 55 um planned | | 60 um, global route without overflow | | `runs/cluster/route_top3.rst` |
-| B0 instances touched | at most 3% per level | 31 of 22,154 (0.14%) | 2,036 of 75,918 (2.68%) | 7 of 22,154 added (0.03%, engine) | `runs/engine/ir.rst`, `runs/checks.rst`, `runs/engine/b0_eco.rst` |
-| Static IR drop | 2% per rail, shared as 0.3% engine and 1.7% top | 0.24% | 3.61% VDD, 2.79% VSS, fed at the flip-chip bumps | 0.243% (engine) | `runs/engine/ir.rst`, `runs/cluster/route_top4.rst`, `runs/engine/b0_eco.rst` |
+| B0 instances touched | at most 3% per level | 31 of 22,154 (0.14%) | 1,243 of 75,994 (1.64%) | 7 of 22,154 added (0.03%, engine) | `runs/engine/ir.rst`, `runs/checks.rst`, `runs/engine/b0_eco.rst` |
+| Static IR drop | 2% per rail, shared as 0.3% engine and 1.7% top | 0.24% | 1.61% VDD, 1.51% VSS, fed at the flip-chip bumps | 0.243% (engine) | `runs/engine/ir.rst`, `runs/cluster/route_top5.rst`, `runs/engine/b0_eco.rst` |
 | Sustained walk rate | 8000 bytes per 1000 cycles | 8000 | 8000 | | `runs/signoff.csv`, `runs/bench.rst` |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 97.8% | | `runs/bench.rst` |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20 | 30 of 30, 20 of 20 | | `runs/bench.rst` |
@@ -50,8 +50,8 @@ The fifth pass fences the dispatcher's `head_ok` loop in a 50 um box at the spin
 Its placement meets setup with ideal clocks, and on sign-off's constraints its global route missed setup by 2.1 ps on one endpoint and met hold.
 The head fence is too dense for its wiring, though: global routing met its capacity only with less reserve for the detailed router on the horizontal layers, and the detailed route (five passes in 1 h 24 min) left 3,154 router markers, 2,393 of them at the head fence's east edge.
 Its final report (extracted, sign-off's functional constraints) reads setup -68.4 ps at SS on 20 endpoints (the detours there, on a `head_ok` register and a table's clock-gate enable), hold met at FF (+0.8 ps), and 778 pins over the 110 ps repair target, the worst 262.8 ps at an engine clock buffer's input.
-The grid over the engines read 1.61% on VDD and 1.51% on VSS, within the top's 1.7% share, when it was rebuilt on the routed fourth pass (3.61% and 2.79% with the fourth pass's grid); the drop maps of each grid are in `runs/cluster/drop/`.
-The fourth pass (variant `top5`) is the last whose whole sign-off is recorded: `SIGNOFF FAIL` with 22 checks passed, and each miss stands in `signoff/pending` with its figure.
+Its sign-off (`signoff run signoff/pf_cluster.toml -D variant=top7s` at commit 947aadc) passes hold at FF, the clock-pin slew and the static drop, 1.61% on VDD and 1.51% on VSS against the top's 1.7% share (3.61% and 2.79% in the fourth pass; the drop maps of each grid are in `runs/cluster/drop/`).
+Setup, `cand_valid`'s output budget (-17.3 ps), 15 pins over the slew limit and 270 shorts from the router's markers stand in `signoff/pending` with their figures, and the run's drc, routing and remaining checks are recorded in `runs/cluster/route_top5.rst` where they finished.
 
 The closure ECO (`make cluster-eco`) routes on the routed database.
 On the fourth pass (`top5e`) it took setup to -105.4 ps and the output slews under the limit, but routing 1,880 nets again left 3,046 router markers and hold at -18.7 ps, so it is not part of `make signoff` until its repairs move ahead of detailed routing.
