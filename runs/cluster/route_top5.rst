@@ -257,3 +257,23 @@ What the next pass needs
 * A wider head fence (``HEAD_DENSITY`` about 0.33, 68 um), so that global routing meets its capacity with the usual reserve and detailed routing converges; the horizontal reserve then goes back to 25%, 15% and 10%.
 * A repeater limit on the engines' clock buffer inputs (or a candidate list bounded by distance) in ``cts_post.tcl``.
 * Hold margin for B0 at the fast corner: the worst hold slack is +0.8 ps with 5 ps of uncertainty, and B0's 10 ps needs the ECO's hold repair.
+
+Sign-off of the routed top
+--------------------------
+
+``signoff run signoff/pf_cluster.toml -j 10 -D variant=top7s`` ran on the tree of commit 947aadc, whose ``signoff/pending`` still held the fourth pass's rows.
+The checks that had ended when this record was written:
+
+.. code-block:: text
+
+   PASS  lock, placement, design, structure, grid, crossings, bench, parasitics, corners, macros, coverage, rtl,
+         power, constrained, exceptions, sdc
+   FAIL  slack        setup/func/SS -0.068373 ns, engine_q[1] to gen_engine[2] gen_ctx[5] clock-gate enable, 51 of 27214
+                      endpoints, 1.001 ns in all; output_setup/func/SS -0.017258 ns on cand_valid; hold passes, so its
+                      pending row is to be removed
+   OPEN  electrical   slew/func/SS 15 pins over; worst clkbuf_engine_4/A 0.2628 ns, wire79867/A 0.2047 ns
+   OPEN  lvs          shorts: 270
+   FAIL  clocks       clock-pin slew passes, so its pending row is to be removed
+   FAIL  ir           drop passes (1.61% VDD, 1.51% VSS), so its pending row is to be removed
+
+The three rows that now pass are gone from ``signoff/pending``, and the others carry the fifth pass's figures.
