@@ -390,6 +390,61 @@ Record paths are relative to this folder.
      -
      - ``cluster/route_top4.rst``
    * - ``pf_cluster``
+     - A0
+     - Fifth pass, head fence, engine mesh (``top6``), two-box centre fence
+     - placement, legalization moved 3,491 cells over 30 um
+     - -316.5
+     - -10.38
+     -
+     -
+     -
+     -
+     - ``cluster/route_top5.rst``
+   * - ``pf_cluster``
+     - A0
+     - Fifth pass, west and east fences (``top7``)
+     - placement, ideal clocks
+     - 0.0
+     - 0.0
+     -
+     -
+     -
+     -
+     - ``cluster/route_top5.rst``
+   * - ``pf_cluster``
+     - A0
+     - Fifth pass (``top7``), global route with the fourth pass's reserve
+     - global route, stopped by hand in its incremental route
+     -
+     -
+     -
+     - 457
+     -
+     -
+     - ``cluster/route_top5.rst``
+   * - ``pf_cluster``
+     - A0
+     - Fifth pass (``top7s``), less horizontal reserve
+     - global route and its repair, sign-off's constraints on placement parasitics
+     - -2.1 (estimate)
+     - 0.00
+     - 0.0
+     - 0
+     -
+     -
+     - ``cluster/route_top5.rst``
+   * - ``pf_cluster``
+     - A0
+     - Fifth pass routed (``top7s``), passes 0 to 4
+     - GDS, sign-off open on slack, electrical, lvs
+     - -68.4
+     - -1.00
+     - +0.8
+     - 0
+     - 3,154
+     -
+     - ``cluster/route_top5.rst``
+   * - ``pf_cluster``
      - B0
      - ECO on the routed A0 top
      - being built
