@@ -436,7 +436,7 @@ Record paths are relative to this folder.
    * - ``pf_cluster``
      - A0
      - Fifth pass routed (``top7s``), passes 0 to 4
-     - GDS, sign-off open on slack, electrical, lvs
+     - GDS, ``SIGNOFF FAIL`` with 19 checks passed
      - -68.4
      - -1.00
      - +0.8

@@ -261,19 +261,26 @@ What the next pass needs
 Sign-off of the routed top
 --------------------------
 
-``signoff run signoff/pf_cluster.toml -j 10 -D variant=top7s`` ran on the tree of commit 947aadc, whose ``signoff/pending`` still held the fourth pass's rows.
-The checks that had ended when this record was written:
+``signoff run signoff/pf_cluster.toml -j 10 -D variant=top7s`` ran on the tree of commit 947aadc (43 minutes), whose ``signoff/pending`` still held the fourth pass's rows:
 
 .. code-block:: text
 
    PASS  lock, placement, design, structure, grid, crossings, bench, parasitics, corners, macros, coverage, rtl,
-         power, constrained, exceptions, sdc
+         power, constrained, exceptions, sdc, mutants, levels, goals
    FAIL  slack        setup/func/SS -0.068373 ns, engine_q[1] to gen_engine[2] gen_ctx[5] clock-gate enable, 51 of 27214
                       endpoints, 1.001 ns in all; output_setup/func/SS -0.017258 ns on cand_valid; hold passes, so its
                       pending row is to be removed
    OPEN  electrical   slew/func/SS 15 pins over; worst clkbuf_engine_4/A 0.2628 ns, wire79867/A 0.2047 ns
    OPEN  lvs          shorts: 270
+   OPEN  routing      4 of 35 items passed: the router's markers by rule
    FAIL  clocks       clock-pin slew passes, so its pending row is to be removed
    FAIL  ir           drop passes (1.61% VDD, 1.51% VSS), so its pending row is to be removed
+   FAIL  drc          M4.W.3 5286, M4.AUX.3 242, M4.S.1 194, M4.S.2 106, M6.S.1 92, M6.AUX.3 60, V4.S.1-2-3 16, M5.S.2 10,
+                      V3.S.2 9, V5.S.1-2-3 9, M6.S.2 6, V3.S.1 2, M2.S.6 1, V6.S.1-2-3 1; M3.W.1 passes
+   ERROR size, equiv, gatesim: files.synth: there is no file build/cluster/results/asap7/pf_cluster/top7s/1_2_yosys.v
+   SIGNOFF FAIL pf_cluster (not signed off): 19 passed
 
-The three rows that now pass are gone from ``signoff/pending``, and the others carry the fifth pass's figures.
+The synthesized netlist was missing only because ``top7s`` was copied from ``top7`` at its clock tree database; ``top7``'s ``1_2_yosys.v`` was copied in, and size, equiv and gatesim ran again on their own.
+The rows of hold, clock-pin slew, the drop and M3.W.1 are gone from ``signoff/pending``, and the others carry the fifth pass's figures.
+``make checks-cluster-nested CLUSTER_VARIANT=top7s`` found all 5,286 M4.W.3 markers of this run on SRAM supply pins inside the engines.
+The drc markers other than M4.W.3 lie where the router's markers do, in the header unit (x = 50 to 60 um) and at the head fence's east edge.
