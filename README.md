@@ -51,7 +51,9 @@ Its placement meets setup with ideal clocks, and on sign-off's constraints its g
 The head fence is too dense for its wiring, though: global routing met its capacity only with less reserve for the detailed router on the horizontal layers, and the detailed route (five passes in 1 h 24 min) left 3,154 router markers, 2,393 of them at the head fence's east edge.
 Its final report (extracted, sign-off's functional constraints) reads setup -68.4 ps at SS on 20 endpoints (the detours there, on a `head_ok` register and a table's clock-gate enable), hold met at FF (+0.8 ps), and 778 pins over the 110 ps repair target, the worst 262.8 ps at an engine clock buffer's input.
 Its sign-off (`signoff run signoff/pf_cluster.toml -D variant=top7s` at commit 947aadc) passes hold at FF, the clock-pin slew and the static drop, 1.61% on VDD and 1.51% on VSS against the top's 1.7% share (3.61% and 2.79% in the fourth pass; the drop maps of each grid are in `runs/cluster/drop/`).
-Setup, `cand_valid`'s output budget (-17.3 ps), 15 pins over the slew limit and 270 shorts from the router's markers stand in `signoff/pending` with their figures, and the run's drc, routing and remaining checks are recorded in `runs/cluster/route_top5.rst` where they finished.
+The run ended `SIGNOFF FAIL` with 19 checks passed; size and equivalence, which it could not run on the copied variant, pass on their own.
+Setup, `cand_valid`'s output budget (-17.3 ps), 15 pins over the slew limit, the router's 3,154 markers, 270 shorts and the drc rules where those markers lie stand in `signoff/pending` with their figures (`runs/cluster/route_top5.rst`).
+The next pass needs a wider head fence, so that global routing meets its capacity with the router's usual reserve.
 
 The closure ECO (`make cluster-eco`) routes on the routed database.
 On the fourth pass (`top5e`) it took setup to -105.4 ps and the output slews under the limit, but routing 1,880 nets again left 3,046 router markers and hold at -18.7 ps, so it is not part of `make signoff` until its repairs move ahead of detailed routing.
