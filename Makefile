@@ -185,7 +185,7 @@ cluster-clean:
 # Sign-off from a clean checkout
 
 # The variant that signoff/pf_cluster.toml judges
-SIGNOFF_VARIANT ?= top7s
+SIGNOFF_VARIANT ?= top8
 SIGNOFF_OUT = build/signoff
 SIGNOFF_TIMES = $(SIGNOFF_OUT)/times.log
 SIGNOFF_STAGES = $(SIGNOFF_OUT)/stages
@@ -203,8 +203,9 @@ SIGNOFF_CHECK_THREADS ?= 2
 # done, beside the top's flow. Top stages run on the top's threads once its sign-off, checks and reports are done.
 # signoff-config-NAME judges signoff/NAME.toml. The lists are read in recipes only, so a makefile included further
 # down can set them.
-SIGNOFF_ENGINE_EXTRA ?=
-SIGNOFF_CLUSTER_EXTRA ?=
+# Revision B0 is made on each level's routed A0 database, judged and checked; the top's B0 reads the B0 engine's views.
+SIGNOFF_ENGINE_EXTRA ?= engine-b0 signoff-config-pf_engine_b0 checks-engine-b0
+SIGNOFF_CLUSTER_EXTRA ?= cluster-b0 signoff-cluster-b0-config checks-cluster-b0
 
 # Stage stamps in the times log. A failed stage is logged and marked, and the stages after it in its lane still run;
 # signoff-build and signoff-run fail at the end on any mark. A failed flow stops every stage that needs its database.
@@ -220,7 +221,8 @@ stages_passed = cd $(SIGNOFF_STAGES) && failed=$$(ls $(addsuffix .failed,$(1)) 2
 
 .PHONY: signoff signoff-build signoff-run signoff-engine-flow signoff-engine-gds signoff-engine-reports \
   signoff-engine-judge signoff-engine-checks signoff-engine-extra signoff-cluster-flow signoff-cluster-gds \
-  signoff-cluster-judge signoff-cluster-checks signoff-cluster-reports signoff-cluster-nested signoff-cluster-extra
+  signoff-cluster-judge signoff-cluster-checks signoff-cluster-reports signoff-cluster-nested signoff-cluster-extra \
+  signoff-cluster-b0-config
 
 # Every stage as soon as its inputs exist. Each stage pins its own threads, so make's job count only bounds how many
 # stages run at once.
@@ -319,13 +321,17 @@ signoff-cluster-extra: signoff-cluster-nested signoff-cluster-reports
 	@$(call stage_start,on $(SIGNOFF_CLUSTER_THREADS) threads)
 	for target in $(SIGNOFF_CLUSTER_EXTRA); do \
 	  $(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_CLUSTER_THREADS) ECO_THREADS=$(SIGNOFF_CLUSTER_THREADS) \
-	    CHECKS_THREADS=$(SIGNOFF_CLUSTER_THREADS) $$target || $(stage_failed); \
+	    CHECKS_THREADS=$(SIGNOFF_CLUSTER_THREADS) CLUSTER_B0_VARIANT=$(SIGNOFF_VARIANT) $$target || $(stage_failed); \
 	done
 	@$(stage_end)
 
 # Whole sign-off of one configuration, for the lists of later stages
 signoff-config-%:
 	signoff run signoff/$*.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$*
+
+# The top's B0 configuration, on the B0 copy of the variant that the A0 sign-off judged
+signoff-cluster-b0-config:
+	signoff run signoff/pf_cluster_b0.toml -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/pf_cluster_b0
 
 # ---------------------------------------------------------------------------
 # Continuous integration

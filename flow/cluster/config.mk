@@ -87,8 +87,10 @@ export ENGINE_MESH_M7_PITCH ?= 1.8
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CLUSTER_FLOW)/spine.tcl
 export PLACE_DENSITY = 0.50
-# The head fence holds the dispatcher's head_ok loop, which has many nets to the rest of the spine
-export HEAD_DENSITY ?= 0.45
+# The head fence holds the dispatcher's head_ok loop, which has many nets to the rest of the spine. At 0.45 (50 um)
+# in the fifth pass it took 3,743 repair buffers on top of its 1,248 um2 of logic, and global routing overflowed
+# at its east edge with the usual reserve for the detailed router, so it is sized at 0.33 (about 68 um).
+export HEAD_DENSITY ?= 0.33
 # With the engine's real views the placer diverged at the default step of 1.05 (GPL-0307, iteration 800, HPWL up
 # 15% in ten iterations), so its step is capped lower.
 export MAX_PLACE_STEP_COEF = 1.03
@@ -130,9 +132,11 @@ export POST_CTS_TCL = $(CLUSTER_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_REPAIR_ITERATIONS ?= 100
 # Clock nets shorter than this (um, bounding box half perimeter) lose the tree's double spacing, and each engine's clock buffer
-# is measured on this many of the nearest tree nets
+# is measured on this many of the nearest tree nets, of which only those within ENGINE_TAP_SLEW ps of input slew
+# at the slow corner count (60 ps, the clock-pin limit at ASAP7)
 export CLOCK_NDR_SPAN = 60
-export ENGINE_TAP_TRIALS = 4
+export ENGINE_TAP_TRIALS = 6
+export ENGINE_TAP_SLEW = 60
 
 # Global route
 # Congestion is allowed, so that the stage always writes its database and overflow report for a judgement before

@@ -82,7 +82,10 @@ proc rank {tree x y goal count} {
 # Give each engine a clock buffer beside its pin, fed from the tree net that brings the engine's registers nearest
 # the top registers' mean arrival
 # The estimate alone left the engines' pins 7 to 60 ps late in the fourth pass, so the best few are each measured
-# on the placement's parasitics and the nearest is kept.
+# on the placement's parasitics and the nearest is kept. In the fifth pass the kept tree net was 30 to 40 um from
+# the buffer on some engines and the buffer's input reached 262.8 ps of slew once routed, so a candidate counts only
+# if the measured slew at the buffer's input is within ENGINE_TAP_SLEW ps; if none is, the one with the least slew
+# is kept.
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set count 0
 foreach entry $engine_clock_pins {
@@ -107,22 +110,38 @@ foreach entry $engine_clock_pins {
   # measure the best few
   set goal [expr {$target - $insertion}]
   set best ""
+  set steepest ""
   foreach candidate [rank $tree $pin_x $y $goal $::env(ENGINE_TAP_TRIALS)] {
     lassign $candidate distance tree_net estimate
     [$buffer findITerm A] connect $tree_net
     estimate_parasitics -placement
     set arrival [pin_arrival [$inst getName]/$pin_name $corner]
-    puts [format "clock tree: %s from %s, estimated %.1f ps, measured %.1f ps for %.1f" [$inst getName] \
-      [$tree_net getName] $estimate $arrival $goal]
-    if {$best eq "" || abs($arrival - $goal) < abs($best_arrival - $goal)} {
+    set slew [get_property [get_pins [$buffer getName]/A] slew_max]
+    puts [format "clock tree: %s from %s, estimated %.1f ps, measured %.1f ps for %.1f, input slew %.1f ps" \
+      [$inst getName] [$tree_net getName] $estimate $arrival $goal $slew]
+    if {$slew <= $::env(ENGINE_TAP_SLEW)
+        && ($best eq "" || abs($arrival - $goal) < abs($best_arrival - $goal))} {
       set best $tree_net
       set best_arrival $arrival
+      set best_slew $slew
+    }
+    if {$steepest eq "" || $slew < $steepest_slew} {
+      set steepest $tree_net
+      set steepest_arrival $arrival
+      set steepest_slew $slew
     }
     [$buffer findITerm A] disconnect
   }
+  if {$best eq ""} {
+    utl::warn FLW 155 [format "clock tree: no tree net within %s ps of input slew for %s, least %.1f ps kept" \
+      $::env(ENGINE_TAP_SLEW) [$inst getName] $steepest_slew]
+    set best $steepest
+    set best_arrival $steepest_arrival
+    set best_slew $steepest_slew
+  }
   [$buffer findITerm A] connect $best
-  puts [format "clock tree: %s on %s through %s, measured at %.1f ps for %.1f" [$inst getName] [$best getName] \
-    [$buffer getName] $best_arrival $goal]
+  puts [format "clock tree: %s on %s through %s, measured at %.1f ps for %.1f, input slew %.1f ps" [$inst getName] \
+    [$best getName] [$buffer getName] $best_arrival $goal $best_slew]
   incr count
 }
 

@@ -2,19 +2,42 @@
 
 source $::env(CLUSTER_FLOW)/fence_legalize.tcl
 
-# Reserve less of the horizontal layers
-# Every overflow in the spine is horizontal, at the head fence's east edge (x = 200 to 220 um), where the tables
-# of the east columns meet the head logic. M4 and M6 carry no cell pins there, so the global router may fill them,
-# and M2 keeps 10% of its tracks instead of the platform's 25%. With 25%, 15% and 10% the fifth pass kept about 900
-# overflows through 26 rounds, and with 20%, 10% and 5% it kept 457, on which every incremental route of the stage
-# failed or ran on without end.
-set_global_routing_layer_adjustment M2 0.10
-set_global_routing_layer_adjustment M4 0.0
-set_global_routing_layer_adjustment M6 0.0
-
 # Buffer the long output nets in the centre channels
 source $::env(CLUSTER_FLOW)/port_repeaters.tcl
 puts "global route: [port_repeaters port_repeater] repeaters on output nets"
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+
+# Reserve for the detailed router on the horizontal layers
+# The platform keeps 25% of every layer. The spine's overflow has been horizontal only, at the head fence's east
+# edge, where the tables of the east engine columns meet the head logic: in the fifth pass (head fence of 50 um)
+# 25%, 15% and 10% on M2, M4 and M6 kept about 900 overflows, 20%, 10% and 5% kept 457, on which every incremental
+# route of the stage failed or ran on without end, and 10%, 0% and 0% had none but left the detailed router 3,154
+# markers there. Each reserve is tried in a trial route, most reserve first, and the first without overflow is kept
+# for the stage's own route. If the last still overflows, the stage stops here, since its incremental routes do
+# not end on an overflowed route.
+set reserves {{0.25 0.15 0.10} {0.20 0.10 0.05} {0.10 0.0 0.0}}
+set trial_report $::env(REPORTS_DIR)/congestion_trial.rpt
+foreach reserve $reserves {
+  lassign $reserve m2 m4 m6
+  set_global_routing_layer_adjustment M2 $m2
+  set_global_routing_layer_adjustment M4 $m4
+  set_global_routing_layer_adjustment M6 $m6
+  file delete -force $trial_report
+  global_route -congestion_report_file $trial_report {*}$::env(GLOBAL_ROUTE_ARGS)
+  set overflow 0
+  if {[file exists $trial_report]} {
+    set file [open $trial_report]
+    set overflow [regexp -all -line {^violation type} [read $file]]
+    close $file
+  }
+  puts [format "global route: reserve %.2f %.2f %.2f on M2 M4 M6, %d congested places" $m2 $m4 $m6 $overflow]
+  if {$overflow == 0} {
+    break
+  }
+}
+if {$overflow > 0} {
+  utl::error FLW 160 "global route: $overflow congested places remain with the least reserve (see $trial_report)"
+}
+puts [format "global route: the stage routes with %.2f %.2f %.2f on M2 M4 M6" $m2 $m4 $m6]

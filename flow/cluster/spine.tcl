@@ -106,6 +106,23 @@ foreach cell $cone {
     lappend head $inst
   }
 }
+# The candidate output registers join the head fence too, so that they stand at the mouth of the south centre
+# channel that leads to their pins. In the east fence, beyond the head fence, cand_valid missed its output budget
+# by 17.3 ps in the fifth pass.
+set outputs [get_cells -of_objects [get_fanin -to [get_ports {cand_valid cand_data[*]}] -startpoints_only -flat]]
+set moved 0
+foreach cell $outputs {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[dict exists $centre $inst] && [dict get $centre $inst]} {
+    dict set centre $inst 0
+    lappend head $inst
+    incr moved
+  }
+}
+if {!$moved} {
+  utl::error FLW 114 "spine: no candidate output registers found"
+}
+puts "spine: $moved candidate output registers for [llength [get_ports {cand_valid cand_data[*]}]] outputs join the head fence"
 set head_width [expr {[cell_area $head] / ($::env(HEAD_DENSITY) * ($spine_high - $spine_low))}]
 set head_low [expr {$outline::centre_x - $head_width / 2.0}]
 set head_high [expr {$outline::centre_x + $head_width / 2.0}]
