@@ -72,6 +72,7 @@ engine-views:
 	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_VIEWS)/pf_engine.gds
 	cp $(ENGINE_RESULTS)/6_final.v $(ENGINE_VIEWS)/pf_engine.v
 	cp $(ENGINE_RESULTS)/6_final.spef $(ENGINE_VIEWS)/pf_engine.spef
+	cp $(ENGINE_RESULTS)/6_final.odb $(ENGINE_VIEWS)/pf_engine.odb
 	cp constraints/pf_engine_func.sdc constraints/pf_engine_clock.sdc constraints/pf_engine_ports.sdc $(ENGINE_VIEWS)/
 
 # Small picture of the routed engine for the run records
@@ -175,6 +176,7 @@ cluster-views:
 	cp $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_VIEWS)/pf_cluster.gds
 	cp $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_VIEWS)/pf_cluster.v
 	cp $(CLUSTER_RESULTS)/6_final.spef $(CLUSTER_VIEWS)/pf_cluster.spef
+	cp $(CLUSTER_RESULTS)/6_final.odb $(CLUSTER_VIEWS)/pf_cluster.odb
 	cp constraints/pf_cluster_func.sdc constraints/pf_cluster_shift.sdc constraints/pf_cluster_clock.sdc \
 	  constraints/pf_cluster_ports.sdc $(CLUSTER_VIEWS)/
 
@@ -205,7 +207,7 @@ SIGNOFF_CHECK_THREADS ?= 2
 # down can set them.
 # Revision B0 is made on each level's routed A0 database, judged and checked; the top's B0 reads the B0 engine's views.
 SIGNOFF_ENGINE_EXTRA ?= engine-b0 signoff-config-pf_engine_b0 checks-engine-b0
-SIGNOFF_CLUSTER_EXTRA ?= cluster-b0 signoff-cluster-b0-config checks-cluster-b0
+SIGNOFF_CLUSTER_EXTRA ?= cluster-b0 signoff-cluster-b0-config checks-cluster-b0 cluster-b0-views
 
 # Stage stamps in the times log. A failed stage is logged and marked, and the stages after it in its lane still run;
 # signoff-build and signoff-run fail at the end on any mark. A failed flow stops every stage that needs its database.

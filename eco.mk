@@ -126,7 +126,7 @@ CLUSTER_B0_HOLD_MARGIN ?= 2
 CLUSTER_B0_MARKERS ?= 0
 CLUSTER_B0_NOTE ?= $(CLUSTER_B0_WORK)/b0_changes_$(CLUSTER_B0_VARIANT).rst
 
-.PHONY: cluster-b0 cluster-b0-eco cluster-b0-finish cluster-b0-final-report cluster-b0-changes
+.PHONY: cluster-b0 cluster-b0-eco cluster-b0-finish cluster-b0-final-report cluster-b0-views cluster-b0-changes
 cluster-b0:
 	$(MAKE) --no-print-directory cluster-b0-eco cluster-b0-finish cluster-b0-changes
 
@@ -153,6 +153,24 @@ cluster-b0-final-report:
 	  REPORT_SPEF=$(CLUSTER_B0_RESULTS)/6_final.spef REPORT_SDC=constraints/pf_cluster_b0_func.sdc REPORT_CLOCK_TREE=1 \
 	  REPORT_FILE=$(CLUSTER_B0_REPORTS)/6_final_report.rpt RUN_SCRIPT=flow/scripts/report_placed.tcl \
 	  RUN_LOG_NAME_STEM=6_final_report run
+
+# Hand-off views of the B0 top, each corner's Liberty in a session of its own as for A0
+CLUSTER_B0_VIEWS = $(CLUSTER_B0_WORK)/views/$(CLUSTER_B0_VARIANT)
+cluster-b0-views:
+	mkdir -p $(CLUSTER_B0_VIEWS)
+	for corner in slow fast typical; do \
+	  $(CLUSTER_B0_FLOW) CORNERS=$$corner \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(ENGINE_B0_VIEWS))/pf_engine_typical.lib' \
+	    VIEWS_DIR=$(abspath $(CLUSTER_B0_VIEWS)) VIEWS_ODB=$(CLUSTER_B0_RESULTS)/6_final.odb \
+	    VIEWS_SPEF=$(CLUSTER_B0_RESULTS)/6_final.spef VIEWS_SDC=constraints/pf_cluster_b0_views.sdc \
+	    RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner run || exit 1; \
+	done
+	cp $(CLUSTER_B0_RESULTS)/6_final.gds $(CLUSTER_B0_VIEWS)/pf_cluster.gds
+	cp $(CLUSTER_B0_RESULTS)/6_final.v $(CLUSTER_B0_VIEWS)/pf_cluster.v
+	cp $(CLUSTER_B0_RESULTS)/6_final.spef $(CLUSTER_B0_VIEWS)/pf_cluster.spef
+	cp $(CLUSTER_B0_RESULTS)/6_final.odb $(CLUSTER_B0_VIEWS)/pf_cluster.odb
+	cp constraints/pf_cluster_b0_func.sdc constraints/pf_cluster_b0_shift.sdc constraints/pf_cluster_b0_clock.sdc \
+	  constraints/pf_cluster_ports.sdc $(CLUSTER_B0_VIEWS)/
 
 # The top's own changes: those inside the engines are listed once, in the engine's list
 cluster-b0-changes:
