@@ -116,8 +116,10 @@ endef
 ENGINE_FAULTS = $(CHECKS)/engine/faults
 FAULT_FLOP = u_issue.eligible\[13\]$$_SDFF_PN0_
 FAULT_CONTROL = idle$$_SDFF_PN1_
-FAULT_DATA_NET = net6886
-FAULT_CLOCK_NET = clknet_leaf_131_clk_regs
+# The slowed data net and clock leaf are picked from this build: the most loaded net on the worst setup path of the
+# flat timing check's slow report, and the clock leaf net with the most pins
+FAULT_PATH_REPORT = $(CHECKS)/engine/flat_timing/func_slow.rpt
+FAULT_CLOCK_NETS = clknet_leaf_\w+
 
 .PHONY: checks-engine-faults
 checks-engine-faults: $(CHECKS)/engine/scan_chains.txt $(CHECKS)/cells.v
@@ -142,15 +144,17 @@ checks-engine-faults: $(CHECKS)/engine/scan_chains.txt $(CHECKS)/cells.v
 	  --workdir $(ENGINE_FAULTS)/control_x)
 
 	# Load one net of the worst setup path twentyfold
-	python3 flow/checks/make_fault.py scale-net $(ENGINE_SPEF_SLOW) $(ENGINE_FAULTS)/slow_net.spef --net $(FAULT_DATA_NET) \
-	  --capacitance 20
+	python3 flow/checks/make_fault.py pick-net $(ENGINE_FINAL).v --path-report $(FAULT_PATH_REPORT) > $(ENGINE_FAULTS)/data_net.txt
+	python3 flow/checks/make_fault.py scale-net $(ENGINE_SPEF_SLOW) $(ENGINE_FAULTS)/slow_net.spef \
+	  --net $$(cat $(ENGINE_FAULTS)/data_net.txt) --capacitance 20
 	$(call expect_failure,flat_timing,python3 flow/checks/flat_timing.py --top pf_engine --netlist $(ENGINE_FINAL).v \
 	  --spef slow=$(ENGINE_FAULTS)/slow_net.spef --mode func=constraints/pf_engine_func.sdc --corner slow \
 	  $(addprefix --macro ,$(SRAM_MACROS)) --workdir $(ENGINE_FAULTS)/flat_timing)
 
 	# Give one leaf net of the clock tree three hundred times its resistance
-	python3 flow/checks/make_fault.py scale-net $(ENGINE_SPEF_SLOW) $(ENGINE_FAULTS)/slow_clock.spef --net $(FAULT_CLOCK_NET) \
-	  --resistance 300
+	python3 flow/checks/make_fault.py pick-net $(ENGINE_FINAL).v --busiest '$(FAULT_CLOCK_NETS)' > $(ENGINE_FAULTS)/clock_net.txt
+	python3 flow/checks/make_fault.py scale-net $(ENGINE_SPEF_SLOW) $(ENGINE_FAULTS)/slow_clock.spef \
+	  --net $$(cat $(ENGINE_FAULTS)/clock_net.txt) --resistance 300
 	$(call expect_failure,clock_skew,python3 flow/checks/flat_timing.py --top pf_engine --netlist $(ENGINE_FINAL).v \
 	  --spef slow=$(ENGINE_FAULTS)/slow_clock.spef --mode func=constraints/pf_engine_func.sdc --corner slow \
 	  $(addprefix --macro ,$(SRAM_MACROS)) --workdir $(ENGINE_FAULTS)/clock_skew)

@@ -78,6 +78,58 @@ def scale_net(source, target, net, resistance, capacitance):
           f"in {target}")
 
 
+def instance_net(netlist, instance, pin):
+    """Return the net on one pin of an instance in a Verilog netlist."""
+    text = open(netlist).read()
+    escaped = re.escape(instance if re.fullmatch(r"\w+", instance) else "\\" + instance)
+    found = re.search(r"^\s*\w+\s+" + escaped + r"\s*\((.*?)\);", text, re.S | re.M)
+    if not found:
+        sys.exit(f"make fault: no instance {instance} in {netlist}")
+    connection = re.search(r"\." + re.escape(pin) + r"\s*\(([^()]*)\)", found.group(1))
+    if not connection or not connection.group(1).strip():
+        sys.exit(f"make fault: {instance} has no net on pin {pin} in {netlist}")
+    return connection.group(1).strip().lstrip("\\").strip()
+
+
+def path_net(report, netlist):
+    """Return the net of the most loaded cell output on the first path of a timing report, its start flop left out."""
+    best = None
+    rows = 0
+    with open(report) as handle:
+        for line in handle:
+            if line.startswith("Startpoint:"):
+                if rows:
+                    break
+                continue
+            found = re.match(r"^\s+(\d+)\s+([\d.]+)\s+[\d.]+\s+[\d.]+\s+[\d.]+\s+[\^v]\s+(\S+)/(\w+)\s+\((\S+)\)", line)
+            if not found:
+                continue
+            rows += 1
+            if rows == 1:
+                continue
+            load = float(found.group(2))
+            if best is None or load > best[0]:
+                best = (load, found.group(3), found.group(4))
+    if best is None:
+        sys.exit(f"make fault: no cell outputs on the first path of {report}")
+    net = instance_net(netlist, best[1], best[2])
+    print(f"make fault: {best[1]}/{best[2]} drives {net} ({best[0]:g} fF) on the first path of {report}", file=sys.stderr)
+    return net
+
+
+def busiest_net(netlist, pattern):
+    """Return the net whose name matches a pattern with the most pins in a Verilog netlist."""
+    counts = {}
+    for name in re.findall(r"\.\w+\s*\(\s*\\?([^()\s]+)\s*\)", open(netlist).read()):
+        if re.fullmatch(pattern, name):
+            counts[name] = counts.get(name, 0) + 1
+    if not counts:
+        sys.exit(f"make fault: no net matches {pattern} in {netlist}")
+    net = max(sorted(counts), key=lambda name: counts[name])
+    print(f"make fault: {net} has {counts[net]} pins, the most of the nets matching {pattern}", file=sys.stderr)
+    return net
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -93,9 +145,16 @@ def main():
     net.add_argument("--net", required=True)
     net.add_argument("--resistance", type=float, default=1.0)
     net.add_argument("--capacitance", type=float, default=1.0)
+    pick = commands.add_parser("pick-net", help="print a net of this build for scale-net")
+    pick.add_argument("netlist")
+    choice = pick.add_mutually_exclusive_group(required=True)
+    choice.add_argument("--path-report", help="the net of the most loaded cell output on the report's first path")
+    choice.add_argument("--busiest", help="the net matching this pattern with the most pins")
     args = parser.parse_args()
     if args.command == "tie-pin":
         tie_pin(args.source, args.target, args.instance, args.pin, args.value)
+    elif args.command == "pick-net":
+        print(path_net(args.path_report, args.netlist) if args.path_report else busiest_net(args.netlist, args.busiest))
     else:
         scale_net(args.source, args.target, args.net, args.resistance, args.capacitance)
 
