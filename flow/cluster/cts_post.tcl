@@ -62,88 +62,9 @@ set target [mean_clock_arrival clk $corner]
 puts [format "clock tree: registers' mean arrival %.1f ps at the %s corner, engine insertion %.1f ps" \
   $target $corner $insertion]
 
-# Collect the tree's buffered nets
-set tree [tree_nets $corner]
-puts "clock tree: [llength $tree] buffered nets"
-
-# Return the tree nets whose estimated arrival at a buffer at x y is nearest the goal, best first, each with its
-# estimate. The estimate adds the buffer's delay and an Elmore delay of an M5 wire from the tree buffer.
-proc rank {tree x y goal count} {
-  set ranked {}
-  foreach candidate $tree {
-    lassign $candidate net arrival tree_x tree_y
-    set length [ord::dbu_to_microns [expr {abs($tree_x - $x) + abs($tree_y - $y)}]]
-    set estimate [buffer_estimate $arrival $length]
-    lappend ranked [list [expr {abs($estimate - $goal)}] $net $estimate]
-  }
-  return [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]]
-}
-
-# Give each engine a clock buffer beside its pin, fed from the tree net that brings the engine's registers nearest
-# the top registers' mean arrival
-# The estimate alone left the engines' pins 7 to 60 ps late in the fourth pass, so the best few are each measured
-# on the placement's parasitics and the nearest is kept. In the fifth pass the kept tree net was 30 to 40 um from
-# the buffer on some engines and the buffer's input reached 262.8 ps of slew once routed, so a candidate counts only
-# if the measured slew at the buffer's input is within ENGINE_TAP_SLEW ps; if none is, the one with the least slew
-# is kept.
-set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
-set count 0
-foreach entry $engine_clock_pins {
-  lassign $entry inst pin_name
-  set iterm [$inst findITerm $pin_name]
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-
-  # place the buffer in the spine, just clear of the engine's edge
-  set macro [$inst getBBox]
-  set gap [ord::microns_to_dbu 2.5]
-  set y [expr {$pin_y > ([$macro yMin] + [$macro yMax]) / 2 ? [$macro yMax] + $gap : [$macro yMin] - $gap - [$buffer_master getHeight]}]
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_engine_$count]
-  $buffer setLocation $pin_x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clknet_engine_$count]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-
-  # measure the best few
-  set goal [expr {$target - $insertion}]
-  set best ""
-  set steepest ""
-  foreach candidate [rank $tree $pin_x $y $goal $::env(ENGINE_TAP_TRIALS)] {
-    lassign $candidate distance tree_net estimate
-    [$buffer findITerm A] connect $tree_net
-    estimate_parasitics -placement
-    set arrival [pin_arrival [$inst getName]/$pin_name $corner]
-    set slew [get_property [get_pins [$buffer getName]/A] slew_max]
-    puts [format "clock tree: %s from %s, estimated %.1f ps, measured %.1f ps for %.1f, input slew %.1f ps" \
-      [$inst getName] [$tree_net getName] $estimate $arrival $goal $slew]
-    if {$slew <= $::env(ENGINE_TAP_SLEW)
-        && ($best eq "" || abs($arrival - $goal) < abs($best_arrival - $goal))} {
-      set best $tree_net
-      set best_arrival $arrival
-      set best_slew $slew
-    }
-    if {$steepest eq "" || $slew < $steepest_slew} {
-      set steepest $tree_net
-      set steepest_arrival $arrival
-      set steepest_slew $slew
-    }
-    [$buffer findITerm A] disconnect
-  }
-  if {$best eq ""} {
-    utl::warn FLW 155 [format "clock tree: no tree net within %s ps of input slew for %s, least %.1f ps kept" \
-      $::env(ENGINE_TAP_SLEW) [$inst getName] $steepest_slew]
-    set best $steepest
-    set best_arrival $steepest_arrival
-    set best_slew $steepest_slew
-  }
-  [$buffer findITerm A] connect $best
-  puts [format "clock tree: %s on %s through %s, measured at %.1f ps for %.1f, input slew %.1f ps" [$inst getName] \
-    [$best getName] [$buffer getName] $best_arrival $goal $best_slew]
-  incr count
-}
+# Hang each engine on the tree, early by its insertion delay
+source $::env(CLUSTER_FLOW)/engine_taps.tcl
+engine_taps $engine_clock_pins [expr {$target - $insertion}] $corner
 
 # Read the constraints again so that the port delays count from the mean arrival of the built tree
 set ::clock_tree_built 1
