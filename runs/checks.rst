@@ -194,6 +194,9 @@ Failing runs
 
 Each check was run once on a bad input made from the routed engine (``make checks-engine-faults``).
 The inputs are copies under ``build/checks/engine/faults``.
+The slowed data net and clock leaf are picked from the build under test (``make_fault.py pick-net``).
+They were once named in ``checks.mk`` after an earlier build, and on the clean build of commit 251f89b the named net (``net6886``) lay on no failing path, so flat timing passed that bad input and the target failed, as it should.
+The figures below for flat timing and clock skew come from the rerun on that clean build (commit ad13b01); the others are unchanged from it.
 
 .. list-table::
    :header-rows: 1
@@ -212,11 +215,11 @@ The inputs are copies under ``build/checks/engine/faults``.
      - the D pin of the ``idle`` register tied to ``1'bx``
      - ``idle`` unknown in every sample
    * - Flat timing
-     - the capacitance of one net on the worst setup path (``net6886``, 12 loads) raised twentyfold
-     - setup -182.2 ps
+     - the capacitance of the most loaded net on the worst setup path of the check's own slow report raised twentyfold
+     - setup -204.2 ps (``net6624``, 16.6 fF, in the clean build of commit 251f89b)
    * - Clock skew
-     - the resistance of one leaf net of the clock tree (``clknet_leaf_131_clk_regs``) raised three hundredfold
-     - skew 376.4 ps
+     - the resistance of the clock leaf net with the most pins raised three hundredfold
+     - skew 244.5 ps (``clknet_leaf_116_clk_regs``, same build)
    * - Cell targets
      - every cell with an SLVT twin of the same width swapped to it
      - SLVT 100%
