@@ -133,10 +133,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_REPAIR_ITERATIONS ?= 100
 # Clock nets shorter than this (um, bounding box half perimeter) lose the tree's double spacing, and each engine's clock buffer
 # is measured on this many of the nearest tree nets, of which only those within ENGINE_TAP_SLEW ps of input slew
-# at the slow corner count (60 ps, the clock-pin limit at ASAP7)
+# at the slow corner count. At 60 ps the two west engines' taps through a repeater came to 61.5 ps and were
+# refused, and those engines' registers then stood 77 and 51 ps after the top's; 80 ps at the slow corner on the
+# placement's parasitics keeps about half of the 160 ps limit for the routed wire.
 export CLOCK_NDR_SPAN = 60
 export ENGINE_TAP_TRIALS = 6
-export ENGINE_TAP_SLEW = 60
+export ENGINE_TAP_SLEW = 80
 
 # Global route
 # Congestion is allowed, so that the stage always writes its database and overflow report for a judgement before
