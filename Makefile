@@ -248,7 +248,8 @@ signoff-cluster-gds:
 	$(CLUSTER_FLOW) finish
 
 # Each stage's own make runs one job at a time (-j1), since the flow's makefile races on its SDC files under a
-# parallel make. The engine's views are written again only when its final database is newer than them, because new
+# parallel make. The top's flow stops at its first failure (-S): it inherits --keep-going from make signoff, and
+# after a failed global route the finish target would otherwise route again. The engine's views are written again only when its final database is newer than them, because new
 # views send the top's flow back to synthesis, which reads the engine's Liberty.
 signoff-engine-flow:
 	@$(call stage_start,on $(SIGNOFF_ENGINE_THREADS) threads)
@@ -288,7 +289,7 @@ signoff-engine-extra: signoff-engine-checks
 # the fourth pass it routed 1,880 nets again and left 3,046 router markers where there had been 482.
 signoff-cluster-flow: signoff-engine-flow
 	@$(call stage_start,on $(SIGNOFF_CLUSTER_THREADS) threads)
-	$(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_CLUSTER_THREADS) FLOW_VARIANT=$(SIGNOFF_VARIANT) \
+	$(MAKE) --no-print-directory -j1 -S NUM_CORES=$(SIGNOFF_CLUSTER_THREADS) FLOW_VARIANT=$(SIGNOFF_VARIANT) \
 	  cluster-route signoff-cluster-gds || $(stage_stop)
 	@$(stage_end)
 

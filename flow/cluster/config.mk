@@ -141,8 +141,9 @@ export ENGINE_TAP_TRIALS = 6
 export ENGINE_TAP_SLEW = 80
 
 # Global route
-# Congestion is allowed, so that the stage always writes its database and overflow report for a judgement before
-# detailed routing. Its repair works on the global route's parasitics: without it, candidate outputs reached 341 ps
+# Congestion is not allowed: a route that still overflows after its rounds stops the stage, which then writes
+# 5_1_grt-failed.odb and the overflow report, since the stage's incremental routes do not end on an overflowed
+# route. Its repair works on the global route's parasitics: without it, candidate outputs reached 341 ps
 # of slew and hold fell to -40 ps. The setup repair there has no cap of its own, so it takes the worst 5% of the
 # failing endpoints only.
 export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/grt_pre.tcl
@@ -152,7 +153,7 @@ export PORT_REPEATER_SPAN = 60
 export PORT_REPEATER_CELL = BUFx4f_ASAP7_75t_R
 # Extra hold margin in ps on ps_in to the pass-through's first stage, repaired after global routing
 export PS_IN_HOLD_EXTRA ?= 20
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose
 export TNS_END_PERCENT = 5
 # Detailed routing stops on its own once clean. Passes 0 to 8 are a guard against a run that does not converge: a
 # pass over the spine takes 20 to 40 minutes on 12 threads while thousands of markers are left, and make
