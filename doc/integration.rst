@@ -315,7 +315,9 @@ Capture with ``test_mode`` high and ``scan_en`` low is not one of the signed-off
 Views
 -----
 
-A0 views are written from the routed databases, the engine's by ``make engine-views`` into ``build/engine/views`` and the top's by ``make cluster-views FLOW_VARIANT=top5`` into ``build/cluster/views/top5``.
+A0 views are written from the routed databases, the engine's by ``make engine-views`` into ``build/engine/views`` and the top's by ``make cluster-views FLOW_VARIANT=NAME`` into ``build/cluster/views/NAME``, where ``NAME`` is the top's flow variant (``top8`` for ``make signoff``).
+B0 views are written by ``make engine-b0-views`` into ``build/engine_b0/views`` and ``make cluster-b0-views CLUSTER_B0_VARIANT=NAME`` into ``build/cluster_b0/views/NAME``, with the same files, B0's constraints (``pf_engine_b0_*.sdc``, ``pf_cluster_b0_*.sdc``) in place of A0's, and the top's Liberty read against the B0 engine.
+``make signoff`` writes all four sets.
 For chip integration you need the top's set, and the engine's set only to rebuild or to time the cluster flat.
 
 .. list-table::
@@ -343,12 +345,14 @@ For chip integration you need the top's set, and the engine's set only to rebuil
    * - Constraints
      - ``pf_engine_func.sdc``, ``pf_engine_clock.sdc``, ``pf_engine_ports.sdc``
      - ``pf_cluster_func.sdc``, ``pf_cluster_shift.sdc``, ``pf_cluster_clock.sdc``, ``pf_cluster_ports.sdc``
+   * - Routed database
+     - ``pf_engine.odb``
+     - ``pf_cluster.odb``
 
 Each corner's Liberty is written in a session that loads that corner alone.
 The GDS holds the four SRAM masters of the kit (``fakeram_256x64``, ``fakeram7_256x32``, ``fakeram7_64x21``, ``fakeregfile_64x64``) as empty cells, so the chip's layout must bring their real layouts.
 
-Revision B0 is being built.
-Its views come from ``make engine-b0-views`` and ``make cluster-b0-views``, and no B0 view has been signed off yet.
+No top view of either revision has been signed off yet; the engine's A0 and B0 views come from signed-off engines.
 B0 keeps the outline, the pins, the clock tree and the macros of A0, so a floorplan made with the A0 abstract holds for B0 as well.
 
 Estimates
