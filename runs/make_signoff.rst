@@ -1,180 +1,121 @@
-Sign-off run schedule
-=====================
+Sign-off run
+============
 
-``make signoff`` builds both levels from a clean checkout, runs the sign-off command at each level and runs the project's own checks.
-Run one after the other, these stages take about seven and a half hours by the logs below.
-The target now runs them under ``make -j`` as soon as their inputs exist, and every stage is given a fixed number of threads, so that the stages that run together never ask for more than the machine's 15 cores.
-The schedule below is an estimate from the logs of earlier runs of each stage, until a clean run of ``make signoff`` records its own times.
-
-Run ``make signoff`` from a clean checkout, with ``SIGNOFF_VARIANT`` set to the top's flow variant if it is not the default.
+``make signoff`` builds both levels from a clean checkout, runs the sign-off command at each level, runs the project's own checks, and then makes and judges revision B0 at each level.
+Its stages run under ``make -j`` as soon as their inputs exist, and every stage has a fixed number of threads, so that the stages that run together never ask for more than the machine's 15 cores.
 You can follow it in ``build/signoff/times.log``, which gets a line when each stage starts and ends.
-The thread counts are the variables ``SIGNOFF_ENGINE_THREADS``, ``SIGNOFF_CLUSTER_THREADS``, ``SIGNOFF_SIDE_THREADS`` and ``SIGNOFF_CHECK_THREADS``.
+The thread counts are the variables ``SIGNOFF_ENGINE_THREADS``, ``SIGNOFF_CLUSTER_THREADS``, ``SIGNOFF_SIDE_THREADS`` and ``SIGNOFF_CHECK_THREADS``, and the top's flow variant is ``SIGNOFF_VARIANT`` (``top8``).
 
-Stages
-------
+The run in a fresh clone
+------------------------
 
-The top's flow needs only the engine's views, so the engine's sign-off and own checks run beside it.
-The top's detailed route is the longest step and keeps 12 threads, and the engine's lane shares the other 3.
-Once the top is routed, its sign-off takes 12 threads, its own checks 2 and its reports and views 1.
+``make signoff`` ran in a fresh clone of commit 251f89b, on a machine whose build folder was empty, from 17:31 on 2026-12-25.
+It was stopped by hand three times and resumed each time after a commit (``git pull`` in the clone), because the top's clock tree and global route needed fixes that only this run showed:
 
-.. list-table:: Stages of ``make signoff``, with wall times from earlier logs
+.. code-block:: text
+
+   2026-12-25 17:31:42 signoff started for variant top8
+   2026-12-25 17:31:42 signoff-engine-flow started on 15 threads
+   2026-12-25 18:00:39 signoff-engine-flow ended after 29 min
+   2026-12-25 18:00:39 signoff-cluster-flow started on 12 threads
+   2026-12-25 18:02:51 signoff-engine-reports ended after 2 min
+   2026-12-25 18:26:04 signoff-engine-judge ended after 23 min
+   2026-12-25 18:31:15 signoff-engine-checks failed after 5 min
+   2026-12-25 18:55:46 signoff stopped by hand in the top's global route, to resume at the top's clock tree with commit cce1668
+   2026-12-25 19:23:13 signoff stopped by hand after the top's clock tree, to resume there with commit d160460
+   2026-12-25 20:00:02 signoff-cluster-flow failed after 37 min
+   2026-12-25 20:00:23 signoff stopped by hand after the top's failed global route, to resume there with commit 2fa9f63
+   2026-12-25 20:00:31 signoff-cluster-flow started on 12 threads
+   2026-12-25 20:31:36 signoff-engine-judge ended after 28 min
+   2026-12-25 20:38:51 signoff-engine-checks ended after 7 min
+   2026-12-25 20:38:51 signoff-engine-extra started on 3 threads
+
+Each resume kept what was built: the engine's flow and views, and the top's synthesis, floorplan and placement are those of commit 251f89b; the top's clock tree is that of commit d160460, and its global and detailed routes that of commit 2fa9f63.
+The commits between them change only the top's clock tree and global route scripts, the engine's bad-input checks and this record's targets, so the engine's results are those that a clean run of the last commit gives.
+
+* The first stop: the engines' clock taps of commit 251f89b left the corner engines 55 to 80 ps late, and the global route's first trial kept 464 congested places (``cluster/route_top6.rst``).
+* The second: the taps through a repeater still left engine 0 77 ps late at a 60 ps slew bound.
+* The third: the last trial route of five rounds kept 7 places, and its guard stopped the stage; in the same run the flow's make inherited ``--keep-going`` and began the global route again for the finish target. The route now runs its 20 rounds without trials, stops the stage itself if it overflows, and the top's flow stops at its first failure (``-S``).
+* The engine's own checks failed once, on their bad inputs: the slowed net named in ``checks.mk`` came from an earlier build and lay on no failing path of this one. The net is now picked from the build (``checks.rst``), and the checks passed on the resume.
+
+Results
+-------
+
+.. code-block:: text
+
+   2026-12-25 22:03:02 signoff-engine-extra failed after 84 min
+   2026-12-25 22:49:50 signoff-cluster-flow failed after 169 min
+   2026-12-25 22:49:50 signoff failed after 169 min
+
+* Engine A0: ``SIGNOFF PASS pf_engine: 28 passed`` at every start, and its own checks and bad inputs pass on the resume.
+* Engine B0: the ECO, its views and its change list were made again; the change list is the committed one to the byte (``engine/b0_changes.rst``), and the engine's own checks on B0 pass.
+  Its sign-off ended ``SIGNOFF FAIL pf_engine_b0 (not signed off): 28 passed; failed: record``, because ``runs/signoff.csv`` had no row for ``pf_engine_b0``; that stage therefore failed.
+  The row is written by ``signoff run signoff/pf_engine_b0.toml --record`` on the same build and committed with it (see ``signoff.csv`` and the pending list).
+* Top A0: its flow stopped at ``cluster-route`` with 2,412 router markers after nine passes (``cluster/route_top6.rst``), so the top's sign-off, own checks, reports and B0 did not run inside ``make signoff``.
+  The top was finished and judged by hand afterwards, as recorded in ``cluster/route_top6.rst``.
+* ``make signoff`` itself ended failed after 169 minutes of its last start, 5 h 18 min after the first.
+
+So the issue's bar, both levels signed off by ``make signoff`` from a clean checkout within six hours, is not met: the top does not route clean.
+
+Stage times
+-----------
+
+From this run's logs, on this machine (15 cores, 47 GB):
+
+.. list-table::
    :header-rows: 1
-   :widths: 22 22 7 27 22
+   :widths: 28 8 30 34
 
    * - Stage
-     - Starts after
      - Threads
      - Work
-     - Logged wall time
+     - Wall time
    * - ``signoff-engine-flow``
-     - the start
      - 15
-     - engine to GDS (ORFS ``finish``), then its views
-     - 48 min on 8 threads, of which 31 min is detailed route
+     - engine to GDS, then its views
+     - 29 min, of which 14 min is detailed route (17.8 GB at its peak)
    * - ``signoff-engine-reports``
-     - engine flow
      - 3
-     - engine placed and final reports, B0 count, picture
-     - about 2 min (B0 count and picture not timed)
+     - engine reports, B0 count, picture
+     - 2 to 3 min
    * - ``signoff-engine-judge``
-     - engine reports
      - 3
      - ``signoff run signoff/pf_engine.toml``
-     - 30 min on 3 threads (``SIGNOFF PASS``), measured for this record
+     - 23 to 30 min, ``SIGNOFF PASS`` each time
    * - ``signoff-engine-checks``
-     - engine sign-off
      - 3
      - ``checks-engine``, ``checks-engine-faults``
-     - about 5 min on 4 threads
+     - 5 to 7 min
    * - ``signoff-engine-extra``
-     - engine checks
      - 3
-     - later engine stages (none yet)
-     -
+     - engine B0: ECO, finish, views, change list, ``signoff run signoff/pf_engine_b0.toml``, own checks
+     - 84 min (the B0 ECO, finish and views most of it); failed on the B0 record row
    * - ``signoff-cluster-flow``
-     - engine flow
      - 12
-     - top to GDS (ORFS ``finish``)
-     - 4 h 22 min, of which 3 h 05 min is detailed route on 12 threads
-   * - ``signoff-cluster-judge``
-     - top flow, engine sign-off
-     - 12
-     - ``signoff run signoff/pf_cluster.toml``
-     - 55 min on 8 threads
-   * - ``signoff-cluster-checks``
-     - top flow, engine lane
-     - 2
-     - top scan shift, control X, flat timing, targets
-     - 41 min on 4 threads, of which 26 min is the scan chains and shift
-   * - ``signoff-cluster-reports``
-     - top flow, engine lane
-     - 1
-     - top placed and final reports, views, picture
-     - 10 min on 4 to 6 threads (picture not timed)
-   * - ``signoff-cluster-nested``
-     - top sign-off, top checks
-     - 1
-     - ``checks-cluster-nested`` on the sign-off's DRC markers
-     - 5 s
-   * - ``signoff-cluster-extra``
-     - nested check, top reports
-     - 12
-     - later top stages (none yet)
+     - top synthesis and floorplan
+     - 3 min
+   * -
      -
+     - top placement
+     - 17 min
+   * -
+     -
+     - top clock tree (engine taps measured on 6 tree nets each)
+     - 26 min
+   * -
+     -
+     - top global route and its repair
+     - 30 min
+   * -
+     -
+     - top detailed route, passes 0 to 8
+     - 2 h 19 min, 23.8 GB at its peak
 
-The engine's times come from its base build (``build/engine/logs/asap7/pf_engine/base``), on 8 threads.
-The top's come from the fourth pass (``build/cluster/logs/asap7/pf_cluster/top5``), which ran on 6 threads up to global route, on 12 for detailed route and on 4 to finish.
-The engine's sign-off was run on 3 threads for this record, on the same engine, while the machine carried other work.
-The top's sign-off time is that of the fourth pass's run with ``-j 8``, and the own check times are those of the same builds.
-
-The top's flow goes through ``cluster-route``, which fails while the router's markers remain.
-That failure stops the top's sign-off, checks and reports, while the engine's lane runs to its end.
-Each stage's make runs one job at a time, because the flow's own makefile races on its SDC files under a parallel make.
-The engine's views are written again only when the engine's final database is newer than them.
-New views would send the top's flow back to synthesis, which reads the engine's Liberty.
-
-Total
------
-
-The engine's flow, the top's flow and the top's sign-off lie on the critical path.
-The engine's lane (about 40 min) ends well inside the top's flow, and the top's own checks run beside its sign-off.
-
-.. list-table:: Critical path
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Step
-     - From the logs
-     - Expected at the new thread counts
-   * - Engine flow and views
-     - 48 min
-     - 48 min or less
-   * - Top flow
-     - 4 h 22 min
-     - 4 h 22 min
-   * - Top sign-off, beside the top's own checks (41 min), with the nested check after both
-     - 55 min
-     - 45 min
-   * - Total
-     - 6 h 05 min
-     - 5 h 55 min
-
-The top's sign-off is expected to be shorter on 12 threads than on 8, because DRC, its longest check, runs 336 windows of one thread each.
-On the third pass the whole run took 35 min on 12 threads, with 303 thread-minutes of DRC windows against 343 on the fourth pass.
-No gain is counted for the engine's flow on 15 threads, although its detailed route kept only 4.5 of 8 threads busy.
-
-The estimate rests on the fourth pass's detailed route, whose six passes took 31, 41, 33, 32, 23 and 18 min.
-The flow now lets the router go on to pass 8 and stop once it is clean, so a route that needs all nine passes would add about 50 min.
-The third pass's route took 3 h 38 min on 13 threads, and a route like that would end the run about half an hour past six hours.
-This total is an estimate until a clean run of ``make signoff`` records its stages.
+An uninterrupted run needs the engine's flow (29 min), the top's flow to GDS (about 1 h 16 min up to detailed routing, the route itself, and about 20 min to finish), the top's sign-off (43 min on 10 threads in the fifth pass) and the top's B0 after it.
+The engine's lane, B0 included, ends inside the top's detailed route.
 
 Memory
 ------
 
-The top's detailed route peaked at 23 GB and the engine's at 16 GB.
-No two stages have been measured together, and the sign-off command limits only its own tools to 80% of the memory.
-
-Times log
----------
-
-Each stage writes a line to ``build/signoff/times.log`` when it starts and when it ends, with its wall time in minutes.
-A stage that fails is logged as failed, and the stages after it in its lane still run.
-``signoff-build`` and ``signoff-run`` then fail, and so does ``make signoff``.
-A failed flow stops the stages that need its database.
-A trial of this logic on trivial stages that use the same stamps, one of them failing after a passing flow, wrote this log, and make then printed ``t-run: failed stages: t-lane-1`` and exited with status 2:
-
-.. code-block:: text
-
-   2026-12-25 12:01:26 t-all started for a trivial test
-   2026-12-25 12:01:26 t-flow started on 2 threads
-   2026-12-25 12:01:28 t-flow ended after 0 min
-   2026-12-25 12:01:28 t-report started on 1 thread
-   2026-12-25 12:01:28 t-lane-1 started on 1 thread
-   2026-12-25 12:01:29 t-report ended after 0 min
-   2026-12-25 12:01:31 t-lane-1 failed after 0 min
-   2026-12-25 12:01:31 t-lane-2 started on 1 thread
-   2026-12-25 12:01:31 t-judge started on 1 thread
-   2026-12-25 12:01:33 t-lane-2 ended after 0 min
-   2026-12-25 12:01:35 t-judge ended after 0 min
-   2026-12-25 12:01:35 t-all failed after 0 min
-
-With a failing flow, make ran none of the stages after it, logged the flow as failed and exited with status 2.
-With every stage passing it exited with status 0.
-``make -n signoff`` on a clean clone lists every stage in the order above with its thread count, given empty files in place of the two final databases, which the own checks' rules name.
-
-Later stages
-------------
-
-Stages that come later, such as revision B0, join through two lists of make targets, which run in the order given.
-Engine stages run in the engine's lane on 3 threads, beside the top's flow.
-Top stages run on 12 threads once the top's sign-off, checks and reports are done.
-``signoff-config-NAME`` runs the sign-off of ``signoff/NAME.toml``.
-For B0 the lists would read:
-
-.. code-block:: make
-
-   SIGNOFF_ENGINE_EXTRA = engine-b0 signoff-config-pf_engine_b0
-   SIGNOFF_CLUSTER_EXTRA = cluster-b0 signoff-config-pf_cluster_b0
-
-The B0 stages are not in the estimate above.
-The top's B0 stages add their own time after the A0 sign-off.
+The top's detailed route peaked at 23.8 GB, beside the engine's B0 lane (the engine's own detailed route peaked at 17.8 GB, alone).
+The machine's 47 GB held both.

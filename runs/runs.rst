@@ -445,6 +445,39 @@ Record paths are relative to this folder.
      -
      - ``cluster/route_top5.rst``
    * - ``pf_cluster``
+     - A0
+     - Sixth pass (``top8``), head fence 68.6 um, placement
+     - placement, ideal clocks
+     - -33.1
+     - -0.03
+     -
+     -
+     -
+     -
+     - ``cluster/route_top6.rst``
+   * - ``pf_cluster``
+     - A0
+     - Sixth pass (``top8``), reserves 25/15/10%, 20/10/5%, 10/0/0% in five-round trials
+     - global route trials, stopped
+     -
+     -
+     -
+     - 501, 399, 7 places
+     -
+     -
+     - ``cluster/route_top6.rst``
+   * - ``pf_cluster``
+     - A0
+     - Sixth pass (``top8``), 10/0/0% reserve, 20 rounds
+     - global route and its repair, sign-off's constraints on placement parasitics
+     - -14.5 (estimate)
+     - -0.02
+     - 0.0
+     - 0
+     -
+     -
+     - ``cluster/route_top6.rst``
+   * - ``pf_cluster``
      - B0
      - ECO on the routed A0 top
      - being built

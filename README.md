@@ -45,15 +45,16 @@ Every run, with its stage, slack, overflow, router markers and area, is listed i
 The engine signs off (`SIGNOFF PASS`, every check of `signoff run signoff/pf_engine.toml`).
 Its routed layout is 82.62 x 174.96 um, with its nine SRAM macros in two mirrored columns and a south row, and its pins on the south edge.
 
-The top is routed to GDS at full size, most recently in its fifth pass (variant `top7s`, `runs/cluster/route_top5.rst`).
-The fifth pass fences the dispatcher's `head_ok` loop in a 50 um box at the spine's centre, puts an M6 and M7 mesh over the engines, drops the tree's double spacing on short clock nets, measures each engine's clock tap, and repairs the output slews and the pass-through's hold ahead of detailed routing.
-Its placement meets setup with ideal clocks, and on sign-off's constraints its global route missed setup by 2.1 ps on one endpoint and met hold.
-The head fence is too dense for its wiring, though: global routing met its capacity only with less reserve for the detailed router on the horizontal layers, and the detailed route (five passes in 1 h 24 min) left 3,154 router markers, 2,393 of them at the head fence's east edge.
-Its final report (extracted, sign-off's functional constraints) reads setup -68.4 ps at SS on 20 endpoints (the detours there, on a `head_ok` register and a table's clock-gate enable), hold met at FF (+0.8 ps), and 778 pins over the 110 ps repair target, the worst 262.8 ps at an engine clock buffer's input.
-Its sign-off (`signoff run signoff/pf_cluster.toml -D variant=top7s` at commit 947aadc) passes hold at FF, the clock-pin slew and the static drop, 1.61% on VDD and 1.51% on VSS against the top's 1.7% share (3.61% and 2.79% in the fourth pass; the drop maps of each grid are in `runs/cluster/drop/`).
-The run ended `SIGNOFF FAIL` with 19 checks passed; size and equivalence, which it could not run on the copied variant, pass on their own.
-Setup, `cand_valid`'s output budget (-17.3 ps), 15 pins over the slew limit, the router's 3,154 markers, 270 shorts and the drc rules where those markers lie stand in `signoff/pending` with their figures (`runs/cluster/route_top5.rst`).
-The next pass needs a wider head fence, so that global routing meets its capacity with the router's usual reserve.
+The top is routed to GDS at full size, most recently in its sixth pass (variant `top8`, `runs/cluster/route_top6.rst`), built by `make signoff` in a fresh clone on an empty build folder (`runs/make_signoff.rst`).
+The sixth pass widens the head fence to 68.6 um, moves the candidate output registers into it, feeds each engine's clock buffer through a repeater where a direct tap's slew would be over 80 ps (the engines' registers now stand 10 ps early to 22 ps late against the top's, where the corner engines had been 55 to 80 ps late with direct taps alone), and routes globally with 10%, 0% and 0% of M2, M4 and M6 kept for the detailed router.
+Its global route has no overflow and, on sign-off's constraints, misses setup by 14.5 ps (a `head_ok` register) and `cand_valid`'s output budget by 6.9 ps, with hold met.
+Its detailed route (nine passes, 2 h 19 min) did not converge and left 2,412 router markers, 2,237 of them at the head fence's east edge, so `make cluster-route` and the top's stage of `make signoff` failed there.
+The cause is the netlist's cut at that edge: about 2,600 nets cross from the head logic to the east fence, more than the 56 um spine's horizontal tracks carry with the detailed router's reserve, and a wider head fence does not change that count (`runs/cluster/route_top6.rst`, section Global route).
+The next pass needs more horizontal capacity there (the horizontal M6 over the engines, which the power mesh takes a third of and the router leaves unused, or a taller spine) or fewer nets across that edge.
+The sixth pass has no whole sign-off yet: its finish and sign-off were started by hand once `make signoff` had stopped, and had not ended when this was written.
+
+The fifth pass (variant `top7s`, `runs/cluster/route_top5.rst`) is the last top with a whole sign-off, at commit 947aadc: it passed hold at FF, the clock-pin slew and the static drop, 1.61% on VDD and 1.51% on VSS against the top's 1.7% share (3.61% and 2.79% in the fourth pass; the drop maps of each grid are in `runs/cluster/drop/`), and ended `SIGNOFF FAIL` with 19 checks passed; size and equivalence, which it could not run on the copied variant, passed on their own.
+Its setup (-68.4 ps), `cand_valid`'s output budget (-17.3 ps), 15 pins over the slew limit, the router's 3,154 markers, 270 shorts and the drc rules where those markers lie stand in `signoff/pending` with their figures.
 
 The closure ECO (`make cluster-eco`) routes on the routed database.
 On the fourth pass (`top5e`) it took setup to -105.4 ps and the output slews under the limit, but routing 1,880 nets again left 3,046 router markers and hold at -18.7 ps, so it is not part of `make signoff` until its repairs move ahead of detailed routing.
@@ -64,8 +65,8 @@ The function checks pass at the top (eleven bench runs with 8000 bytes per 1000 
 The project's own checks (`make checks-engine checks-cluster`) pass on the engine.
 On the fourth pass of the top the scan shift (nine chains), the control-X check, the cell targets, the B0 count and the nested black-box check pass, flat timing fails with the sign-off run's setup and hold misses, and the clock skew through the hierarchy fails at 127.4 ps at SS (96.2 ps in the third pass), the pass-through's second stage at the spine's east end clocking early against the engines.
 
-Hand-off views of revision A0 are built by `make engine-views` and `make cluster-views FLOW_VARIANT=top5`, and `doc/integration.rst` describes what chip integration needs from them.
-Revision B0 is being built (`make engine-b0-views cluster-b0-views`).
+Hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and routed database) are built for A0 by `make engine-views` and `make cluster-views FLOW_VARIANT=top8`, and for B0 by `make engine-b0-views` and `make cluster-b0-views CLUSTER_B0_VARIANT=top8`; `doc/integration.rst` describes what chip integration needs from them.
+The engine's B0 was made again in the fresh clone's `make signoff` and gave the same change list (`runs/engine/b0_changes.rst`); the top's B0 waits for a routed top without markers.
 
 **RTL freeze.**
 The RTL is frozen at commit 0457d83.
@@ -88,9 +89,9 @@ Build output goes to `build/`, which you can make a link to a large disk.
 | `make cluster-place` | top synthesis, floorplan and placement |
 | `make cluster-cts cluster-grt cluster-route` | top clock tree and routing |
 | `make cluster-eco cluster-finish` | the top's closure ECO on the routed database, then its final report and GDS |
-| `make cluster-views engine-views` | hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) |
+| `make cluster-views engine-views` | hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC, routed database); `engine-b0-views` and `cluster-b0-views` for B0 |
 | `make cluster-units-picture` | the unit picture of the routed top at the head of this file (`UNITS_VARIANT` picks the variant) |
-| `make signoff` | both levels from a clean checkout to GDS, then the sign-off command at each level and the own checks, with independent stages side by side and each stage's wall time in `build/signoff/times.log` (about 5 h 55 min estimated from earlier stage logs in `runs/make_signoff.rst`; not yet run end to end; the top's closure ECO is left out, and the top stops at `cluster-route` while router markers remain) |
+| `make signoff` | both levels from a clean checkout to GDS, then the sign-off command at each level, the own checks, and revision B0 at each level (ECO, views, sign-off, own checks), with independent stages side by side and each stage's wall time in `build/signoff/times.log`; the top stops at `cluster-route` while router markers remain, as in its run from a fresh clone on the sixth pass (`runs/make_signoff.rst`), and the top's closure ECO is left out |
 | `make checks-engine checks-cluster` | the project's own checks on the routed levels |
 | `signoff run signoff/pf_engine.toml` | the whole sign-off of one level (`pf_cluster.toml` for the top) |
 
