@@ -50,7 +50,7 @@ Results
 * Engine A0: ``SIGNOFF PASS pf_engine: 28 passed`` at every start, and its own checks and bad inputs pass on the resume.
 * Engine B0: the ECO, its views and its change list were made again; the change list is the committed one to the byte (``engine/b0_changes.rst``), and the engine's own checks on B0 pass.
   Its sign-off ended ``SIGNOFF FAIL pf_engine_b0 (not signed off): 28 passed; failed: record``, because ``runs/signoff.csv`` had no row for ``pf_engine_b0``; that stage therefore failed.
-  The row is written by ``signoff run signoff/pf_engine_b0.toml --record`` on the same build and committed with it (see ``signoff.csv`` and the pending list).
+  ``signoff run signoff/pf_engine_b0.toml --record`` on the same build then gave ``SIGNOFF PASS pf_engine_b0: 28 passed`` and wrote the row, which is committed in ``signoff.csv``; a new ``make signoff`` finds it.
 * Top A0: its flow stopped at ``cluster-route`` with 2,412 router markers after nine passes (``cluster/route_top6.rst``), so the top's sign-off, own checks, reports and B0 did not run inside ``make signoff``.
   The top was finished and judged by hand afterwards, as recorded in ``cluster/route_top6.rst``.
 * ``make signoff`` itself ended failed after 169 minutes of its last start, 5 h 18 min after the first.

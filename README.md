@@ -66,7 +66,7 @@ The project's own checks (`make checks-engine checks-cluster`) pass on the engin
 On the fourth pass of the top the scan shift (nine chains), the control-X check, the cell targets, the B0 count and the nested black-box check pass, flat timing fails with the sign-off run's setup and hold misses, and the clock skew through the hierarchy fails at 127.4 ps at SS (96.2 ps in the third pass), the pass-through's second stage at the spine's east end clocking early against the engines.
 
 Hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and routed database) are built for A0 by `make engine-views` and `make cluster-views FLOW_VARIANT=top8`, and for B0 by `make engine-b0-views` and `make cluster-b0-views CLUSTER_B0_VARIANT=top8`; `doc/integration.rst` describes what chip integration needs from them.
-The engine's B0 was made again in the fresh clone's `make signoff` and gave the same change list (`runs/engine/b0_changes.rst`); the top's B0 waits for a routed top without markers.
+The engine's B0 was made again in the fresh clone's `make signoff` and gave the same change list (`runs/engine/b0_changes.rst`); its sign-off there failed only for want of its row in `runs/signoff.csv`, and `signoff run signoff/pf_engine_b0.toml --record` on that build then gave `SIGNOFF PASS` (28 passed) and the row. The top's B0 waits for a routed top without markers.
 
 **RTL freeze.**
 The RTL is frozen at commit 0457d83.
