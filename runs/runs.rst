@@ -478,6 +478,17 @@ Record paths are relative to this folder.
      -
      - ``cluster/route_top6.rst``
    * - ``pf_cluster``
+     - A0
+     - Sixth pass routed (``top8``), passes 0 to 8
+     - GDS, sign-off without drc (``SIGNOFF FAIL``)
+     - -85.2
+     - -1.97
+     - -6.2
+     - 0
+     - 2,412
+     -
+     - ``cluster/route_top6.rst``
+   * - ``pf_cluster``
      - B0
      - ECO on the routed A0 top
      - being built

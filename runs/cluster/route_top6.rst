@@ -198,7 +198,25 @@ Finish and sign-off
 -------------------
 
 ``make signoff`` stops the top at ``cluster-route``, so the finish steps were run by hand as ORFS steps of the variant (``do-5_3_fillcell`` to ``do-gds``), followed by ``signoff run signoff/pf_cluster.toml -D variant=top8 -j 12``.
-They had not ended when this record was written.
+The finish steps took 13 min on 12 threads.
+The sign-off ran on the clone's tree of commit 2fa9f63, whose ``signoff/pending`` still held the fifth pass's rows; its drc check had not ended when this record was written, and every other check had:
+
+.. code-block:: text
+
+   PASS  size, design, placement, structure, crossings, grid, equiv, bench, coverage, parasitics, corners, rtl,
+         macros, gatesim, power, exceptions, constrained, sdc, ir, mutants
+   FAIL  slack        setup/func/SS -0.085188 ns, head_valid to gen_engine[4] head_ok, 102 of 27214 endpoints miss,
+                      1.969 ns in all; hold/func/FF -0.006158 ns, look_beat[25] to head_data[11] SI, 32 endpoints;
+                      output_setup passes, so its pending row is to be removed
+   OPEN  electrical   slew/func/SS 5 pins over; worst table 7 gen_ctx[9] clock gate SE 0.1718 ns
+   FAIL  clocks       slew/func/TT 79.689 ps (at most 60), u_collect/out_engine_q[0]/CLK; 8 of 12973 pins over
+   OPEN  lvs          shorts: 233
+   OPEN  routing      4 of 33 items passed: the router's markers by rule
+   PASS  ir           static, VDD and VSS at the 280 bump points
+
+Against the fifth pass: ``cand_valid``'s output budget now passes, and the engine clock buffers' inputs are off the slew list, where the worst had been 262.8 ps; setup is 16.8 ps worse (-85.2 against -68.4 ps, 102 endpoints against 51), along the same edge where the router's detours are; hold at FF misses by 6.2 ps on 32 endpoints in the dispatcher (queue and look beats to ``head_data``), which the fifth pass met; and 8 clock pins exceed the 60 ps clock-pin slew at typical, which the fifth pass met.
+The hold and clock-pin misses have not been traced yet.
+``signoff/pending`` now carries the sixth pass's figures, drops the output budget's row and adds rows for hold and the clock-pin slew.
 
 What the next pass needs
 ------------------------
