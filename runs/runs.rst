@@ -480,7 +480,7 @@ Record paths are relative to this folder.
    * - ``pf_cluster``
      - A0
      - Sixth pass routed (``top8``), passes 0 to 8
-     - GDS, sign-off without drc (``SIGNOFF FAIL``)
+     - GDS, ``SIGNOFF FAIL`` with 22 checks passed
      - -85.2
      - -1.97
      - -6.2

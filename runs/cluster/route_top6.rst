@@ -199,7 +199,7 @@ Finish and sign-off
 
 ``make signoff`` stops the top at ``cluster-route``, so the finish steps were run by hand as ORFS steps of the variant (``do-5_3_fillcell`` to ``do-gds``), followed by ``signoff run signoff/pf_cluster.toml -D variant=top8 -j 12``.
 The finish steps took 13 min on 12 threads.
-The sign-off ran on the clone's tree of commit 2fa9f63, whose ``signoff/pending`` still held the fifth pass's rows; its drc check had not ended when this record was written, and every other check had:
+The sign-off ran on the clone's tree of commit 2fa9f63, whose ``signoff/pending`` still held the fifth pass's rows (46 min on 12 threads):
 
 .. code-block:: text
 
@@ -213,10 +213,15 @@ The sign-off ran on the clone's tree of commit 2fa9f63, whose ``signoff/pending`
    OPEN  lvs          shorts: 233
    OPEN  routing      4 of 33 items passed: the router's markers by rule
    PASS  ir           static, VDD and VSS at the 280 bump points
+   FAIL  drc          M4.W.3 5329, M4.S.2 100, M4.AUX.3 74, M4.S.1 54, M6.S.1 50, V4.S.1-2-3 11, M6.AUX.3 10,
+                      M6.S.2 6, V5.S.1-2-3 4, V6.S.1-2-3 4, M5.S.1 2, M5.S.2 2, V3.S.2 2, V3.S.1 1; M2.S.6 passes
+   SIGNOFF FAIL pf_cluster (not signed off): 22 passed; failed: drc, slack, clocks; open: routing, lvs, electrical,
+                record
 
 Against the fifth pass: ``cand_valid``'s output budget now passes, and the engine clock buffers' inputs are off the slew list, where the worst had been 262.8 ps; setup is 16.8 ps worse (-85.2 against -68.4 ps, 102 endpoints against 51), along the same edge where the router's detours are; hold at FF misses by 6.2 ps on 32 endpoints in the dispatcher (queue and look beats to ``head_data``), which the fifth pass met; and 8 clock pins exceed the 60 ps clock-pin slew at typical, which the fifth pass met.
 The hold and clock-pin misses have not been traced yet.
-``signoff/pending`` now carries the sixth pass's figures, drops the output budget's row and adds rows for hold and the clock-pin slew.
+Every drc rule but M4.W.3 (the SRAM pins inside the engines, a tool item) fails where the router's markers lie, almost all at the head fence's east edge.
+``signoff/pending`` now carries the sixth pass's figures, drops the rows of the output budget and M2.S.6, and adds rows for hold, the clock-pin slew and M5.S.1.
 
 What the next pass needs
 ------------------------

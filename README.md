@@ -51,7 +51,7 @@ Its global route has no overflow and, on sign-off's constraints, misses setup by
 Its detailed route (nine passes, 2 h 19 min) did not converge and left 2,412 router markers, 2,237 of them at the head fence's east edge, so `make cluster-route` and the top's stage of `make signoff` failed there.
 The cause is the netlist's cut at that edge: about 2,600 nets cross from the head logic to the east fence, more than the 56 um spine's horizontal tracks carry with the detailed router's reserve, and a wider head fence does not change that count (`runs/cluster/route_top6.rst`, section Global route).
 The next pass needs more horizontal capacity there (the horizontal M6 over the engines, which the power mesh takes a third of and the router leaves unused, or a taller spine) or fewer nets across that edge.
-Its finish and sign-off were run by hand once `make signoff` had stopped (drc had not ended when this was written): setup misses by 85.2 ps on 102 endpoints (head_valid to a `head_ok` register, across the markers' edge), hold at FF by 6.2 ps on 32 dispatcher endpoints, 5 pins exceed 160 ps (table 7's clock-gate scan enables, 171.8 ps) and 8 clock pins exceed 60 ps at typical (79.7 ps); `cand_valid`'s output budget, the engine clock buffers' slews and the static drop pass, and the router's markers leave 233 shorts.
+Its finish and sign-off were run by hand once `make signoff` had stopped, and ended `SIGNOFF FAIL` with 22 checks passed: setup misses by 85.2 ps on 102 endpoints (head_valid to a `head_ok` register, across the markers' edge), hold at FF by 6.2 ps on 32 dispatcher endpoints, 5 pins exceed 160 ps (table 7's clock-gate scan enables, 171.8 ps) and 8 clock pins exceed 60 ps at typical (79.7 ps); `cand_valid`'s output budget, the engine clock buffers' slews and the static drop pass, and the router's markers leave 233 shorts and the drc rules' markers at the same edge.
 
 The fifth pass (variant `top7s`, `runs/cluster/route_top5.rst`) is the last top with a whole sign-off, at commit 947aadc: it passed hold at FF, the clock-pin slew and the static drop, 1.61% on VDD and 1.51% on VSS against the top's 1.7% share (3.61% and 2.79% in the fourth pass; the drop maps of each grid are in `runs/cluster/drop/`), and ended `SIGNOFF FAIL` with 19 checks passed; size and equivalence, which it could not run on the copied variant, passed on their own.
 Its setup (-68.4 ps), `cand_valid`'s output budget (-17.3 ps), 15 pins over the slew limit, the router's 3,154 markers, 270 shorts and the drc rules where those markers lie stand in `signoff/pending` with their figures.
