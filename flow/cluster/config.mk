@@ -87,6 +87,9 @@ export ENGINE_MESH_M7_PITCH ?= 1.8
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CLUSTER_FLOW)/spine.tcl
 export PLACE_DENSITY = 0.50
+# The pass-through bus runs over the engines on M6, with one repeater of this cell a bit in each channel between
+# the engine columns (passthru.tcl, sourced by spine.tcl)
+export PASSTHRU_REPEATER_CELL = BUFx12f_ASAP7_75t_R
 # The head fence holds the dispatcher's head_ok loop, which has many nets to the rest of the spine. At 0.45 (50 um)
 # in the fifth pass it took 3,743 repair buffers on top of its 1,248 um2 of logic, and global routing overflowed
 # at its east edge with the usual reserve for the detailed router, so it is sized at 0.33 (about 68 um).
@@ -127,6 +130,10 @@ export UNIT_DENSITY = 0.45
 # the built tree.
 export LAYER_PARASITICS_FILE = $(CLUSTER_FLOW)/parasitics.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Clock gates whose output net spans more than CLOCK_GATE_SPAN um (half perimeter) once the tree is built take
+# CLOCK_GATE_STRONG (cts_post.tcl)
+export CLOCK_GATE_SPAN = 15
+export CLOCK_GATE_STRONG = ICGx4_ASAP7_75t_R
 export PRE_CTS_TCL = $(CLUSTER_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(CLUSTER_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

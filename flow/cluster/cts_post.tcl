@@ -42,6 +42,40 @@ foreach net [$block getNets] {
 }
 puts "clock tree: double spacing kept on $kept_ndr nets, dropped on $dropped_ndr short nets"
 
+# A clock gate whose output runs far to the root of its branch gets a stronger cell
+# The dispatcher's head gate stands in the head fence, with the head_ok loop that computes its enable, and its
+# registers in the east fence. In the sixth pass the tree put its branch's root 28.7 um from it (every other
+# gate's output net spanned 2.8 um at most), its ICGx1 drove that wire with 62.6 ps of slew at FF, and that branch's
+# registers were the late end of the top's 139.1 ps of clock skew at SS and the capture end of its 32 hold misses
+# at FF.
+set strong [[ord::get_db] findMaster $::env(CLOCK_GATE_STRONG)]
+if {$strong eq "NULL"} {
+  utl::error FLW 153 "clock tree: no master $::env(CLOCK_GATE_STRONG)"
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![string match ICGx1_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$span > $::env(CLOCK_GATE_SPAN)} {
+    $inst swapMaster $strong
+    incr swapped
+    puts [format "clock tree: %s drives %.1f um to its branch, now %s" [$inst getName] $span $::env(CLOCK_GATE_STRONG)]
+  }
+}
+puts "clock tree: $swapped clock gates with output nets over $::env(CLOCK_GATE_SPAN) um take a stronger cell"
+
 # Read the engine's insertion delay from its timing view, midway between its shortest and longest clock paths
 set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *pf_engine_slow.lib]
 if {$view eq ""} {

@@ -220,3 +220,6 @@ foreach stage [list $stage_one $stage_two] position [list $west_column $east_col
   puts [format "spine: pass-through stage at x %.1f um, %d bits in %d rows" \
     [ord::dbu_to_microns $column] $bits [llength $rows]]
 }
+
+# Carry the bus between the stages over the engines, with its repeaters in the channels
+source $::env(CLUSTER_FLOW)/passthru.tcl
