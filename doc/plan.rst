@@ -516,6 +516,11 @@ The middle segment is then about 330 um long, and the edge segments about 25 um 
 The two edge segments have 943 - 330 - 28 = 585 ps inside the cluster, and the middle one a whole period less uncertainty.
 Two stages give the latency of two cycles that *Cluster interface* states, and keep the 1,056 flops out of the crowded centre.
 
+Routed in the spine, though, the middle segment crossed every cut of it: in the sixth pass of the top its 528 bits (each a chain of repair buffers) were 528 of the 2,933 nets that the global route carried across the head fence's east edge, where the detailed router left its markers.
+The engines' abstracts block M1 to M5 only, so from the seventh pass on the middle segment runs over the engines on M6: each bit has a repeater (BUFx12f) in each of the three channels between the engine columns, at one height, the spine's south half over the south engines and its north half over the north engines, spread over the engine rows' whole height (``flow/cluster/passthru.tcl``).
+The global router gives M6 over the engines about one track per routing cell, the power mesh's straps taking the rest, which is why the bits are spread: packed one row a bit next to the spine, a route of the bus alone on the placed top sent two thirds of the channel-to-channel hops back through the spine, and spread a quarter.
+Each channel-to-channel hop is 95 um of M6; the segments from the first stage up to the first channel and from the last channel down to the second stage are buffered by repair like any other net.
+
 Timing budgets
 --------------
 

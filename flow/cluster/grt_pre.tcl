@@ -17,8 +17,12 @@ detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 # is 68 um wide, and trial routes of five rounds kept 399 places with 20%, 10% and 5% and 7 with 10%, 0% and 0%:
 # the nets from the head logic to the east fence (about 2,600, counting each buffered net once) are more than the
 # spine's 56 um of horizontal tracks carry with more reserve, and a wider head fence does not change that count.
-# So M2 keeps 10% of its tracks and M4 and M6 none. The stage's route does not allow congestion (config.mk), so
-# that it stops with its overflow report rather than run incremental routes on an overflowed route.
-set_global_routing_layer_adjustment M2 0.10
-set_global_routing_layer_adjustment M4 0.0
-set_global_routing_layer_adjustment M6 0.0
+# The sixth pass routed with 10%, 0% and 0% and its detailed route did not converge at that edge.
+# From the seventh pass the pass-through bus runs over the engines (passthru.tcl). On its placed top, a route of ten
+# rounds without the clock and scan enable nets (spine_route.tcl) kept 3 overflows at 25%, 15% and 10%, where the
+# same check kept 187 with the bus packed next to the spine. So M2, M4 and M6 keep 20%, 10% and 5% for the detailed
+# router. The stage's route does not allow congestion (config.mk), so that it stops with its overflow report
+# rather than run incremental routes on an overflowed route.
+set_global_routing_layer_adjustment M2 0.20
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M6 0.05
