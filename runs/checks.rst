@@ -189,6 +189,28 @@ Results on the fifth pass
 * Cell targets pass: hold buffers 4,418 cells, 322.1 um², 2.54% of the cell area; SLVT 5,679 of 75,986 cells, 7.47%.
 * The B0 count passes and falls: the B0 limits would touch 1,243 of the top's 75,994 instances, 1.64% against the 3% limit (253 nets over 110 ps and 990 buffers at 989 hold endpoints under 10 ps), against 2.68% in the fourth pass, above the engine-like share of 1.5% that the closure aimed for.
 
+Results on the sixth pass
+-------------------------
+
+``make -k checks-cluster CLUSTER_VARIANT=top8 CHECKS_THREADS=2`` ran on the sixth pass with the sign-off run's extraction (``parasitics/SS.spef`` and ``FF.spef``) and its DRC markers, in the clean clone that built it, on 2026-12-26.
+
+* The scan record traces all nine chains, and the scan shift passes in Icarus (39,753 flops).
+* Control outputs pass (5 outputs, 200 cycles).
+* Flat timing fails, with the sign-off run's setup and hold misses:
+
+  .. code-block:: text
+
+     mode    corner                       setup                      hold
+     func    slow          -85.2 (-1970.6, 102)            -1.6 (-2.8, 2)
+     func    fast                136.3 (0.0, 0)          -6.2 (-65.9, 32)
+     shift   slow                722.0 (0.0, 0)            -1.6 (-2.8, 2)
+     shift   fast                836.3 (0.0, 0)          -6.2 (-65.9, 32)
+
+* Clock skew through the hierarchy fails at the slow corner at 139.1 ps, from ``u_header/range_proto[75]`` to ``u_dispatch/head_data[11]``; at the fast corner it passes at 71.5 ps. The engines' registers now stand 20 to 28 ps either side of the top's mean (engine means 427.5 to 475.6 ps against 447.7 ps), and the late end is the dispatcher's head branch (up to 538.5 ps), whose ICGx1 gate drives 28.7 um of wire to the branch's root.
+* Cell targets pass: hold buffers 4,251 cells, 309.9 um², 2.43% of the cell area; SLVT 5,913 of 76,187 cells, 7.76%.
+* The B0 count passes: 1,367 of 76,195 instances, 1.79% against 3% (237 nets over 110 ps, 1,130 buffers at 1,088 hold endpoints under 10 ps).
+* The nested black-box check passes: all 5,329 M4.W.3 markers lie within supply pins of the SRAMs inside the engines.
+
 Failing runs
 ------------
 
