@@ -22,8 +22,8 @@ detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 # rounds without the clock and scan enable nets (spine_route.tcl) kept 3 overflows at 25%, 15% and 10%, where the
 # same check kept 187 with the bus packed next to the spine. The stage's route of that top at 20%, 10% and 5% then
 # kept 6 to 9 overflows at the head fence's east edge from its tenth round to its twentieth (M2 1, M4 4, M6 5), so
-# M2, M4 and M6 keep 15%, 5% and 0% for the detailed router, each 5 points more than in the sixth pass. The stage's
-# route does not allow congestion (config.mk), so that it stops with its overflow report rather than run
+# M2, M4 and M6 keep 15%, 5% and 0% for the detailed router, 5 points more on M2 and M4 than in the sixth pass. The
+# stage's route does not allow congestion (config.mk), so that it stops with its overflow report rather than run
 # incremental routes on an overflowed route.
 set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M4 0.05
