@@ -1,5 +1,6 @@
 # Global route setup
 
+set ::global_route_stage 1
 source $::env(CLUSTER_FLOW)/fence_legalize.tcl
 
 # Buffer the long output nets in the centre channels

@@ -132,5 +132,45 @@ dict for {fence count} $joined {
 }
 puts "legalize: $kept new cells stay outside the fences"
 
+# Draw a new cell that stands over an engine to that engine's nearest edge with rows beside it: the spine side,
+# or a channel. Once the global route takes nets over the engines, its repair puts wire buffers along them, and in
+# the seventh pass 21 of them stood further from any row than the detailed placer may move a cell (DPL-0036).
+# Earlier stages (placement, clock tree) legalize as they did (grt_pre.tcl sets the flag).
+set margin [ord::microns_to_dbu 1.0]
+set drawn 0
+foreach engine [expr {[info exists ::global_route_stage] ? [$block getInsts] : {}}] {
+  if {![[$engine getMaster] isBlock] || ![regexp {_([0-9]+)$} [$engine getName] -> index]} {
+    continue
+  }
+  set column [expr {$index % 4}]
+  set box [$engine getBBox]
+  set north [expr {[$box yMin] > [[$block getCoreArea] yMin] + $margin}]
+  dict for {id inst} $loose {
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    if {$x + $width <= [$box xMin] || $x >= [$box xMax] || $y + $height <= [$box yMin] || $y >= [$box yMax]} {
+      continue
+    }
+    if {$north} {
+      set best [list [expr {$y - ([$box yMin] - $height - $margin)}] $x [expr {[$box yMin] - $height - $margin}]]
+    } else {
+      set best [list [expr {[$box yMax] + $margin - $y}] $x [expr {[$box yMax] + $margin}]]
+    }
+    if {$column > 0 && $x - ([$box xMin] - $width - $margin) < [lindex $best 0]} {
+      set best [list [expr {$x - ([$box xMin] - $width - $margin)}] [expr {[$box xMin] - $width - $margin}] $y]
+    }
+    if {$column < 3 && [$box xMax] + $margin - $x < [lindex $best 0]} {
+      set best [list [expr {[$box xMax] + $margin - $x}] [expr {[$box xMax] + $margin}] $y]
+    }
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+    incr drawn
+  }
+}
+puts "legalize: $drawn new cells over the engines drawn to their nearest edge with rows"
+
 # Connect the supplies of the cells that timing repair added since the power grid was built
 global_connect
