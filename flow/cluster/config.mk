@@ -156,6 +156,10 @@ export ENGINE_TAP_SLEW = 80
 export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/grt_post.tcl
 # Output nets longer than this get repeaters along the centre channel, ahead of global routing
+# The stage's legalization after its repairs: the pass-through's segments from the last channel to the second stage
+# took 347 repair buffers near the east channel's mouth in the seventh pass, and 21 found no site within the
+# placer's default 27 um (DPL-0036)
+export GRT_DETAIL_PLACEMENT_ARGS = -max_displacement {50 50}
 export PORT_REPEATER_SPAN = 60
 export PORT_REPEATER_CELL = BUFx4f_ASAP7_75t_R
 # Extra hold margin in ps on ps_in to the pass-through's first stage, repaired after global routing
