@@ -1,6 +1,24 @@
 # Global route setup
 
 set ::global_route_stage 1
+
+# Release the unit fences: every cell has its place, and the repair buffers of this stage are legalized at the
+# nearest free site. In the seventh pass the legalization after the stage's repair ran with the placer's default
+# reach of 27 um and without the fence step of the wrapper below (no legalize lines in its log), and 21 new buffers,
+# drawn inside fences that only their members may use or near the east channel's crowded mouth, found no site
+# (DPL-0036) in each of three starts.
+set released 0
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+  incr released
+}
+puts "global route: $released unit fences released"
 source $::env(CLUSTER_FLOW)/fence_legalize.tcl
 
 # Buffer the long output nets in the centre channels
