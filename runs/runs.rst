@@ -489,6 +489,83 @@ Record paths are relative to this folder.
      -
      - ``cluster/route_top6.rst``
    * - ``pf_cluster``
+     - A0
+     - Seventh pass (``top9``), bus over the engines, placement
+     - placement, ideal clocks
+     - +4.9
+     - 0.00
+     -
+     -
+     -
+     -
+     - ``cluster/route_top7.rst``
+   * - ``pf_cluster``
+     - A0
+     - Seventh pass (``top9``), bus alone on the placed top, packed and spread
+     - global route trials of the bus
+     -
+     -
+     -
+     - hops through the spine: 706 and 266 of 1,056
+     -
+     -
+     - ``cluster/route_top7.rst``
+   * - ``pf_cluster``
+     - A0
+     - Seventh pass (``top9``), 25/15/10% without clock and scan enable nets, ten rounds
+     - global route check (``spine_route.tcl``)
+     -
+     -
+     -
+     - 3
+     -
+     -
+     - ``cluster/route_top7.rst``
+   * - ``pf_cluster``
+     - A0
+     - Seventh pass (``top9``), 20/10/5% reserve, 20 rounds
+     - global route, stopped on overflow
+     -
+     -
+     -
+     - 10
+     -
+     -
+     - ``cluster/route_top7.rst``
+   * - ``pf_cluster``
+     - A0
+     - Seventh pass (``top9``), 15/5/0% reserve, 20 rounds, twice
+     - global route, stopped in legalization (DPL-0036)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``cluster/route_top7.rst``
+   * - ``pf_cluster``
+     - A0
+     - Seventh pass (``top9``), 15/5/0%, fences released
+     - global route and its repair, sign-off's constraints on placement parasitics
+     - -35.5 (estimate)
+     - -0.04
+     - 0.0
+     - 0
+     -
+     -
+     - ``cluster/route_top7.rst``
+   * - ``pf_cluster``
+     - A0
+     - Seventh pass routed (``top9``), passes 0 to 8
+     - detailed route, 108 markers left
+     -
+     -
+     -
+     - 0
+     - 108
+     -
+     - ``cluster/route_top7.rst``
+   * - ``pf_cluster``
      - B0
      - ECO on the routed A0 top
      - being built

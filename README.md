@@ -45,7 +45,14 @@ Every run, with its stage, slack, overflow, router markers and area, is listed i
 The engine signs off (`SIGNOFF PASS`, every check of `signoff run signoff/pf_engine.toml`).
 Its routed layout is 82.62 x 174.96 um, with its nine SRAM macros in two mirrored columns and a south row, and its pins on the south edge.
 
-The top is routed to GDS at full size, most recently in its sixth pass (variant `top8`, `runs/cluster/route_top6.rst`), built by `make signoff` in a fresh clone on an empty build folder (`runs/make_signoff.rst`).
+The top's latest pass is its seventh (variant `top9`, `runs/cluster/route_top7.rst`), built stage by stage in the clean clone of the sixth pass on commits 371456b to 43f352d.
+It takes the 528-bit pass-through bus out of the spine: each bit has a repeater in each of the three channels between the engine columns, and the bus runs over the engines on M6, which their abstracts leave free (`flow/cluster/passthru.tcl`; the plan's section Pass-through bus).
+On the sixth pass the bus had been 528 of the 2,933 nets across the head fence's east edge, where the router left its markers.
+The seventh pass also gives the dispatcher's head clock gate, whose output ran 28.5 um to its branch, an `ICGx4`, keeps 15%, 5% and 0% of M2, M4 and M6 for the detailed router, and releases the unit fences before the global route stage's repairs.
+Its global route has no overflow and, on sign-off's constraints, misses the `head_ok` family by 5.7 ps and `cand_valid`'s output budget by 35.5 ps (the port's output buffer stands away from its channel).
+Its detailed route took 1 h 8.5 min and left 108 markers, none at the head fence's edge (2,412 in the sixth pass): 87 in the header unit and 21 at the east channel's mouth, still falling at the last pass, so `make cluster-route` fails on them.
+
+The sixth pass (variant `top8`, `runs/cluster/route_top6.rst`) was built by `make signoff` in a fresh clone on an empty build folder (`runs/make_signoff.rst`).
 The sixth pass widens the head fence to 68.6 um, moves the candidate output registers into it, feeds each engine's clock buffer through a repeater where a direct tap's slew would be over 80 ps (the engines' registers now stand 10 ps early to 22 ps late against the top's, where the corner engines had been 55 to 80 ps late with direct taps alone), and routes globally with 10%, 0% and 0% of M2, M4 and M6 kept for the detailed router.
 Its global route has no overflow and, on sign-off's constraints, misses setup by 14.5 ps (a `head_ok` register) and `cand_valid`'s output budget by 6.9 ps, with hold met.
 Its detailed route (nine passes, 2 h 19 min) did not converge and left 2,412 router markers, 2,237 of them at the head fence's east edge, so `make cluster-route` and the top's stage of `make signoff` failed there.
