@@ -166,10 +166,11 @@ export PORT_REPEATER_CELL = BUFx4f_ASAP7_75t_R
 export PS_IN_HOLD_EXTRA ?= 20
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose
 export TNS_END_PERCENT = 5
-# Detailed routing stops on its own once clean. Passes 0 to 8 are a guard against a run that does not converge: a
-# pass over the spine takes 20 to 40 minutes on 12 threads while thousands of markers are left, and make
-# cluster-route fails if any marker remains.
-export DETAILED_ROUTE_END_ITERATION = 8
+# Detailed routing stops on its own once clean. The pass cap is a guard against a run that does not converge: a
+# pass over the spine took 20 to 40 minutes on 12 threads while thousands of markers were left (sixth pass), and
+# make cluster-route fails if any marker remains. The seventh pass was still converging at its ninth pass (223,
+# 161, 139, 108 markers over passes 5 to 8, 1.5 to 3.6 minutes each), so passes 0 to 16 are allowed.
+export DETAILED_ROUTE_END_ITERATION = 16
 
 # Closure ECO on the routed top (make cluster-eco): the registers that start the head_ok paths get a clock buffer
 # of their own each, which launches them ECO_EARLY_PS earlier; registers named in ECO_LATE_REGISTERS get a buffer

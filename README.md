@@ -7,10 +7,10 @@ The design is SystemVerilog, built in the ASAP7 kit with OpenROAD-flow-scripts a
 
 ![Routed top by unit](runs/cluster/pf_cluster_units.png)
 
-The routed `pf_cluster` of the sixth pass (variant `top8`, 380.68 x 420.52 um, with the router's 2,412 markers left), drawn from its database by `flow/cluster/picture_floorplan.py` (`make cluster-units-picture UNITS_VARIANT=top8`).
+The routed `pf_cluster` of the seventh pass (variant `top9`, 380.68 x 420.52 um, with the router's 108 markers left), drawn from its database by `flow/cluster/picture_floorplan.py` (`make cluster-units-picture UNITS_VARIANT=top9`).
 The engines are light grey with their nine SRAMs each in dark grey, the north row placed R0 and the south row MX so that every engine's pins face the spine.
-In the spine the APB block is purple, the header unit green, the dispatcher blue and the collector orange, and the two pass-through register columns at the spine's ends are black.
-The dispatcher's head logic stands in its own fence at the spine's centre (68.6 um wide), between the header unit and the west tables on one side and the collector and the east tables on the other; the router's markers lie along that fence's east edge.
+In the spine the APB block is purple, the header unit green, the dispatcher blue and the collector orange, and the two pass-through register columns at the spine's ends are black, as are the pass-through bus's repeaters in the three channels between the engine columns, whose wires run over the engines.
+The dispatcher's head logic stands in its own fence at the spine's centre (68.6 um wide), between the header unit and the west tables on one side and the collector and the east tables on the other.
 The top's other cells (clock tree, repair buffers, reset synchronizers) are mid grey, and the power grid is left out.
 
 ## Targets and results
