@@ -557,10 +557,10 @@ Record paths are relative to this folder.
    * - ``pf_cluster``
      - A0
      - Seventh pass routed (``top9``), passes 0 to 8
-     - detailed route, 108 markers left
-     -
-     -
-     -
+     - GDS, ``SIGNOFF FAIL`` with 22 checks passed
+     - -73.0
+     - -0.53
+     - -3.3
      - 0
      - 108
      -

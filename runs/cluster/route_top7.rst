@@ -99,3 +99,53 @@ Of the 108 markers left, 87 lie in the header unit near the spine's north edge (
 By type they are 35 shorts, 33 end-of-line keep-outs, 27 metal spacings, 8 end-of-line spacings, 4 cut spacings and 1 cut short; by layer 54 on M2, 21 on M3 and 21 on M4.
 ``make cluster-route`` fails on them, as it should.
 The route was still converging (223, 161, 139, 108 over the last four passes), so more passes, or a reroute of the routed database that works only on the markers, are the next step; the finish and sign-off below ran on the database as it is.
+
+Finish and sign-off
+-------------------
+
+``make cluster-finish FLOW_VARIANT=top9`` (10 min on 12 threads) took the route with its markers to GDS, and ``signoff run signoff/pf_cluster.toml -D variant=top9 -j 12`` judged it in 35 min, on the clone's tree of commit 43f352d, whose ``signoff/pending`` still held the sixth pass's rows:
+
+.. code-block:: text
+
+   PASS  size, placement, design, structure, grid, crossings, bench, equiv, coverage, macros, parasitics, corners,
+         rtl, power, gatesim, ir, exceptions, constrained, sdc, mutants, levels, goals
+   OPEN  electrical   slew/func/SS: 47 pins over; worst wire69419/A 0.2329 ns (at most 0.16),
+                      u_passthru/ps_rep_1_13/A 0.2088 ns
+   OPEN  slack        setup/func/SS: -0.073024 ns, u_passthru/west_q[515] to u_passthru/ps_out[515];
+                      33 of 27214 endpoints miss, by 0.531 ns in all
+                      hold/func/FF: -0.003304 ns, u_header/root_state[121] to u_header/range_low[163] SI; 2 endpoints
+   OPEN  lvs          shorts: 24
+   OPEN  clocks       slew/func/TT: 68.242 ps (at most 60), u_collect/out_engine_q[4]/CLK; 1 of 12973 pins over
+   OPEN  routing      4 of 21 items passed: the router's markers by rule
+   FAIL  drc          M4.W.3 4887, M4.S.1 14, M4.AUX.3 6, M4.S.2 4, M6.AUX.3 2, M6.S.1 2; the pending rows of
+                      M5.S.1, M5.S.2, M6.S.2, V3.S.1, V3.S.2, V4, V5 and V6 fail as empty ('remove the row')
+   SIGNOFF FAIL pf_cluster (not signed off): 22 passed; failed: drc; open: routing, lvs, slack, clocks,
+                electrical, record
+
+The drc deck ran on 336 of the die's 1,677 windows, as in every top run.
+The failing setup endpoints, from the run's ``sta.tsv``:
+
+.. code-block:: text
+
+   endpoints  worst (ns)  endpoint
+   4          -0.073      u_passthru/ps_out[*]/D
+   8          -0.063      u_dispatch/gen_engine[*].u_table/head_ok/D
+   1          -0.025      a table's clock gate ENA
+   5          -0.016      u_dispatch/gen_engine[*].u_table/probe_flow[*]/D
+   5          -0.015      u_dispatch/gen_engine[*].u_table/look_ctx[*]/D
+   8          -0.014      u_dispatch/head_onehot[*]/D
+   1          -0.014      a table's look_hit
+   1          -0.003      u_collect/cand_data[*]/D
+
+``cand_valid``'s output budget passes with 21.3 ps to spare (the global route's estimate had it at -35.5 ps).
+The worst bus path (``west_q[515]`` to ``ps_out[515]``, 0.94 ns of data path) runs through 7 repair buffers between the first stage and its inverter (175 ps), 3 from the inverter to the first channel, the two dont_touch hops at 133 and 115 ps (28 to 30 fF each, where 95 um of M6 would be about 17 fF), and 5 buffers after the last channel.
+The electrical misses are on the same bus: its last segments' repair buffers (worst 232.9 ps) and the channel repeaters' inputs at the end of the long hops (208.8 ps).
+Against the sixth pass, the shorts fall from 233 to 24, the drc rules' markers (M4.W.3 aside) from 320 to 28, setup from -85.2 ps on 102 endpoints to -73.0 ps on 33, hold from -6.2 ps on 32 endpoints to -3.3 ps on 2, and the clock-pin slew from 8 pins at 79.7 ps to 1 at 68.2 ps; the electrical check goes from 5 pins to 47.
+``signoff/pending`` now carries the seventh pass's figures, drops the eight rows that nothing fails under, and ``make signoff`` and both top configurations judge ``top9``.
+
+What the next pass needs
+------------------------
+
+* The bus's ends and hops. The first stage's inverter should stand next to the first stage, and the segments from it to the first channel and from the last channel to the second stage need repeaters of their own at the channels' mouths rather than repair buffers along 170 um climbs. The channel-to-channel hops that still go back through the spine need either a reserve that keeps them over the engines or repair that may buffer them (they are dont_touch now, so nothing mends their slew).
+* The router's last 108 markers: more passes (allowed from commit 35161b2), or a reroute of the routed database that works only on them; 87 lie in the header unit, where the sixth pass also left 81.
+* The ``head_ok`` family (-62.6 ps at sign-off, -5.7 ps on the global route's estimate), whose loss between the two is now not at a marker edge and has not been traced.

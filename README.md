@@ -51,6 +51,10 @@ On the sixth pass the bus had been 528 of the 2,933 nets across the head fence's
 The seventh pass also gives the dispatcher's head clock gate, whose output ran 28.5 um to its branch, an `ICGx4`, keeps 15%, 5% and 0% of M2, M4 and M6 for the detailed router, and releases the unit fences before the global route stage's repairs.
 Its global route has no overflow and, on sign-off's constraints, misses the `head_ok` family by 5.7 ps and `cand_valid`'s output budget by 35.5 ps (the port's output buffer stands away from its channel).
 Its detailed route took 1 h 8.5 min and left 108 markers, none at the head fence's edge (2,412 in the sixth pass): 87 in the header unit and 21 at the east channel's mouth, still falling at the last pass, so `make cluster-route` fails on them.
+Its finish and `signoff run signoff/pf_cluster.toml -D variant=top9 -j 12` (35 min) ended `SIGNOFF FAIL` with 22 checks passed; failed: drc; open: routing, lvs, slack, clocks, electrical, record.
+Against the sixth pass: the shorts fall from 233 to 24 and the drc rules' markers (M4.W.3 aside, the tool item) from 320 to 28, all at the 108 markers' two spots; setup misses by 73.0 ps on 33 endpoints (85.2 ps on 102), on 4 pass-through bits and 8 `head_ok` registers (62.6 ps); hold at FF by 3.3 ps on 2 header scan inputs (6.2 ps on 32); 1 clock pin exceeds 60 ps at typical (68.2 ps; 8 pins and 79.7 ps); `cand_valid`'s output budget, the static drop and the 20 other checks pass.
+The electrical check is worse: 47 pins exceed 160 ps at SS (5 in the sixth pass), all on the bus, whose channel-to-channel hops are dont_touch and, where the global router sent them back through the spine, up to twice the 95 um they were sized for; the same detours and the repair buffers at both ends of the bus make its setup miss.
+The bus's placement and hops are therefore the next pass's first item, with the header unit's and the east channel mouth's markers (`runs/cluster/route_top7.rst`, section What the next pass needs).
 
 The sixth pass (variant `top8`, `runs/cluster/route_top6.rst`) was built by `make signoff` in a fresh clone on an empty build folder (`runs/make_signoff.rst`).
 The sixth pass widens the head fence to 68.6 um, moves the candidate output registers into it, feeds each engine's clock buffer through a repeater where a direct tap's slew would be over 80 ps (the engines' registers now stand 10 ps early to 22 ps late against the top's, where the corner engines had been 55 to 80 ps late with direct taps alone), and routes globally with 10%, 0% and 0% of M2, M4 and M6 kept for the detailed router.
@@ -72,7 +76,7 @@ The function checks pass at the top (eleven bench runs with 8000 bytes per 1000 
 The project's own checks (`make checks-engine checks-cluster`) pass on the engine.
 On the fourth pass of the top the scan shift (nine chains), the control-X check, the cell targets, the B0 count and the nested black-box check pass, flat timing fails with the sign-off run's setup and hold misses, and the clock skew through the hierarchy fails at 127.4 ps at SS (96.2 ps in the third pass), the pass-through's second stage at the spine's east end clocking early against the engines.
 
-Hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and routed database) are built for A0 by `make engine-views` and `make cluster-views FLOW_VARIANT=top8`, and for B0 by `make engine-b0-views` and `make cluster-b0-views CLUSTER_B0_VARIANT=top8`; `doc/integration.rst` describes what chip integration needs from them.
+Hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and routed database) are built for A0 by `make engine-views` and `make cluster-views FLOW_VARIANT=top9`, and for B0 by `make engine-b0-views` and `make cluster-b0-views CLUSTER_B0_VARIANT=top9`; `doc/integration.rst` describes what chip integration needs from them.
 The engine's B0 was made again in the fresh clone's `make signoff` and gave the same change list (`runs/engine/b0_changes.rst`); its sign-off there failed only for want of its row in `runs/signoff.csv`, and `signoff run signoff/pf_engine_b0.toml --record` on that build then gave `SIGNOFF PASS` (28 passed) and the row. The top's B0 waits for a routed top without markers.
 
 **RTL freeze.**
