@@ -50,7 +50,7 @@ Three starts of the stage, each from the same clock tree:
 * 20%, 10% and 5%: 6 to 9 overflows from round 10 to round 20, all at the head fence's east edge (M2 1, M4 4, M6 5); the stage stopped, as it should.
 * 15%, 5% and 0%: no overflow (demand 19.5% of the whole). The repair after it added 731 buffers; 347 of them on the bus's last segments (from the east channel down to the second stage, up to 250 um), near the east channel's mouth, and 21 of those found no site within the placer's default reach of 27 um (DPL-0036), so the stage stopped. The flow passes ``DETAIL_PLACEMENT_ARGS`` to the placement stage only, so the stage now takes ``GRT_DETAIL_PLACEMENT_ARGS`` (50 um).
 * 15%, 5% and 0% with 50 um: the stage stopped again, with the same 21 buffers. The flow's legalization after the stage's repair ran with the placer's default reach and without the fence step of ``fence_legalize.tcl`` (no ``legalize`` lines in its log), and the buffers stood inside fences that only the fences' members may use. The stage now releases the unit fences before its repairs (``grt_pre.tcl``): every cell has its place by then, and the stage's buffers take the nearest free site.
-* 15%, 5% and 0% with the fences released: no overflow, and the stage ended (46.7 min on 12 threads).
+* 15%, 5% and 0% with the fences released: no overflow, and the stage ended (46.7 min on 12 threads). Its ``repair_design`` now ran through all its nets, and the wrapper's legalization followed at 50 um, drawing 45 buffers off the engines. In the failed starts the legalization had run in the middle of ``repair_design``'s table (after 8,000 of 78,965 nets); why the repair legalized on its own while the fences stood has not been traced.
 
 .. code-block:: text
 
