@@ -211,6 +211,28 @@ Results on the sixth pass
 * The B0 count passes: 1,367 of 76,195 instances, 1.79% against 3% (237 nets over 110 ps, 1,130 buffers at 1,088 hold endpoints under 10 ps).
 * The nested black-box check passes: all 5,329 M4.W.3 markers lie within supply pins of the SRAMs inside the engines.
 
+Results on the seventh pass
+---------------------------
+
+``make -k checks-cluster CLUSTER_VARIANT=top9 CHECKS_THREADS=4 CLUSTER_SCAN_SIMULATOR=verilator`` ran on the seventh pass with its sign-off run's extraction (``parasitics/SS.spef`` and ``FF.spef``) and DRC markers, in the clean clone at commit 9803f4d, on 2026-12-26.
+
+* The scan record traces all nine chains, and the scan shift passes in Verilator (39,753 flops).
+* Control outputs pass (5 outputs, 200 cycles).
+* Flat timing fails, with the sign-off run's setup and hold misses:
+
+  .. code-block:: text
+
+     mode    corner                       setup                      hold
+     func    slow            -73.0 (-531.0, 33)             20.7 (0.0, 0)
+     func    fast                162.4 (0.0, 0)            -3.3 (-4.8, 2)
+     shift   slow                721.9 (0.0, 0)             20.7 (0.0, 0)
+     shift   fast                836.4 (0.0, 0)            -3.3 (-4.8, 2)
+
+* Clock skew through the hierarchy passes for the first time: 96.6 ps at SS (139.1 ps in the sixth pass), from ``u_engine_6``'s SRAM clock to a register in ``u_engine_3``, and 71.4 ps at FF. The top's own registers now span 420.1 to 488.3 ps (399.3 to 538.5 ps), since the dispatcher's head branch, behind the gate that took ``ICGx4``, is no longer late; the engines' register means lie between 436.9 and 488.9 ps against the top's 456.8 ps.
+* Cell targets pass: hold buffers 3,816 cells, 278.2 um², 2.09% of the cell area; SLVT 4,609 of 79,374 cells, 5.81%.
+* The B0 count passes: 1,480 of 79,382 instances, 1.86% against 3% (390 nets over 110 ps, 112 of them the pass-through bus's channel hops, and 1,090 buffers at 1,085 hold endpoints under 10 ps).
+* The nested black-box check passes: all 4,887 M4.W.3 markers lie within supply pins of the SRAMs inside the engines.
+
 Failing runs
 ------------
 

@@ -54,6 +54,7 @@ Its detailed route took 1 h 8.5 min and left 108 markers, none at the head fence
 Its finish and `signoff run signoff/pf_cluster.toml -D variant=top9 -j 12` (35 min) ended `SIGNOFF FAIL` with 22 checks passed; failed: drc; open: routing, lvs, slack, clocks, electrical, record.
 Against the sixth pass: the shorts fall from 233 to 24 and the drc rules' markers (M4.W.3 aside, the tool item) from 320 to 28, all at the 108 markers' two spots; setup misses by 73.0 ps on 33 endpoints (85.2 ps on 102), on 4 pass-through bits and 8 `head_ok` registers (62.6 ps); hold at FF by 3.3 ps on 2 header scan inputs (6.2 ps on 32); 1 clock pin exceeds 60 ps at typical (68.2 ps; 8 pins and 79.7 ps); `cand_valid`'s output budget, the static drop and the 20 other checks pass.
 The electrical check is worse: 47 pins exceed 160 ps at SS (5 in the sixth pass), all on the bus, whose channel-to-channel hops are dont_touch and, where the global router sent them back through the spine, up to twice the 95 um they were sized for; the same detours and the repair buffers at both ends of the bus make its setup miss.
+The project's own checks on the seventh pass (`runs/checks.rst`) pass the scan shift, control X, cell targets, B0 count (1.86%) and nested black boxes, and, for the first time, the clock skew through the hierarchy (96.6 ps at SS against 100 ps; 139.1 ps in the sixth pass); flat timing fails with sign-off's setup and hold.
 The bus's placement and hops are therefore the next pass's first item, with the header unit's and the east channel mouth's markers (`runs/cluster/route_top7.rst`, section What the next pass needs).
 
 The sixth pass (variant `top8`, `runs/cluster/route_top6.rst`) was built by `make signoff` in a fresh clone on an empty build folder (`runs/make_signoff.rst`).
