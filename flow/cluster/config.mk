@@ -169,6 +169,11 @@ export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/grt_post.tcl
 export GRT_DETAIL_PLACEMENT_ARGS = -max_displacement {50 50}
 export PORT_REPEATER_SPAN = 60
 export PORT_REPEATER_CELL = BUFx4f_ASAP7_75t_R
+# Clock leaf nets whose registers spread wider than this (um) are split in two ahead of global routing
+# (clock_leaves.tcl); the eighth pass had one, of 109 um, and the next widest leaves spread 65 um at most
+export CLOCK_LEAF_SPAN = 80
+# Share of M6 that the global router leaves free in the spine for the supply stacks' pads (spine_tracks.tcl)
+export SPINE_M6_ADJUSTMENT = 0.25
 # Extra hold margin in ps on ps_in to the pass-through's first stage, repaired after global routing
 export PS_IN_HOLD_EXTRA ?= 20
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose

@@ -25,6 +25,10 @@ source $::env(CLUSTER_FLOW)/fence_legalize.tcl
 # Buffer the long output nets in the centre channels
 source $::env(CLUSTER_FLOW)/port_repeaters.tcl
 puts "global route: [port_repeaters port_repeater] repeaters on output nets"
+
+# Split the clock leaves that run the length of the spine (clock_leaves.tcl)
+source $::env(CLUSTER_FLOW)/clock_leaves.tcl
+puts "global route: [split_clock_leaves $::env(CLOCK_LEAF_SPAN)] clock leaf nets split"
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
@@ -48,6 +52,13 @@ detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M6 0.0
+
+# A quarter of M6 taken away in the spine, where the supply stacks' pads keep it off the tracks (spine_tracks.tcl)
+# A trial route of the eighth pass's clock tree with 25% over the spine had no overflow after its extra rounds
+# (4.2 min), and its M6 across the header unit's corner below the west channel's mouth fell from 133 to 95 routes
+# (y = 229 to 239 um, x = 72 um); with 25% over the whole layer the pass-through bus overflowed over the engines.
+source $::env(CLUSTER_FLOW)/spine_tracks.tcl
+puts "global route: M6 reduced by $::env(SPINE_M6_ADJUSTMENT) over the spine [adjust_spine_layer M6 $::env(SPINE_M6_ADJUSTMENT)]"
 
 # No M2 or M4 over the engines, out to the die's edge (engine_lanes.tcl)
 # The eighth pass took them away over the engines' boxes only, which left the edge strip open in the routing cells

@@ -1,0 +1,125 @@
+# Split the clock tree's long leaf nets
+#
+# The tree builder clusters a gated clock's registers by count, so a gate with few registers far apart can get one
+# leaf that runs the length of the spine: in the eighth pass the collector's output gate drove 11 registers over
+# 109 um from one BUFx12 (clknet_2_3_0_u_collect/out_clk), and 8 of their clock pins came to 76.2 ps of slew at TT.
+# A leaf net whose registers spread wider than the limit is cut at the widest gap between them along its longer
+# side: the group nearer the buffer keeps it, and a copy of the buffer, fed from the same net and drawn at the
+# middle of the other group, takes that group. Both buffers then drive about half the load, so the two groups'
+# arrivals stay close to the old one; detailed placement legalizes the copy afterwards. The tree's dummy loads
+# (clkload*) stay with the first buffer.
+# Middle of a group of {x y iterm} points along one axis (0 or 1), in dbu
+proc clock_leaf_middle {group axis} {
+  set values [lmap p $group {lindex $p $axis}]
+  return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+}
+
+# Whether an instance is a dummy load of the tree (clkload*): no output of it drives a net
+proc clock_leaf_dummy {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc split_clock_leaves {span_limit} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $span_limit]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend sinks $iterm
+      } elseif {![clock_leaf_dummy [$iterm getInst]]} {
+        set leaf 0
+      }
+    }
+    if {!$leaf || $driver eq "" || [llength $sinks] < 4 || [llength [$net getBTerms]]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set master [$buffer getMaster]
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    # The sinks' spread along the longer side
+    set points {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points [list $x $y $iterm]
+    }
+    set xs [lsort -integer [lmap p $points {lindex $p 0}]]
+    set ys [lsort -integer [lmap p $points {lindex $p 1}]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {max($width, $height) <= $limit} {
+      continue
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    # Cut at the widest gap
+    set cut 1
+    set widest -1
+    for {set i 1} {$i < [llength $points]} {incr i} {
+      set gap [expr {[lindex $points $i $axis] - [lindex $points [expr {$i - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $i
+      }
+    }
+    set low [lrange $points 0 [expr {$cut - 1}]]
+    set high [lrange $points $cut end]
+    # The buffer keeps the group whose middle is nearer to it
+    lassign [$buffer getLocation] bx by
+    set here [lindex [list $bx $by] $axis]
+    if {abs([clock_leaf_middle $low $axis] - $here) <= abs([clock_leaf_middle $high $axis] - $here)} {
+      set far $high
+    } else {
+      set far $low
+    }
+    # Copy the buffer onto the same input net, at the far group's middle
+    set input_net ""
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        set input_net [$iterm getNet]
+        set input_name [[$iterm getMTerm] getName]
+      }
+    }
+    if {$input_net eq "" || $input_net eq "NULL"} {
+      utl::error FLW 160 "clock leaves: no input net on [$buffer getName]"
+    }
+    set name "clkleaf_split_$split"
+    set copy [odb::dbInst_create $block $master $name]
+    set leaf_net [odb::dbNet_create $block "${name}_net"]
+    $leaf_net setSigType CLOCK
+    [$copy findITerm $input_name] connect $input_net
+    [$copy findITerm [[$driver getMTerm] getName]] connect $leaf_net
+    foreach p $far {
+      set iterm [lindex $p 2]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    set mx [clock_leaf_middle $far 0]
+    set my [clock_leaf_middle $far 1]
+    $copy setLocation $mx $my
+    $copy setPlacementStatus PLACED
+    puts [format "clock leaves: %s split (%d sinks over %.1f um); %s at (%.1f, %.1f) takes %d of them" \
+      [$net getName] [llength $sinks] [ord::dbu_to_microns [expr {max($width, $height)}]] $name \
+      [ord::dbu_to_microns $mx] [ord::dbu_to_microns $my] [llength $far]]
+    incr split
+  }
+  if {$split} {
+    global_connect
+  }
+  return $split
+}
