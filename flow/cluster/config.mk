@@ -183,6 +183,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_ste
 # 62.6 ps short once extracted after detailed routing, and were not repaired at all.
 export TNS_END_PERCENT = 100
 export GRT_SETUP_MARGIN ?= 30
+# The stage's slew repair aims at 110 ps (32% under 160 ps) and its hold repair at 15 ps of margin (grt_pre.tcl)
+export GRT_SLEW_MARGIN ?= 32
+export GRT_HOLD_MARGIN ?= 15
 # Detailed routing stops on its own once clean. The pass cap is a guard against a run that does not converge: a
 # pass over the spine took 20 to 40 minutes on 12 threads while thousands of markers were left (sixth pass), and
 # make cluster-route fails if any marker remains. The seventh pass was still converging at its ninth pass (223,
