@@ -4,9 +4,9 @@ set ::global_route_stage 1
 set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_MARGIN)
 # Slew and hold are repaired here to revision B0's limits: data-net slew to 110 ps (GRT_SLEW_MARGIN percent under
 # the 160 ps limit) and hold with GRT_HOLD_MARGIN ps, which leaves 10 ps on this stage's parasitics once B0's hold
-# uncertainty (5 ps over A0's) is counted. On the eighth
-# pass, repaired to 144 ps and 10 ps here, B0 by threshold-voltage swaps alone left 279 pins over 110 ps and 5 hold
-# misses of up to 3.5 ps on scan inputs whose only cells were already RVT.
+# uncertainty (5 ps over A0's) is counted. On the eighth pass, repaired to 144 ps and 10 ps here, B0 by
+# threshold-voltage swaps alone left 279 pins over 110 ps and 5 hold misses of up to 3.5 ps on scan inputs whose
+# only cells were already RVT.
 set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_MARGIN)
 
