@@ -6,8 +6,10 @@ You place it, feed its flip-chip bumps, connect its ports and time it against it
 Headers and payload enter in the middle of the north edge, candidate records leave in the middle of the south edge, APB and test enter on the west edge, and the 528-bit packet store bus passes straight through from the west edge to the east edge.
 What the ports do is specified in *Cluster interface*, and the way the block is built behind them in *Cluster plan*.
 
-Revision A0 is built to GDS but is not signed off.
-Each figure on this page names the run that produced it, and the positions come from the routed top of the fourth pass (flow variant ``top5``, ``6_final.odb``), which is also the database from which the A0 views are written.
+Revision A0 is built to GDS, and revision B0 is made on the same routed database, but neither is signed off (see Open items).
+The positions on this page come from the routed top of the eighth pass (flow variant ``top10``, ``6_final.odb`` after its threshold-voltage ECO), described in *Eighth pass of the top*.
+The A0 views are written from that database, and the eighth pass's sign-off (``signoff run signoff/pf_cluster.toml -D variant=top10``) ran on it.
+Each figure on this page names the run that produced it.
 
 Outline
 -------
@@ -63,8 +65,8 @@ The pin placer chose the order of the pins inside each group, so take the exact 
      - x = 184.332 to 196.240
    * - ``cand_*``
      - south
-     - M5, M7
-     - x = 184.336 to 196.236
+     - M5
+     - x = 191.532 to 196.236
    * - ``ps_in[527:0]``
      - west
      - M4, M6
@@ -105,7 +107,7 @@ Clocks and resets
 
 Setup uncertainty is 28 ps and hold uncertainty 5 ps in A0 (10 ps in B0), with 5% derates.
 The Liberty views carry the cluster's clock insertion in their arcs, so you do not add it as a latency.
-The sign-off of the fourth pass (*Fourth pass of the top*, section *Sign-off of the routed top*) gives the mean clock arrival at the port registers as follows:
+The eighth pass's sign-off (``-D variant=top10``, *Eighth pass of the top*, section *Sign-off*) gives the mean clock arrival at the port registers as follows:
 
 .. list-table::
    :header-rows: 1
@@ -116,13 +118,16 @@ The sign-off of the fourth pass (*Fourth pass of the top*, section *Sign-off of 
      - TT
      - FF
    * - ``clk``
-     - 410.4 ps
-     - 309.2 ps
-     - 252.9 ps
+     - 417.8 ps
+     - 312.0 ps
+     - 252.5 ps
    * - ``pclk``
-     - 78.5 ps
-     - 57.2 ps
-     - 45.4 ps
+     - 83.1 ps
+     - 60.2 ps
+     - 47.7 ps
+
+The B0 sign-off on the same pass gives the same arrivals, because B0 leaves the clock tree as it is.
+Inside the block, the project's own clock skew check on the eighth pass measured 99.7 ps at SS and 72.8 ps at FF through the hierarchy, against the 100 ps limit (*Own sign-off checks*, section *Results on the eighth pass*).
 
 Both resets are active low, asserted asynchronously and released through a two-stage synchronizer in their own domain.
 Both clocks must run while either reset is low.
@@ -193,33 +198,43 @@ The constraints assume a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on e
 ``test_mode`` and ``scan_en`` carry no budget in the functional and shift constraints, because each mode holds them constant (0 in functional mode, 1 in shift mode).
 The implementation constraints time them over ten functional cycles, which is one shift cycle, so change ``scan_en`` only between shift cycles.
 
-The port items of the fourth pass's sign-off:
+Every port item passes in the eighth pass's A0 sign-off (``-D variant=top10``) and in its B0 sign-off on the same pass (``signoff run signoff/pf_cluster_b0.toml -D variant=top10``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 30 17 17 36
 
    * - Item
-     - Figure
+     - A0
+     - B0
      - Where
+   * - Input setup, SS
+     - +9.9 ps
+     - +15.8 ps
+     - ``pay_flow[7]`` to a flow table register of the dispatcher
    * - Output setup, SS
-     - +219.8 ps
-     - ``cand_data[9]``
-   * - Output hold, FF
-     - +31.0 ps
-     - ``ps_out[391]``
+     - +45.5 ps
+     - +45.5 ps
+     - ``cand_valid``
    * - Input hold, FF
-     - -14.0 ps, 331 endpoints
-     - ``ps_in`` to the pass-through's first stage
+     - +9.7 ps
+     - +4.7 ps
+     - ``apb_pwdata[30]``
+   * - Output hold, FF
+     - +51.7 ps
+     - +46.7 ps
+     - ``ps_out[266]``
    * - Port registers off the mean arrival, SS
-     - 45.0 ps (at most 47.2 ps)
-     - ``u_passthru/ps_out[393]``
+     - 14.9 ps (at most 47.2 ps)
+     - 14.9 ps (at most 47.2 ps)
+     - ``u_dispatch/pay_ready``
    * - Output transition, SS
-     - 57 pins over 160 ps, worst 383 ps
-     - ``cand_data[9]``
+     - none over 160 ps
+     - none over 110 ps
+     - every output port
 
-Note that with the A0 database the ``ps_in`` paths need at least 14 ps more hold time from outside than the budget gives, and the candidate outputs arrive with transitions far over the limit.
-Both are open sign-off items of the top.
+Note that in A0 the ``pay_flow`` input path is also the top's worst setup path, with 9.9 ps to spare, so the payload source must keep within its 425 ps budget.
+The ``ps_in`` paths hold with at least 32.1 ps in A0.
 
 Power
 -----
@@ -261,18 +276,20 @@ Sign-off takes every bump point as an ideal source, so any drop in front of the 
      - Share
      - Run
    * - Top, fed at the bumps
-     - 3.61% (25.2 mV)
-     - 2.79% (19.5 mV)
+     - 1.61% (11.3 mV)
+     - 1.51% (10.6 mV)
      - 1.7%
-     - sign-off of the fourth pass
+     - sign-off of the eighth pass (``-D variant=top10``)
    * - Engine, from its pins
      - 0.24% (1.70 mV)
      - 0.23% (1.60 mV)
      - 0.3%
      - engine sign-off (*Engine static drop*)
 
-The top misses its share, and its worst drop lies inside an engine, at the middle of its height.
-The same sign-off measured 449.7 mW at TT on the sustained workload, of which 411.4 mW is the eight engines at 51.4 mW each.
+The top meets its share on both rails.
+Its worst drop lies inside an engine, at the middle of its height (``u_engine_0`` for VDD, ``u_engine_7`` for VSS).
+The same sign-off estimated 454.4 mW at TT on the sustained workload, of which 411.4 mW is the eight engines at 51.4 mW each.
+Both the drop and the power are estimates (see Estimates).
 
 Scan
 ----
@@ -285,7 +302,7 @@ The clock gates take their test enable from ``scan_en``.
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets at 1, and run both clocks at 100 MHz.
 Every stage of an ASAP7 scan flop inverts, so a chain of odd length returns its pattern inverted.
-The chain record of the fourth pass (``make checks-cluster-scan CLUSTER_VARIANT=top5``) gives:
+The chain record of the eighth pass (``make checks-cluster-scan CLUSTER_VARIANT=top10``) gives:
 
 .. list-table::
    :header-rows: 1
@@ -309,16 +326,39 @@ The chain record of the fourth pass (``make checks-cluster-scan CLUSTER_VARIANT=
      - inverted
 
 Each ``clk`` chain holds its engine's 3,349 flops.
-The scan shift check shifted a pattern through every chain of this database in simulation and got it back intact after exactly the chain's length (*Own sign-off checks*, section *Results on the fourth pass*).
+The scan shift check shifted a pattern through every chain of this database in Icarus and got it back intact after exactly the chain's length, 39,753 flops in all (*Own sign-off checks*, section *Results on the eighth pass*).
 Capture with ``test_mode`` high and ``scan_en`` low is not one of the signed-off modes, so its timing has not been checked.
 
 Views
 -----
 
-A0 views are written from the routed databases, the engine's by ``make engine-views`` into ``build/engine/views`` and the top's by ``make cluster-views FLOW_VARIANT=NAME`` into ``build/cluster/views/NAME``, where ``NAME`` is the top's flow variant (``top8`` for ``make signoff``).
+A0 views are written from the routed databases, the engine's by ``make engine-views`` into ``build/engine/views`` and the top's by ``make cluster-views FLOW_VARIANT=NAME`` into ``build/cluster/views/NAME``, where ``NAME`` is the top's flow variant (``top10`` for ``make signoff``).
 B0 views are written by ``make engine-b0-views`` into ``build/engine_b0/views`` and ``make cluster-b0-views CLUSTER_B0_VARIANT=NAME`` into ``build/cluster_b0/views/NAME``, with the same files, B0's constraints (``pf_engine_b0_*.sdc``, ``pf_cluster_b0_*.sdc``) in place of A0's, and the top's Liberty read against the B0 engine.
 ``make signoff`` writes all four sets.
 For chip integration you need the top's set, and the engine's set only to rebuild or to time the cluster flat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 46
+
+   * - Set
+     - Written from
+     - State
+   * - Engine, A0
+     - the routed engine
+     - built, engine signed off
+   * - Engine, B0
+     - the engine's B0 ECO on the routed engine
+     - built, engine B0 signed off
+   * - Top, A0
+     - the eighth pass after its threshold-voltage ECO (``make cluster-views FLOW_VARIANT=top10``, into ``build/cluster/views/top10``)
+     - built, not signed off
+   * - Top, B0
+     - the eighth pass's B0 by threshold-voltage swaps
+     - not built for ``top10``, not signed off
+
+The top's A0 database, netlist and SPEF in ``build/cluster/views/top10`` are the same files as the eighth pass's ``6_final`` results, and the database is the one on which its sign-off ran.
+The SPEF is the flow's own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -350,9 +390,7 @@ For chip integration you need the top's set, and the engine's set only to rebuil
      - ``pf_cluster.odb``
 
 Each corner's Liberty is written in a session that loads that corner alone.
-The GDS holds the four SRAM masters of the kit (``fakeram_256x64``, ``fakeram7_256x32``, ``fakeram7_64x21``, ``fakeregfile_64x64``) as empty cells, so the chip's layout must bring their real layouts.
-
-No top view of either revision has been signed off yet; the engine's A0 and B0 views come from signed-off engines.
+The top's GDS of the eighth pass references the four SRAM masters of the kit (``fakeram_256x64``, ``fakeram7_256x32``, ``fakeram7_64x21``, ``fakeregfile_64x64``) but does not define them, so the chip's layout must bring their real layouts.
 B0 keeps the outline, the pins, the clock tree and the macros of A0, so a floorplan made with the A0 abstract holds for B0 as well.
 
 Estimates
@@ -362,7 +400,7 @@ The kit's SRAM Liberty has one typical view for every corner.
 The following figures rest on it and are estimates:
 
 * every timing path inside an engine that passes through an SRAM, at SS and at FF (the engine's constraints derate the SRAMs by 10% each way for this reason)
-* the power of the engines (51.4 mW each, of which 44.3 mW is in the SRAMs, with the specification's assumed SRAM power added) and so the cluster's 449.7 mW
+* the power of the engines (51.4 mW each, of which 44.3 mW is in the SRAMs, with the specification's assumed SRAM power added) and so the cluster's 454.4 mW in the eighth pass's sign-off
 * the static drop at both levels, which rests on that power
 
 The cluster's own port timing does not depend on the SRAM views, because every engine port is registered at the engine's boundary.
@@ -370,8 +408,47 @@ The cluster's own port timing does not depend on the SRAM views, because every e
 Open items
 ----------
 
-The sign-off of the fourth pass (``signoff run signoff/pf_cluster.toml -D variant=top5``, commit 3a43171) gave ``SIGNOFF FAIL`` with 22 checks passed.
-Its misses stand in the project's pending list, and those that you see at the block's boundary are listed above.
-Inside the block, setup misses by 159.0 ps on 10 endpoints of the dispatcher, and four register clock pins reach 77.8 ps of transition at TT (limit 60 ps).
-The detailed route left 482 router markers, most of them at the header unit's gated clock roots, and sign-off traced 47 shorts there.
-The closure ECO on this pass (variant ``top5e``) is not part of the hand-off.
+Neither revision of the top is signed off.
+The eighth pass's A0 sign-off (``-D variant=top10``) ended ``SIGNOFF FAIL`` with 22 checks passed.
+Setup at SS (+9.9 ps), hold at FF (+1.5 ps), the port budgets, equivalence and the static drop pass there.
+B0 was made on the same routed database by threshold-voltage swaps alone (269 of 76,268 instances), which move no cell and no wire.
+Its sign-off (``signoff run signoff/pf_cluster_b0.toml -D variant=top10``) ended ``SIGNOFF FAIL`` with 23 checks passed, among them setup at SS (+10.9 ps) and the frozen check, which finds no change of port, logic, clock tree, placement, pin or outline.
+The items that are still open and matter to integration are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 32 32
+
+   * - Item
+     - Revision
+     - Figure
+     - Where
+   * - Router markers and shorts
+     - A0 and B0
+     - 26 router markers left by the detailed route, and 5 shorts in sign-off, 3 of them to VDD or VSS on M4
+     - header unit, x = 53 to 80 um and y = 209 to 235 um, where its signal wires meet the supply via stacks
+   * - Data-net transition, SS
+     - A0
+     - 50 pins over 160 ps, worst 277.6 ps
+     - inputs of the pass-through bus's channel repeaters (``u_passthru/ps_rep_*``)
+   * - Data-net transition, SS
+     - B0
+     - 279 pins over 110 ps, worst 277.6 ps
+     - the same repeater inputs and other long wires
+   * - Clock-pin transition, TT
+     - A0 and B0
+     - 8 of 12,973 clock pins over 60 ps, worst 76.2 ps
+     - the eight ``u_collect/out_engine_q`` registers, on one 109 um leaf behind the collector's output clock gate
+   * - Hold at FF with 10 ps uncertainty
+     - B0
+     - -3.5 ps on 5 endpoints
+     - scan inputs of header unit registers (``u_header/wdata_q[12]`` to ``u_header/range_low[47]``)
+
+All of them lie inside the block, and none is at a port.
+Sign-off's drc check also finds 6 M4.AUX.3 and 8 M6.S.1 markers where the router's markers lie.
+These markers and shorts are under the abstract's obstruction and do not touch a chip net, but they must be cleared before the layout is released.
+The slow repeater inputs are driven by bus hops that ran on M2 along the engines' edge strip instead of straight on M6 (71 of the 1,584 hops), and the bus's own timing passes.
+The B0 hold misses lie on paths whose cells are RVT already, so they need delay cells, which a B0 by swaps alone cannot add.
+The drc check fails as well on 5,289 M4.W.3 markers, which all lie within the supply pins of the SRAMs inside the engines.
+Sign-off leaves out black boxes only for the top's own instances, so that item stays open as a tool limitation, and the project's nested black-box check, which passes on the eighth pass, covers it instead.
+The project's own checks (scan shift, control outputs, flat timing, clock skew, cell targets, B0 count and the nested black-box check) all pass on the eighth pass (*Own sign-off checks*, section *Results on the eighth pass*).

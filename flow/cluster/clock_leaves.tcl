@@ -1,20 +1,17 @@
-# Split the clock tree's long leaf nets
-#
-# The tree builder clusters a gated clock's registers by count, so a gate with few registers far apart can get one
-# leaf that runs the length of the spine: in the eighth pass the collector's output gate drove 11 registers over
-# 109 um from one BUFx12 (clknet_2_3_0_u_collect/out_clk), and 8 of their clock pins came to 76.2 ps of slew at TT.
-# A leaf net whose registers spread wider than the limit is cut at the widest gap between them along its longer
-# side: the group nearer the buffer keeps it, and a copy of the buffer, fed from the same net and drawn at the
-# middle of the other group, takes that group. Both buffers then drive about half the load, so the two groups'
-# arrivals stay close to the old one; detailed placement legalizes the copy afterwards. The tree's dummy loads
-# (clkload*) stay with the first buffer.
-# Middle of a group of {x y iterm} points along one axis (0 or 1), in dbu
+# Clock leaf splitting
+
+# A gated clock with few registers far apart can get one leaf along the whole spine (the collector's output gate
+# drove 11 registers over 109 um in the eighth pass, at 76.2 ps of pin slew). Such a leaf is cut at the widest gap
+# between its registers, and a copy of its buffer on the same input net drives the far group. The tree's dummy
+# loads (clkload*) stay with the first buffer.
+
+# Middle of a group of {x y iterm} points along one axis, in dbu
 proc clock_leaf_middle {group axis} {
   set values [lmap p $group {lindex $p $axis}]
   return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
 }
 
-# Whether an instance is a dummy load of the tree (clkload*): no output of it drives a net
+# Tell a dummy load by its undriven outputs
 proc clock_leaf_dummy {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
@@ -52,7 +49,7 @@ proc split_clock_leaves {span_limit} {
     if {![string match BUF* [$master getName]]} {
       continue
     }
-    # The sinks' spread along the longer side
+    # Measure the sinks' spread
     set points {}
     foreach iterm $sinks {
       lassign [[$iterm getInst] getLocation] x y
@@ -79,7 +76,7 @@ proc split_clock_leaves {span_limit} {
     }
     set low [lrange $points 0 [expr {$cut - 1}]]
     set high [lrange $points $cut end]
-    # The buffer keeps the group whose middle is nearer to it
+    # Keep the nearer group on the buffer
     lassign [$buffer getLocation] bx by
     set here [lindex [list $bx $by] $axis]
     if {abs([clock_leaf_middle $low $axis] - $here) <= abs([clock_leaf_middle $high $axis] - $here)} {

@@ -1,14 +1,9 @@
-# Take a share of one layer away from the global router in the spine, between the two rows of engines
-#
-# The supply stacks from the M5 straps up to M8 leave an M6 pad, 0.52 um tall, at every crossing of an M5 strap
-# with an M8 strap. Along each M5 strap column they cover 24.7% of the height of the spine's horizontal M6 tracks
-# (read from the placed top's grid, with the M6 spacing and half a wire's width on either side), at the same heights
-# in every column, so a long M6 run keeps off a quarter of the tracks. The global router does not see them: the pads
-# are 54 nm wide and rarely cross a routing cell's edge. In the eighth pass its route filled up to 93% of the raw
-# M6 tracks across the header unit's corner below the west channel's mouth, and all of that pass's router markers
-# lay there, at two M5 straps. The region stays 2 um inside the core's ends and the engines' edges: a fractional
-# region adjustment over routing cells that hold no M6 capacity (the channels between the engines) underflowed
-# the router's capacity count (GRT-0113).
+# Spine track reserve
+
+# The supply stacks from M5 to M8 leave a 0.52 um M6 pad at every strap crossing, 24.7% of the spine's M6 track
+# height in each M5 strap column, and the global router does not see them. The region stays 2 um inside the core's
+# ends and the engines' edges, because a fractional region adjustment over the channels' routing cells, which hold
+# no M6 capacity, underflows the router's capacity count (GRT-0113).
 proc adjust_spine_layer {layer adjustment} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
