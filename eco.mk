@@ -124,7 +124,7 @@ CLUSTER_B0_SLEW_MARGIN ?= 10
 CLUSTER_B0_HOLD_MARGIN ?= 2
 # Router markers that may remain, for a start that already holds some
 CLUSTER_B0_MARKERS ?= 0
-CLUSTER_B0_NOTE ?= $(CLUSTER_B0_WORK)/b0_changes_$(CLUSTER_B0_VARIANT).rst
+CLUSTER_B0_NOTE ?= runs/cluster/b0_changes.rst
 
 .PHONY: cluster-b0 cluster-b0-eco cluster-b0-vt cluster-b0-finish cluster-b0-final-report cluster-b0-views cluster-b0-changes
 cluster-b0:
