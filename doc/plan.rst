@@ -506,6 +506,11 @@ A global route of the placed centre units with the bus held 55 um once the pass-
 The whole top, with its clock tree, hold buffers and the fanout trees that setup repair needs, did not: its centre units placed at 71% to 80% density, with about 21,000 buffers in the spine, and global routing kept 1,140 congested edges, every one of them horizontal.
 The spine is therefore 60 um, which gives its cut 9% more horizontal tracks, and the units' fences are sized at 45% of their synthesized area, which places them near 60% once the buffers are in.
 
+The supply via stacks take a fixed share of those tracks.
+Every crossing of an M5 strap with an M8 strap carries a stack whose M6 pad is 0.52 um tall, and along an M5 strap column these pads cover 24.7% of the height of the horizontal M6 tracks, at the same heights in every column, so a long M6 run keeps off a quarter of them (the M2-to-M5 stacks' M4 pads cover 35.5% of M4 in the same way).
+The global router does not see the pads, which are 54 nm wide, and until the eighth pass it filled up to 93% of the raw M6 tracks at the header unit's corner below the west channel's mouth, where all of that pass's router markers lay.
+From the ninth pass the global route stage keeps 25% of M6 from the router over the spine (``flow/cluster/spine_tracks.tcl``), and detailed routing converged with no marker (*Ninth pass of the top*).
+
 Pass-through bus
 ~~~~~~~~~~~~~~~~
 
@@ -526,12 +531,13 @@ The 19 bits nearest each die edge ran on M2 and M4 along the 1.06 um strip that 
 From the eighth pass (``top10``):
 
 * the hops start on channel rows whose middle lies at least 0.2 um from the M6 straps over the engines, 12 um or more from the spine's rows and 3 um or more from the core's edge (164 such rows on each side for 264 bits);
-* the global route stage takes M2 and M4 away over the engines; over the engines' boxes alone (eighth pass) this left the edge strip open, since it lies in the routing cells that straddle the core's edge, and 71 hops still took it, so the adjustment now runs out to the die's edge (``flow/cluster/engine_lanes.tcl``, not yet routed);
+* the global route stage takes M2 and M4 away over the engines; over the engines' boxes alone (eighth pass) this left the edge strip open, since it lies in the routing cells that straddle the core's edge, and 71 hops still took it, so from the ninth pass the adjustment runs out to the die's edge (``flow/cluster/engine_lanes.tcl``);
 * each end segment gets repeaters in its channel so that no piece is longer than 100 um (1,448 repeaters in all), and every net between two repeaters is held;
 * the first stage's inverter stands FIRM beside its flop, as an INVx6.
 
 The bus then has no net that repair may buffer but the inverter's and the last one into the second stage.
 On the eighth pass the bus's setup passed and its end segments took no repair buffers; its electrical misses (50 repeater inputs over 160 ps) all come from the hops on the edge strip (``runs/cluster/route_top8.rst``).
+On the ninth pass no hop took the edge strip, but 54 hops (15 in the eighth pass) ran down their channel on M3 and crossed on M2 in the 2 um halo strips between the engines and the spine's rows, and 129 repeater inputs were over 160 ps (``runs/cluster/route_top9.rst``).
 
 Timing budgets
 --------------
@@ -655,5 +661,6 @@ One engine change serves all eight placements.
 
 The instance limit binds first, so A0 is built for B0 from the start.
 A0 repairs data nets to 110 ps and hold to a 10 ps margin at the fast corner, while its own limits stay at 160 ps and 5 ps.
+At the top this is done in the global route stage from the ninth pass on, with 15 ps of hold margin on that stage's parasitics; up to the eighth pass the stage repaired to 144 ps and 10 ps, and B0 was left with 279 pins over 110 ps and hold 3.5 ps short.
 Before A0 is signed off, a script counts at each level the instances that B0 would still touch (nets over 110 ps and hold endpoints short of the 10 ps margin), and fails above 3%.
 A0 also keeps placement room beside the spine's short flop-to-flop paths for the hold buffers that remain.

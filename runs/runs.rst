@@ -664,6 +664,50 @@ Record paths are relative to this folder.
      - 26
      -
      - ``cluster/route_top8.rst``
+   * - ``pf_cluster``
+     - A0
+     - Ninth pass (``top11``, eighth pass's clock tree), M6 25% over the spine, slew to 110 ps, hold with 15 ps
+     - global route and its repair, flow's constraints
+     - +14.1
+     - 0.0
+     - +15.0
+     - 0
+     - 
+     - 
+     - ``cluster/route_top9.rst``
+   * - ``pf_cluster``
+     - A0
+     - Ninth pass routed (``top11``), passes 0 to 11
+     - detailed route, flow's extraction
+     - -8.4
+     - -0.02
+     - +2.0
+     - 0
+     - 0
+     - 86.1%
+     - ``cluster/route_top9.rst``
+   * - ``pf_cluster``
+     - A0
+     - Ninth pass (``top11``), threshold-voltage ECO, 171 swaps
+     - GDS, ``SIGNOFF FAIL`` with 23 checks passed (routing, lvs and drc on stale pending rows only)
+     - +0.7
+     - 0.0
+     - +3.7
+     - 0
+     - 0
+     - 
+     - ``cluster/route_top9.rst``
+   * - ``pf_cluster``
+     - B0
+     - Threshold-voltage ECO (``make cluster-b0-vt``) on the ninth pass (``top11``), 171 swaps
+     - GDS, ``SIGNOFF FAIL`` with 25 checks passed
+     - +0.7
+     - 0.0
+     - -1.3
+     - 0
+     - 0
+     -
+     - ``cluster/route_top9.rst``
 
-The top's B0 rows come from the eighth pass.
+The top's B0 rows come from the eighth and ninth passes.
 The own checks of the routed levels (scan shift, control outputs, flat timing, clock skew, cell targets and the B0 count) are recorded in ``checks.rst``, and the testbench runs in ``bench.rst``.
