@@ -8,7 +8,8 @@ What the ports do is specified in *Cluster interface*, and the way the block is 
 
 Revision A0 is built to GDS, and revision B0 is made on the same routed database, but neither is signed off (see Open items).
 The positions on this page come from the routed top of the eighth pass (flow variant ``top10``, ``6_final.odb`` after its threshold-voltage ECO), described in *Eighth pass of the top*.
-The A0 views are written from that database, and the eighth pass's sign-off (``signoff run signoff/pf_cluster.toml -D variant=top10``) ran on it.
+The ninth pass (``top11``, *Ninth pass of the top*) keeps that placement and clock tree and routes again from global routing, so the positions, pins and scan chains hold for it too, and the hand-off views of both revisions are written from the ninth pass.
+The port items and clock arrivals below are still the eighth pass's sign-off (``signoff run signoff/pf_cluster.toml -D variant=top10``).
 Each figure on this page names the run that produced it.
 
 Outline
@@ -332,7 +333,7 @@ Capture with ``test_mode`` high and ``scan_en`` low is not one of the signed-off
 Views
 -----
 
-A0 views are written from the routed databases, the engine's by ``make engine-views`` into ``build/engine/views`` and the top's by ``make cluster-views FLOW_VARIANT=NAME`` into ``build/cluster/views/NAME``, where ``NAME`` is the top's flow variant (``top10`` for ``make signoff``).
+A0 views are written from the routed databases, the engine's by ``make engine-views`` into ``build/engine/views`` and the top's by ``make cluster-views FLOW_VARIANT=NAME`` into ``build/cluster/views/NAME``, where ``NAME`` is the top's flow variant (``top11`` for ``make signoff``).
 B0 views are written by ``make engine-b0-views`` into ``build/engine_b0/views`` and ``make cluster-b0-views CLUSTER_B0_VARIANT=NAME`` into ``build/cluster_b0/views/NAME``, with the same files, B0's constraints (``pf_engine_b0_*.sdc``, ``pf_cluster_b0_*.sdc``) in place of A0's, and the top's Liberty read against the B0 engine.
 ``make signoff`` writes all four sets.
 For chip integration you need the top's set, and the engine's set only to rebuild or to time the cluster flat.
@@ -351,13 +352,13 @@ For chip integration you need the top's set, and the engine's set only to rebuil
      - the engine's B0 ECO on the routed engine
      - built, engine B0 signed off
    * - Top, A0
-     - the eighth pass after its threshold-voltage ECO (``make cluster-views FLOW_VARIANT=top10``, into ``build/cluster/views/top10``)
+     - the ninth pass after its threshold-voltage ECO (``make cluster-views FLOW_VARIANT=top11``, into ``build/cluster/views/top11``)
      - built, not signed off
    * - Top, B0
-     - the eighth pass's B0 by threshold-voltage swaps
-     - not built for ``top10``, not signed off
+     - the ninth pass's B0 by threshold-voltage swaps (``make cluster-b0-views CLUSTER_B0_VARIANT=top11``, into ``build/cluster_b0/views/top11``)
+     - built, not signed off
 
-The top's A0 database, netlist and SPEF in ``build/cluster/views/top10`` are the same files as the eighth pass's ``6_final`` results, and the database is the one on which its sign-off ran.
+The top's A0 database, netlist and SPEF in ``build/cluster/views/top11`` are the same files as the ninth pass's ``6_final`` results, and the database is the one on which its sign-off ran.
 The SPEF is the flow's own extraction.
 
 .. list-table::
@@ -409,6 +410,9 @@ Open items
 ----------
 
 Neither revision of the top is signed off.
+The ninth pass's A0 sign-off (``-D variant=top11``) ended ``SIGNOFF FAIL`` with 23 checks passed: its detailed route left no marker, and routing, lvs and the drc rules pass but for the M4.W.3 tool item below, so its remaining open items are 125 pins over 160 ps at SS (117 of them pass-through repeater inputs, worst 359.8 ps), 19 clock pins at up to 75.3 ps at TT (the collector's ``cand_data`` registers) and, in B0, 276 pins over 110 ps and a hold miss of 1.3 ps on one header scan input.
+Setup at SS is +0.7 ps and hold at FF +3.7 ps there (*Ninth pass of the top*).
+The table below is the eighth pass's.
 The eighth pass's A0 sign-off (``-D variant=top10``) ended ``SIGNOFF FAIL`` with 22 checks passed.
 Setup at SS (+9.9 ps), hold at FF (+1.5 ps), the port budgets, equivalence and the static drop pass there.
 B0 was made on the same routed database by threshold-voltage swaps alone (269 of 76,268 instances), which move no cell and no wire.
