@@ -256,6 +256,32 @@ Results on the eighth pass
 * The B0 count passes: 1,264 of 76,268 instances, 1.66% against 3% (358 nets over 110 ps and 906 buffers at 905 hold endpoints under 10 ps).
 * The nested black-box check passes: all 5,289 M4.W.3 markers lie within supply pins of the SRAMs inside the engines.
 
+Results on the ninth pass
+-------------------------
+
+``make checks-cluster CLUSTER_VARIANT=top11 CHECKS_THREADS=2`` (46.2 min, Icarus for the scan shift) ran on the ninth pass after its threshold-voltage ECO, with the flow's own extraction, in the clean clone at commits 4c62437 and 8f10888, which do not change the checks, on 2026-12-26; it stopped after the flat timing and skew checks failed, and ``make -k checks-cluster-targets checks-cluster-nested CLUSTER_VARIANT=top11 NESTED_VIOLATIONS=build/signoff/pf_cluster_top11/drc/violations.txt`` then ran the rest.
+``make -k checks-cluster-b0 CLUSTER_B0_VARIANT=top11 CHECKS_THREADS=2`` (44.1 min) ran the same checks on the top's B0 with the B0 engine in each instance.
+
+* The scan record traces all nine chains, and the scan shift passes (39,753 flops), in A0 and in B0.
+* Control outputs pass (5 outputs, 200 cycles), in A0 and in B0.
+* Flat timing fails in A0 by 4.1 ps of setup at SS on 2 endpoints, both from ``cand_ready`` to the enable of the collector's output clock gate (``u_collect/u_out_gate.u_cell``), the path that the global route stage's repair left 16.6 ps short of its 30 ps margin; sign-off, which times the engines from their Liberty views, reads +0.7 ps. In B0 it fails by 2.1 ps of setup on 1 endpoint and by 1.3 ps of hold on 3:
+
+  .. code-block:: text
+
+     A0      mode    corner                       setup                      hold
+             func    slow                 -4.1 (-5.9, 2)            20.5 (0.0, 0)
+             func    fast                156.7 (0.0, 0)              3.6 (0.0, 0)
+             shift   slow                707.0 (0.0, 0)             20.5 (0.0, 0)
+             shift   fast                833.5 (0.0, 0)              3.6 (0.0, 0)
+     B0      func    slow                 -2.1 (-2.1, 1)            15.6 (0.0, 0)
+             func    fast                157.1 (0.0, 0)             -1.3 (-2.6, 3)
+
+* Clock skew through the hierarchy fails: 104.1 ps at SS in A0 and 103.9 ps in B0, against 100 ps (99.7 ps in the eighth pass), from ``u_engine_6``'s SRAM clock to a register in ``u_engine_7``; 71.6 ps at FF. The engines' register means at SS lie between 431.0 and 490.4 ps against the top's 452.2 ps; the tree is the eighth pass's, and its nets were routed again in this pass.
+* Cell targets pass: hold buffers 5,067 cells, 369.4 um², 2.74% of the cell area; SLVT 3,593 of 79,489 cells, 4.52% in A0 and 3,760, 4.73% in B0.
+* The B0 count passes: 837 of 79,497 instances, 1.05% against 3% (295 nets over 110 ps and 542 buffers at 542 hold endpoints under 10 ps; 1.66% in the eighth pass).
+* The nested black-box check passes: all 5,122 M4.W.3 markers lie within supply pins of the SRAMs inside the engines.
+* The top's B0 change list passes: 171 of 79,497 instances, 0.22% against 3%.
+
 Failing runs
 ------------
 

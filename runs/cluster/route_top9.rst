@@ -129,6 +129,15 @@ Sign-off
    clocks: 19 of 12,973 clock pins over 60 ps at TT, worst u_collect/cand_data[20] 75.3 ps
    ir: 1.61% VDD at u_engine_0, 1.51% VSS at u_engine_7 (at most 1.7%)
 
+With those rows removed (commit 8f10888), ``signoff run signoff/pf_cluster.toml -D variant=top11 -j 10 --only routing,lvs,drc --out build/signoff/pf_cluster_top11_only`` (36 min) gave:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   OPEN  drc          3 of 4 items passed   (M4.W.3, the tool row, 5,122 markers)
+   SIGNOFF PARTIAL pf_cluster (not signed off): 2 passed; open: drc; not run: the other checks
+
 The clock-pin misses moved: the split of the collector's 109 um leaf cleared its 8 ``out_engine_q`` pins, but the copy of the buffer (``clkleaf_split_0``, x = 324.8 um) hangs on the gate's root net 47 um east of the root buffer (x = 277 um), and the ``cand_data`` leaf beside it (``clknet_2_1_0_u_collect/out_clk``, 19 registers at x = 223 um from a BUFx12 at x = 250.4 um) is now the slow one.
 A copy fed from a branch of its own near the far group, or the far registers placed with their gate, would avoid that.
 
@@ -177,4 +186,5 @@ What the next pass needs
 * Electrical: find why the global router sends 54 hops from their M6 rows into the halo strips beside the spine, and take M2 and M4 away there too (the strips lie outside both the engines' boxes and the spine's M6 region), or hold the hops' M6 rows for them.
 * Clocks: feed a split leaf's copy from a branch near the far group rather than from the gate's root net.
 * B0 hold: one scan input in the header unit needs a delay cell; the buffering B0 ECO would have to route it.
+* Own checks (``checks.rst``, section *Results on the ninth pass*): flat timing misses setup by 4.1 ps at SS on the path from ``cand_ready`` to the collector's output clock gate's enable, which the global route stage's repair left 16.6 ps short of its margin and the threshold-voltage ECO could not mend, and the clock skew through the hierarchy is 104.1 ps against 100 ps (99.7 ps on the same tree in the eighth pass).
 * The gain buffering ahead of the resize stage adds 24% of the west fence's cell area after global placement, and the header unit's bins reach 90% and more; an incremental global placement after it would spread them.
