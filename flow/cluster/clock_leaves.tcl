@@ -4,6 +4,9 @@
 # drove 11 registers over 109 um in the eighth pass, at 76.2 ps of pin slew). Such a leaf is cut at the widest gap
 # between its registers, and a copy of its buffer on the same input net drives the far group. The tree's dummy
 # loads (clkload*) stay with the first buffer.
+# The copy stands beside the first buffer, so that the input net keeps its length and the far group gets a wire of
+# its own. In the ninth pass the copy stood at the far group's middle: the gate's root net then ran 47 um further
+# east, and the next leaf on that net (the collector's cand_data registers) reached 75.3 ps of pin slew at TT.
 
 # Middle of a group of {x y iterm} points along one axis, in dbu
 proc clock_leaf_middle {group axis} {
@@ -84,7 +87,7 @@ proc split_clock_leaves {span_limit} {
     } else {
       set far $low
     }
-    # Copy the buffer onto the same input net, at the far group's middle
+    # Copy the buffer onto the same input net, beside the buffer (the legalizer gives it the nearest free site)
     set input_net ""
     foreach iterm [$buffer getITerms] {
       if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
@@ -106,8 +109,8 @@ proc split_clock_leaves {span_limit} {
       $iterm disconnect
       $iterm connect $leaf_net
     }
-    set mx [clock_leaf_middle $far 0]
-    set my [clock_leaf_middle $far 1]
+    set mx $bx
+    set my $by
     $copy setLocation $mx $my
     $copy setPlacementStatus PLACED
     puts [format "clock leaves: %s split (%d sinks over %.1f um); %s at (%.1f, %.1f) takes %d of them" \

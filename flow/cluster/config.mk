@@ -172,6 +172,9 @@ export PORT_REPEATER_CELL = BUFx4f_ASAP7_75t_R
 # Clock leaf nets whose registers spread wider than this (um) are split in two ahead of global routing
 # (clock_leaves.tcl); the eighth pass had one, of 109 um, and the next widest leaves spread 65 um at most
 export CLOCK_LEAF_SPAN = 80
+# Engines whose clock pins arrive more than this (ps, slow corner) ahead of the latest engine's get one more buffer
+# ahead of global routing (engine_trim.tcl); the ninth pass's pins spread over 46 ps at the clock tree stage
+export ENGINE_CLOCK_SPREAD = 30
 # Share of M6 that the global router leaves free in the spine for the supply stacks' pads (spine_tracks.tcl)
 export SPINE_M6_ADJUSTMENT = 0.25
 # Extra hold margin in ps on ps_in to the pass-through's first stage, repaired after global routing
@@ -183,9 +186,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_ste
 # 62.6 ps short once extracted after detailed routing, and were not repaired at all.
 export TNS_END_PERCENT = 100
 export GRT_SETUP_MARGIN ?= 30
-# The stage's slew repair aims at 110 ps (32% under 160 ps) and its hold repair at 15 ps of margin (grt_pre.tcl)
+# The stage's slew repair aims at 110 ps (32% under 160 ps) and its hold repair at 20 ps of margin (grt_pre.tcl).
+# The ninth pass repaired hold to 15 ps here and read +2.0 ps at the finish stage, +3.7 ps after the VT ECO, which
+# left revision B0 (5 ps more hold uncertainty) 1.3 ps short on one scan input.
 export GRT_SLEW_MARGIN ?= 32
-export GRT_HOLD_MARGIN ?= 15
+export GRT_HOLD_MARGIN ?= 20
 # Detailed routing stops on its own once clean. The pass cap is a guard against a run that does not converge: a
 # pass over the spine took 20 to 40 minutes on 12 threads while thousands of markers were left (sixth pass), and
 # make cluster-route fails if any marker remains. The seventh pass was still converging at its ninth pass (223,
@@ -218,6 +223,8 @@ export ECO_ROUTE_END_ITERATION = 2
 export ECO_SETUP_MARGIN ?= 5
 export ECO_HOLD_MARGIN ?= 2
 export ECO_VT_ROUNDS ?= 4
+# Clock gates whose enable misses setup take SLVT (A0 only; revision B0 keeps the clock network frozen)
+export ECO_CLOCK_GATES ?= 1
 
 # Finishing: the engine's layout goes into the merged GDS, with the empty SRAM cells that it holds
 export ADDITIONAL_GDS = $(wildcard $(ENGINE_VIEWS)/pf_engine.gds)

@@ -11,8 +11,15 @@
 # corner stays at least ECO_HOLD_MARGIN ps. Up to ECO_VT_ROUNDS rounds.
 # Hold (fast corner): the cells of each path under ECO_HOLD_MARGIN take RVT, then in a second round one flavour
 # slower than their own, and keep it only if the setup slack through them stays at least ECO_SETUP_MARGIN.
-# Sequential cells, clock gates and the clock tree keep their flavours. The database is written as the fill stage's,
-# so that the finish stage extracts, reports and merges it again.
+# Clock gates (ECO_CLOCK_GATES = 1, A0 only): a gate whose enable is under ECO_SETUP_MARGIN ps at the slow corner
+# takes its SLVT twin, whose setup time is about 20 ps shorter (ICGx1: 57 ps against 34 ps at the slow corner,
+# fastest slews), and keeps it only if the design's worst hold slack at the fast corner stays at least
+# ECO_HOLD_MARGIN ps or does not get worse. In the ninth pass the collector's output gate was 4.1 ps short at its
+# enable in the flat own check: cand_ready enters at the south edge's centre and reaches the gate 85 um east in the
+# spine, and the gate's clock pin comes 164 ps earlier than the registers' that the port's budget counts from.
+# Revision B0 keeps the clock network frozen, so its run leaves the gates as they are.
+# Other sequential cells and the clock tree keep their flavours. The database is written as the fill stage's, so
+# that the finish stage extracts, reports and merges it again.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -203,6 +210,48 @@ proc settle {batch kind margin} {
 }
 proc flavour_of {inst} {
   return [lindex [split [[$inst getMaster] getName] _] end]
+}
+
+# Clock gates whose enable misses the setup margin: to SLVT, kept if hold holds
+if {[info exists ::env(ECO_CLOCK_GATES)] && $::env(ECO_CLOCK_GATES)} {
+  set paths [find_timing_paths -path_delay max -corner $setup_corner -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $setup_margin -sort_by_slack]
+  set gates {}
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      set inst [sta_inst $cell]
+      if {[lsearch -exact $gates $inst] < 0} {
+        lappend gates $inst
+      }
+    }
+  }
+  set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set batch {}
+  foreach inst $gates {
+    set master [twin [[$inst getMaster] getName] SL]
+    if {$master ne ""} {
+      lappend batch [list $inst [[$inst getMaster] getName]]
+      swap $inst $master setup
+    }
+  }
+  retime
+  set hold_after [expr {[sta::worst_slack_cmd min] * 1e12}]
+  if {[llength $batch] && $hold_after < $hold_margin && $hold_after < $hold_before} {
+    foreach entry $batch {
+      lassign $entry inst before
+      replace_cell [dict get $::sta_of $inst] $before
+      set last [lindex [lsearch -all -exact -index 0 $changes [$inst getName]] end]
+      set changes [lreplace $changes $last $last]
+    }
+    retime
+    puts [format "eco-vt: %d clock gates to SLVT undone, worst hold %.1f ps against %.1f ps" [llength $batch] \
+      $hold_after $hold_before]
+  } else {
+    puts "eco-vt: [llength $batch] clock gates to SLVT ([join [lmap entry $batch {[lindex $entry 0] getName}] {, }])"
+  }
+  summary "after the clock gates"
 }
 
 # Setup and slew: cells to SLVT, each kept if its hold margin holds

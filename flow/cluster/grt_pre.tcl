@@ -36,6 +36,10 @@ puts "global route: [port_repeaters port_repeater] repeaters on output nets"
 # Split the clock leaves that run the length of the spine (clock_leaves.tcl)
 source $::env(CLUSTER_FLOW)/clock_leaves.tcl
 puts "global route: [split_clock_leaves $::env(CLOCK_LEAF_SPAN)] clock leaf nets split"
+
+# Bring the earliest engines' clock pins toward the latest (engine_trim.tcl)
+source $::env(CLUSTER_FLOW)/engine_trim.tcl
+puts "global route: [trim_engine_clocks $::env(ENGINE_CLOCK_SPREAD) [lindex $::env(CORNERS) 0]] engine clock pins trimmed"
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
