@@ -98,6 +98,13 @@ export PASSTHRU_STRAP_CLEARANCE = 0.2
 export PASSTHRU_SPINE_MARGIN = 12
 export PASSTHRU_OUTER_MARGIN = 3
 export PASSTHRU_SEGMENT = 100
+# Hop slots (passthru.tcl): the global router's routing cell height (um; 570 dbu in the ninth pass's grid, from the
+# die's origin), the bits a routing cell may take at most, the M6 track centres' clearance from a strap (um: half
+# a wire and the spacing, 0.048, rounded up to a pitch), and the free tracks of each cell left to other nets
+export PASSTHRU_GCELL = 0.57
+export PASSTHRU_GCELL_BITS = 2
+export PASSTHRU_TRACK_CLEARANCE = 0.064
+export PASSTHRU_GCELL_RESERVE = 3
 # The head fence holds the dispatcher's head_ok loop, which has many nets to the rest of the spine. At 0.45 (50 um)
 # in the fifth pass it took 3,743 repair buffers on top of its 1,248 um2 of logic, and global routing overflowed
 # at its east edge with the usual reserve for the detailed router, so it is sized at 0.33 (about 68 um).

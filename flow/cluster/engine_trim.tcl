@@ -8,14 +8,13 @@
 # 100 ps allowed.
 #
 # Each engine whose clock pin arrives more than the given spread (ps, slow corner, placement parasitics) ahead of
-# the latest engine's gets one more buffer of the tree's cell between its engine buffer and its pin, beside the
-# engine buffer. The later engines are left as they are, since a tap can only be made later here.
+# the latest engine's gets one more buffer, a twin of its engine buffer, between that buffer and its pin, beside it.
+# The later engines are left as they are, since a tap can only be made later here.
 
 source $::env(CLUSTER_FLOW)/tree_nets.tcl
 
 proc trim_engine_clocks {spread corner} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
   estimate_parasitics -placement
   # The engines' clock pins, each with its engine buffer and arrival
   set engines {}
@@ -46,7 +45,7 @@ proc trim_engine_clocks {spread corner} {
       continue
     }
     set name "[$buffer getName]_trim"
-    set trim [odb::dbInst_create $block $master $name]
+    set trim [odb::dbInst_create $block [$buffer getMaster] $name]
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     set engine_net [[$buffer findITerm Y] getNet]

@@ -164,6 +164,60 @@ proc end_heights {x y channel_x height side} {
   return $result
 }
 
+# Hop slots: the global router's routing cells (PASSTHRU_GCELL um tall, counted from the die's origin) over the
+# engines carry M6 only, and it counts a strap's blocked tracks as used. In the ninth pass up to five bits shared
+# one routing cell whose free tracks were fewer: its first global route overflowed in 870 routing cells over the
+# engines, all of them hops, and the router's extra rounds moved hops off their rows, down their channels on M3 and
+# across on M2 in the halo strips beside the spine (54 hops, up to 360 ps of slew at the next repeater). So each
+# routing cell takes at most PASSTHRU_GCELL_BITS bits, and no more than its M6 tracks clear of every strap by
+# PASSTHRU_TRACK_CLEARANCE um, less PASSTHRU_GCELL_RESERVE for other nets, and a bit's row must lie inside one
+# routing cell. The bits of each side are spread evenly over these slots.
+set gcell [ord::microns_to_dbu $::env(PASSTHRU_GCELL)]
+set track_clearance [ord::microns_to_dbu $::env(PASSTHRU_TRACK_CLEARANCE)]
+set m6_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridY]
+proc free_tracks {index} {
+  upvar gcell gcell m6_tracks m6_tracks straps straps track_clearance track_clearance
+  set low [expr {$index * $gcell}]
+  set high [expr {$low + $gcell}]
+  set free 0
+  foreach track $m6_tracks {
+    if {$track < $low || $track >= $high} {
+      continue
+    }
+    set clear 1
+    foreach strap $straps {
+      lassign $strap strap_low strap_high
+      if {$track > $strap_low - $track_clearance && $track < $strap_high + $track_clearance} {
+        set clear 0
+        break
+      }
+    }
+    incr free $clear
+  }
+  return $free
+}
+set slots {}
+foreach side {0 1} {
+  set side_slots {}
+  set cells [dict create]
+  set row_height [[lindex [lindex [lindex $channel_rows 0] $side] 0 1] getBBox]
+  set row_height [$row_height dy]
+  foreach y [lindex $heights $side] {
+    set index [expr {$y / $gcell}]
+    if {$y + $row_height > ($index + 1) * $gcell} {
+      continue
+    }
+    dict lappend cells $index $y
+  }
+  dict for {index rows} $cells {
+    set limit [expr {min($::env(PASSTHRU_GCELL_BITS), [free_tracks $index] - $::env(PASSTHRU_GCELL_RESERVE))}]
+    for {set slot 0} {$slot < $limit} {incr slot} {
+      lappend side_slots [lindex $rows [expr {$slot % [llength $rows]}]]
+    }
+  }
+  lappend slots $side_slots
+}
+
 # Bits by half: the first stage's column fills the spine's rows from the south, so the lower half goes south
 set half [expr {$bits / 2}]
 set held {}
@@ -171,8 +225,8 @@ set placed 0
 set extras 0
 set longest 0
 foreach side {0 1} {
-  if {[llength [lindex $heights $side]] < $half / 2} {
-    utl::error FLW 122 "pass-through: [llength [lindex $heights $side]] hop rows on side $side for $half bits"
+  if {[llength [lindex $slots $side]] < $half} {
+    utl::error FLW 122 "pass-through: [llength [lindex $slots $side]] hop slots on side $side for $half bits"
   }
 }
 set channel_x {}
@@ -191,7 +245,7 @@ for {set bit 0} {$bit < $bits} {incr bit} {
     set side 0
     set rank [expr {$bit - $half}]
   }
-  set allowed [lindex $heights $side]
+  set allowed [lindex $slots $side]
   set height [lindex $allowed [expr {int(($rank + 0.5) * [llength $allowed] / $half)}]]
   lassign [[lindex $stage_one $bit] getLocation] first_x first_y
   lassign [[lindex $stage_two $bit] getLocation] second_x second_y
@@ -277,5 +331,5 @@ puts [format "pass-through: %d channel repeaters and %d end repeaters (%s), %d n
   $placed $extras $repeater_cell [llength $held] $longest]
 puts "pass-through: $off_height channel repeaters off their bit's height (rows full)"
 foreach side {0 1} name {north south} {
-  puts "pass-through: [llength [lindex $heights $side]] hop rows on the $name side"
+  puts "pass-through: [llength [lindex $heights $side]] hop rows and [llength [lindex $slots $side]] hop slots on the $name side"
 }
