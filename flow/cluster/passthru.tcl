@@ -170,8 +170,8 @@ proc end_heights {x y channel_x height side} {
 # engines, all of them hops, and the router's extra rounds moved hops off their rows, down their channels on M3 and
 # across on M2 in the halo strips beside the spine (54 hops, up to 360 ps of slew at the next repeater). So each
 # routing cell takes at most PASSTHRU_GCELL_BITS bits, and no more than its M6 tracks clear of every strap by
-# PASSTHRU_TRACK_CLEARANCE um, less PASSTHRU_GCELL_RESERVE for other nets, and a bit's row must lie inside one
-# routing cell. The bits of each side are spread evenly over these slots.
+# PASSTHRU_TRACK_CLEARANCE um, less PASSTHRU_GCELL_RESERVE for other nets; a bit's row counts in the routing cell
+# that holds its middle. The bits of each side are spread evenly over these slots.
 set gcell [ord::microns_to_dbu $::env(PASSTHRU_GCELL)]
 set track_clearance [ord::microns_to_dbu $::env(PASSTHRU_TRACK_CLEARANCE)]
 set m6_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridY]
@@ -203,11 +203,7 @@ foreach side {0 1} {
   set row_height [[lindex [lindex [lindex $channel_rows 0] $side] 0 1] getBBox]
   set row_height [$row_height dy]
   foreach y [lindex $heights $side] {
-    set index [expr {$y / $gcell}]
-    if {$y + $row_height > ($index + 1) * $gcell} {
-      continue
-    }
-    dict lappend cells $index $y
+    dict lappend cells [expr {($y + $row_height / 2) / $gcell}] $y
   }
   dict for {index rows} $cells {
     set limit [expr {min($::env(PASSTHRU_GCELL_BITS), [free_tracks $index] - $::env(PASSTHRU_GCELL_RESERVE))}]
