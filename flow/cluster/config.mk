@@ -99,13 +99,14 @@ export PASSTHRU_SPINE_MARGIN = 12
 export PASSTHRU_OUTER_MARGIN = 3
 export PASSTHRU_SEGMENT = 100
 # Hop slots (passthru.tcl): the global router's routing cell height (um; 570 dbu in the ninth pass's grid, from the
-# die's origin), the bits a routing cell may take at most, the M6 track centres' clearance from a strap (um: half
-# a wire and the spacing, 0.048, rounded up to a pitch), and the free tracks of each cell left to other nets.
-# With two bits a cell the north side had 195 slots for its 264 bits (223 with the strap clearance at 0.1 um); with
-# three it has 280 and the south 300.
+# die's origin), the bits a routing cell may take at most, the M6 track centres' clearance from a strap (um), and
+# the free tracks of each cell left to other nets. Read from a global route of the ninth pass's placement with the
+# hops left out, the router saw at most 4 free M6 tracks in any routing cell over the engines (of 9), and its free
+# tracks came within one of the tracks counted here at a clearance of 0.3 um less three. With these values the
+# sides get 316 and 318 slots for their 264 bits each; at two bits a cell, 222.
 export PASSTHRU_GCELL = 0.57
 export PASSTHRU_GCELL_BITS = 3
-export PASSTHRU_TRACK_CLEARANCE = 0.064
+export PASSTHRU_TRACK_CLEARANCE = 0.3
 export PASSTHRU_GCELL_RESERVE = 3
 # The head fence holds the dispatcher's head_ok loop, which has many nets to the rest of the spine. At 0.45 (50 um)
 # in the fifth pass it took 3,743 repair buffers on top of its 1,248 um2 of logic, and global routing overflowed

@@ -57,14 +57,18 @@ for {set channel 0} {$channel < $outline::columns - 1} {incr channel} {
   lappend channel_rows [list [lsort -integer -index 0 $north] [lsort -integer -decreasing -index 0 $south]]
 }
 
-# The M6 straps of the mesh over the engines between the channels, as {yMin yMax} in dbu
+# The M6 straps of the mesh over the engines between the channels, as {yMin yMax} in dbu. Only shapes at least half
+# an engine wide count: the supply stacks' M6 pads in the channels (54 nm wide, 0.52 um tall, every 2.5 um) lie
+# where a hop runs on M4 to the engine's edge, and counted as straps they left 164 of the 600 rows of a side.
 set hop_low [ord::microns_to_dbu [expr {[outline::column_x 1]}]]
 set hop_high [ord::microns_to_dbu [expr {[outline::column_x 2] + $outline::engine_width}]]
+set strap_length [ord::microns_to_dbu [expr {$outline::engine_width / 2.0}]]
 set straps {}
 foreach supply {VDD VSS} {
   foreach swire [[$block findNet $supply] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box xMax] <= $hop_low || [$box xMin] >= $hop_high} {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box xMax] <= $hop_low || [$box xMin] >= $hop_high
+          || [$box getDX] < $strap_length} {
         continue
       }
       lappend straps [list [$box yMin] [$box yMax]]
