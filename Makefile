@@ -214,22 +214,26 @@ SIGNOFF_TIMES = $(SIGNOFF_OUT)/times.log
 SIGNOFF_STAGES = $(SIGNOFF_OUT)/stages
 
 # Threads of each stage. Stages that run side by side must fit 15 cores and 48 GB together. The engine's flow runs
-# alone. The top's flow (its detailed route peaks at 23 GB) then runs beside the engine's lane, and the top's sign-off
-# beside the top's own checks and its reports on one thread.
+# alone. The top's flow (its detailed route peaked at 29.3 GB in the ninth pass) then runs beside the engine's lane.
+# Once the top is routed, its A0 sign-off (12.7 GB in the ninth pass) runs beside its B0 lane (the VT ECO, then the
+# B0 sign-off, 15.7 GB), the top's own checks and its reports on one thread.
 SIGNOFF_ENGINE_THREADS ?= 15
 SIGNOFF_CLUSTER_THREADS ?= 12
+SIGNOFF_JUDGE_THREADS ?= 6
 SIGNOFF_SIDE_THREADS ?= 3
 SIGNOFF_CHECK_THREADS ?= 2
 
 # Later stages, such as revision B0: make targets run in the order given, with NUM_CORES, ECO_THREADS and
 # CHECKS_THREADS set to the stage's threads. Engine stages run on the side threads once the engine's own checks are
-# done, beside the top's flow. Top stages run on the top's threads once its sign-off, checks and reports are done.
+# done, beside the top's flow. The top's B0 lane runs on the judge's threads beside the A0 sign-off, and the top's
+# last stages on the top's threads once both sign-offs, the checks and the reports are done.
 # signoff-config-NAME judges signoff/NAME.toml. The lists are read in recipes only, so a makefile included further
 # down can set them.
 # Revision B0 is made on each level's routed A0 database, judged and checked; the top's B0 reads the B0 engine's views
 # and is made by threshold-voltage swaps alone (cluster-b0-vt), since the buffering ECO could not route the top's changes.
 SIGNOFF_ENGINE_EXTRA ?= engine-b0 signoff-config-pf_engine_b0 checks-engine-b0
-SIGNOFF_CLUSTER_EXTRA ?= cluster-b0-vt signoff-cluster-b0-config checks-cluster-b0 cluster-b0-views
+SIGNOFF_CLUSTER_B0 ?= cluster-b0-vt signoff-cluster-b0-config
+SIGNOFF_CLUSTER_EXTRA ?= checks-cluster-b0 cluster-b0-views
 
 # Stage stamps in the times log. A failed stage is logged and marked, and the stages after it in its lane still run;
 # signoff-build and signoff-run fail at the end on any mark. A failed flow stops every stage that needs its database.
@@ -245,21 +249,21 @@ stages_passed = cd $(SIGNOFF_STAGES) && failed=$$(ls $(addsuffix .failed,$(1)) 2
 
 .PHONY: signoff signoff-build signoff-run signoff-engine-flow signoff-engine-gds signoff-engine-reports \
   signoff-engine-judge signoff-engine-checks signoff-engine-extra signoff-cluster-flow signoff-cluster-gds \
-  signoff-cluster-judge signoff-cluster-checks signoff-cluster-reports signoff-cluster-nested signoff-cluster-extra \
-  signoff-cluster-b0-config
+  signoff-cluster-judge signoff-cluster-b0 signoff-cluster-checks signoff-cluster-reports signoff-cluster-nested \
+  signoff-cluster-extra signoff-cluster-b0-config
 
 # Every stage as soon as its inputs exist. Each stage pins its own threads, so make's job count only bounds how many
 # stages run at once.
 signoff:
 	@$(call stage_start,for variant $(SIGNOFF_VARIANT))
-	$(MAKE) --no-print-directory -j 4 --keep-going signoff-build signoff-run || $(stage_stop)
+	$(MAKE) --no-print-directory -j 5 --keep-going signoff-build signoff-run || $(stage_stop)
 	@$(stage_end)
 
 signoff-build: signoff-engine-flow signoff-engine-reports signoff-cluster-flow signoff-cluster-reports
 	@$(call stages_passed,$^)
 
 signoff-run: signoff-engine-judge signoff-engine-checks signoff-engine-extra signoff-cluster-judge \
-  signoff-cluster-checks signoff-cluster-nested signoff-cluster-extra
+  signoff-cluster-b0 signoff-cluster-checks signoff-cluster-nested signoff-cluster-extra
 	@$(call stages_passed,$^)
 
 # Flows to GDS without the placed and final reports, which run later on the side threads
@@ -318,9 +322,18 @@ signoff-cluster-flow: signoff-engine-flow
 
 # The top's sign-off, whose levels check reads the engine's run
 signoff-cluster-judge: signoff-cluster-flow signoff-engine-judge
-	@$(call stage_start,on $(SIGNOFF_CLUSTER_THREADS) threads)
-	signoff run signoff/pf_cluster.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_CLUSTER_THREADS) \
+	@$(call stage_start,on $(SIGNOFF_JUDGE_THREADS) threads)
+	signoff run signoff/pf_cluster.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JUDGE_THREADS) \
 	  --out $(SIGNOFF_OUT)/pf_cluster || $(stage_failed)
+	@$(stage_end)
+
+# Beside it, the top's B0 lane, once the engine's B0 views exist
+signoff-cluster-b0: signoff-cluster-flow signoff-engine-extra
+	@$(call stage_start,on $(SIGNOFF_JUDGE_THREADS) threads)
+	for target in $(SIGNOFF_CLUSTER_B0); do \
+	  $(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_JUDGE_THREADS) ECO_THREADS=$(SIGNOFF_JUDGE_THREADS) \
+	    CHECKS_THREADS=$(SIGNOFF_JUDGE_THREADS) CLUSTER_B0_VARIANT=$(SIGNOFF_VARIANT) $$target || $(stage_failed); \
+	done
 	@$(stage_end)
 
 # Beside it, once the engine lane is done, the top's own checks and its reports and views. The nested black-box
@@ -343,7 +356,7 @@ signoff-cluster-nested: signoff-cluster-judge signoff-cluster-checks
 	  NESTED_VIOLATIONS=$(SIGNOFF_OUT)/pf_cluster/drc/violations.txt checks-cluster-nested || $(stage_failed)
 	@$(stage_end)
 
-signoff-cluster-extra: signoff-cluster-nested signoff-cluster-reports
+signoff-cluster-extra: signoff-cluster-nested signoff-cluster-reports signoff-cluster-b0
 	@$(call stage_start,on $(SIGNOFF_CLUSTER_THREADS) threads)
 	for target in $(SIGNOFF_CLUSTER_EXTRA); do \
 	  $(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_CLUSTER_THREADS) ECO_THREADS=$(SIGNOFF_CLUSTER_THREADS) \
