@@ -185,6 +185,9 @@ export CLOCK_LEAF_SPAN = 80
 # Engines whose clock pins arrive more than this (ps, slow corner) ahead of the latest engine's get one more buffer
 # ahead of global routing (engine_trim.tcl); the ninth pass's pins spread over 46 ps at the clock tree stage
 export ENGINE_CLOCK_SPREAD = 30
+# M2 and M4 are blocked along the engines' outer edges from this far (um) inside the engine's box out to the die's
+# edge, which covers the 1.06 um strip that the engine's obstruction leaves free there (engine_lanes.tcl)
+export ENGINE_EDGE_DEPTH = 1.5
 # Share of M6 that the global router leaves free in the spine for the supply stacks' pads (spine_tracks.tcl)
 export SPINE_M6_ADJUSTMENT = 0.25
 # Extra hold margin in ps on ps_in to the pass-through's first stage, repaired after global routing

@@ -29,3 +29,37 @@ proc block_engine_lanes {layers} {
   }
   return $engines
 }
+
+# Block given layers outright along each engine's outer edge, from the free strip inside the engine's obstruction
+# out to the die's edge
+#
+# The region adjustment above does not reach the last routing cell row at the die's north edge (the row of 1.0 um
+# that the grid ends on): in the ninth pass four nets from north header ports (hdr_dport[12] and others) ran 88 um
+# of M2 each at y = 419.7 to 419.9 um along the north engines' edge, between wire buffers in two channels, with up
+# to 194 ps of slew at the next buffer. An obstruction binds the global and the detailed router alike. The top's
+# pins on the north and south edges lie on M5 and M7 in the channels, clear of these boxes.
+proc block_engine_edges {layers depth} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set inside [ord::microns_to_dbu $depth]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] - [$core yMin] < [$core yMax] - [$box yMax]} {
+      set low [$die yMin]
+      set high [expr {[$box yMin] + $inside}]
+    } else {
+      set low [expr {[$box yMax] - $inside}]
+      set high [$die yMax]
+    }
+    foreach layer $layers {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$box xMin] $low [$box xMax] $high
+      incr count
+    }
+  }
+  return $count
+}

@@ -76,3 +76,4 @@ puts "global route: M6 reduced by $::env(SPINE_M6_ADJUSTMENT) over the spine [ad
 # that straddle the core's edge; the reroute stage (reroute.tcl) then moved the hops that had taken it.
 source $::env(CLUSTER_FLOW)/engine_lanes.tcl
 puts "global route: M2 and M4 taken away over [block_engine_lanes {M2 M4}] engines, out to the die's edge"
+puts "global route: [block_engine_edges {M2 M4} $::env(ENGINE_EDGE_DEPTH)] obstructions along the engines' outer edges"
