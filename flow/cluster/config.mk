@@ -183,8 +183,10 @@ export PORT_REPEATER_CELL = BUFx4f_ASAP7_75t_R
 # (clock_leaves.tcl); the eighth pass had one, of 109 um, and the next widest leaves spread 65 um at most
 export CLOCK_LEAF_SPAN = 80
 # Engines whose clock pins arrive more than this (ps, slow corner) ahead of the latest engine's get one more buffer
-# ahead of global routing (engine_trim.tcl); the ninth pass's pins spread over 46 ps at the clock tree stage
-export ENGINE_CLOCK_SPREAD = 30
+# ahead of global routing (engine_trim.tcl); the ninth pass's pins spread over 46 ps at the clock tree stage and its
+# engines' registers over 59 ps once routed, and the tenth pass's pins over 26.5 ps at the clock tree stage, where
+# a buffer adds about 22 ps
+export ENGINE_CLOCK_SPREAD = 20
 # M2 and M4 are blocked along the engines' outer edges from this far (um) inside the engine's box out to the die's
 # edge, which covers the 1.06 um strip that the engine's obstruction leaves free there (engine_lanes.tcl)
 export ENGINE_EDGE_DEPTH = 1.5
