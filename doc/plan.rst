@@ -523,21 +523,23 @@ Two stages give the latency of two cycles that *Cluster interface* states, and k
 
 Routed in the spine, though, the middle segment crossed every cut of it: in the sixth pass of the top its 528 bits (each a chain of repair buffers) were 528 of the 2,933 nets that the global route carried across the head fence's east edge, where the detailed router left its markers.
 The engines' abstracts block M1 to M5 only, so from the seventh pass on the middle segment runs over the engines on M6: each bit has a repeater (BUFx12f) in each of the three channels between the engine columns, at one height, the spine's south half over the south engines and its north half over the north engines, spread over the engine rows' whole height (``flow/cluster/passthru.tcl``).
-The global router gives M6 over the engines about one track per routing cell, the power mesh's straps taking the rest, which is why the bits are spread: packed one row a bit next to the spine, a route of the bus alone on the placed top sent two thirds of the channel-to-channel hops back through the spine, and spread a quarter.
+The global router's routing cells over the engines (570 nm) hold 9 M6 tracks, but it counts the power mesh's straps as usage, and read from its own grid no cell there has more than 4 free, which is why the bits are spread: packed one row a bit next to the spine, a route of the bus alone on the placed top sent two thirds of the channel-to-channel hops back through the spine, and spread a quarter.
 Each channel-to-channel hop is 95 um of M6; in the seventh pass the segments from the first stage up to the first channel and from the last channel down to the second stage were buffered by repair like any other net.
 
 The seventh pass's routed database showed where that fell short (``top9``, read hop by hop): a quarter of the hops were not straight M6.
 The 19 bits nearest each die edge ran on M2 and M4 along the 1.06 um strip that the engine's obstruction leaves free at its outer edge (94 um of M2 each, up to 209 ps of slew at the next repeater), the bits within about 10 um of the spine ran along the halo strip beside it, and others jogged up to 36 um along a channel to find a track; the end segments, up to 250 um long, took up to seven repair buffers each in the spine and at the channels' mouths, and the first stage's inverter stood up to 60 um from its flop.
 From the eighth pass (``top10``):
 
-* the hops start on channel rows whose middle lies at least 0.2 um from the M6 straps over the engines, 12 um or more from the spine's rows and 3 um or more from the core's edge (164 such rows on each side for 264 bits);
-* the global route stage takes M2 and M4 away over the engines; over the engines' boxes alone (eighth pass) this left the edge strip open, since it lies in the routing cells that straddle the core's edge, and 71 hops still took it, so from the ninth pass the adjustment runs out to the die's edge (``flow/cluster/engine_lanes.tcl``);
+* the hops start on channel rows whose middle lies at least 0.2 um from the M6 straps over the engines, 12 um or more from the spine's rows and 3 um or more from the core's edge (164 such rows on each side for 264 bits up to the ninth pass; from the tenth, 261 and 259, since the supply stacks' short M6 pads in the channels no longer count as straps), and from the tenth pass each routing cell takes at most three bits and no more than its M6 tracks 0.3 um clear of a strap less three, so that no cell has more hops than the global router has free tracks (316 and 318 such slots);
+* the global route stage takes M2 and M4 away over the engines; over the engines' boxes alone (eighth pass) this left the edge strip open, since it lies in the routing cells that straddle the core's edge, and 71 hops still took it, so from the ninth pass the adjustment runs out to the die's edge (``flow/cluster/engine_lanes.tcl``), and from the tenth obstructions also close M2 and M4 along the engines' outer edges, where the grid's last row at the north edge kept them;
 * each end segment gets repeaters in its channel so that no piece is longer than 100 um (1,448 repeaters in all), and every net between two repeaters is held;
 * the first stage's inverter stands FIRM beside its flop, as an INVx6.
 
 The bus then has no net that repair may buffer but the inverter's and the last one into the second stage.
 On the eighth pass the bus's setup passed and its end segments took no repair buffers; its electrical misses (50 repeater inputs over 160 ps) all come from the hops on the edge strip (``runs/cluster/route_top8.rst``).
 On the ninth pass no hop took the edge strip, but 54 hops (15 in the eighth pass) ran down their channel on M3 and crossed on M2 in the 2 um halo strips between the engines and the spine's rows, and 129 repeater inputs were over 160 ps (``runs/cluster/route_top9.rst``).
+The cause was the hops' own overflow: up to five bits shared a routing cell with four free tracks, and the global router's extra rounds moved hops off their rows.
+On the tenth pass, with the slots, the hops' first global route has no overflow, and 23 hops still reach the halo strips, moved there by the extra rounds against the spine's overflow over the two middle engine columns (``runs/cluster/route_top10.rst``).
 
 Timing budgets
 --------------
@@ -599,6 +601,7 @@ Branches of 97 um east and west of the centre, each splitting into two of 48.5 u
 
 The top's tree is built after the engine is routed, and is balanced against the engine's insertion delay as its timing view gives it, one corner at a time.
 The skew between any two flops of the cluster, engines included, must stay within 100 ps.
+Each engine's clock pin hangs on the tree net whose arrival is nearest the goal within reach (``flow/cluster/engine_taps.tcl``); from the tenth pass the global route stage adds one buffer ahead of each engine pin that arrives more than 20 ps before the latest engine's (``flow/cluster/engine_trim.tcl``), since in the ninth pass the engines' registers started 59 ps apart once routed and the skew through the hierarchy was 104.1 ps.
 ``pclk`` serves only the APB side at the spine's west end and has a small tree of its own.
 
 Power
@@ -661,6 +664,6 @@ One engine change serves all eight placements.
 
 The instance limit binds first, so A0 is built for B0 from the start.
 A0 repairs data nets to 110 ps and hold to a 10 ps margin at the fast corner, while its own limits stay at 160 ps and 5 ps.
-At the top this is done in the global route stage from the ninth pass on, with 15 ps of hold margin on that stage's parasitics; up to the eighth pass the stage repaired to 144 ps and 10 ps, and B0 was left with 279 pins over 110 ps and hold 3.5 ps short.
+At the top this is done in the global route stage from the ninth pass on, with 15 ps of hold margin on that stage's parasitics (20 ps from the tenth, since the ninth pass's B0 was 1.3 ps short); up to the eighth pass the stage repaired to 144 ps and 10 ps, and B0 was left with 279 pins over 110 ps and hold 3.5 ps short.
 Before A0 is signed off, a script counts at each level the instances that B0 would still touch (nets over 110 ps and hold endpoints short of the 10 ps margin), and fails above 3%.
 A0 also keeps placement room beside the spine's short flop-to-flop paths for the hold buffers that remain.

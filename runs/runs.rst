@@ -708,6 +708,39 @@ Record paths are relative to this folder.
      - 0
      -
      - ``cluster/route_top9.rst``
+   * - ``pf_cluster``
+     - A0
+     - Tenth pass (``top13``), hop slots by routing cell, engine clock trim, obstructions along the engines' outer edges, hold with 20 ps
+     - global route and its repair, flow's constraints
+     - +28.7
+     - 0.0
+     - +19.7
+     - 0
+     - 
+     - 
+     - ``cluster/route_top10.rst``
+   * - ``pf_cluster``
+     - A0
+     - Tenth pass routed (``top13``), passes 0 to 11
+     - detailed route, flow's extraction
+     - -15.6
+     - -0.04
+     - +7.1
+     - 0
+     - 0
+     - 86.1%
+     - ``cluster/route_top10.rst``
+   * - ``pf_cluster``
+     - A0
+     - Tenth pass (``top13``), threshold-voltage ECO, 85 swaps
+     - GDS, flow's extraction
+     - +6.3
+     - 0.0
+     - +7.1
+     - 0
+     - 0
+     - 
+     - ``cluster/route_top10.rst``
 
 The top's B0 rows come from the eighth and ninth passes.
 The own checks of the routed levels (scan shift, control outputs, flat timing, clock skew, cell targets and the B0 count) are recorded in ``checks.rst``, and the testbench runs in ``bench.rst``.
