@@ -208,7 +208,7 @@ cluster-clean:
 # Sign-off from a clean checkout
 
 # The variant that signoff/pf_cluster.toml judges
-SIGNOFF_VARIANT ?= top11
+SIGNOFF_VARIANT ?= top13
 SIGNOFF_OUT = build/signoff
 SIGNOFF_TIMES = $(SIGNOFF_OUT)/times.log
 SIGNOFF_STAGES = $(SIGNOFF_OUT)/stages
@@ -232,8 +232,10 @@ SIGNOFF_CHECK_THREADS ?= 2
 # Revision B0 is made on each level's routed A0 database, judged and checked; the top's B0 reads the B0 engine's views
 # and is made by threshold-voltage swaps alone (cluster-b0-vt), since the buffering ECO could not route the top's changes.
 SIGNOFF_ENGINE_EXTRA ?= engine-b0 signoff-config-pf_engine_b0 checks-engine-b0
-SIGNOFF_CLUSTER_B0 ?= cluster-b0-vt signoff-cluster-b0-config
-SIGNOFF_CLUSTER_EXTRA ?= checks-cluster-b0 cluster-b0-views
+SIGNOFF_CLUSTER_B0_ECO ?= cluster-b0-vt
+SIGNOFF_CLUSTER_B0 ?= signoff-cluster-b0-config
+SIGNOFF_CLUSTER_B0_CHECKS ?= checks-cluster-b0
+SIGNOFF_CLUSTER_EXTRA ?= cluster-b0-views
 
 # Stage stamps in the times log. A failed stage is logged and marked, and the stages after it in its lane still run;
 # signoff-build and signoff-run fail at the end on any mark. A failed flow stops every stage that needs its database.
@@ -249,21 +251,22 @@ stages_passed = cd $(SIGNOFF_STAGES) && failed=$$(ls $(addsuffix .failed,$(1)) 2
 
 .PHONY: signoff signoff-build signoff-run signoff-engine-flow signoff-engine-gds signoff-engine-reports \
   signoff-engine-judge signoff-engine-checks signoff-engine-extra signoff-cluster-flow signoff-cluster-gds \
-  signoff-cluster-judge signoff-cluster-b0 signoff-cluster-checks signoff-cluster-reports signoff-cluster-nested \
-  signoff-cluster-extra signoff-cluster-b0-config
+  signoff-cluster-judge signoff-cluster-b0-eco signoff-cluster-b0 signoff-cluster-b0-checks signoff-cluster-checks \
+  signoff-cluster-reports signoff-cluster-nested signoff-cluster-extra signoff-cluster-b0-config
 
 # Every stage as soon as its inputs exist. Each stage pins its own threads, so make's job count only bounds how many
 # stages run at once.
 signoff:
 	@$(call stage_start,for variant $(SIGNOFF_VARIANT))
-	$(MAKE) --no-print-directory -j 5 --keep-going signoff-build signoff-run || $(stage_stop)
+	$(MAKE) --no-print-directory -j 6 --keep-going signoff-build signoff-run || $(stage_stop)
 	@$(stage_end)
 
 signoff-build: signoff-engine-flow signoff-engine-reports signoff-cluster-flow signoff-cluster-reports
 	@$(call stages_passed,$^)
 
 signoff-run: signoff-engine-judge signoff-engine-checks signoff-engine-extra signoff-cluster-judge \
-  signoff-cluster-b0 signoff-cluster-checks signoff-cluster-nested signoff-cluster-extra
+  signoff-cluster-b0-eco signoff-cluster-b0 signoff-cluster-b0-checks signoff-cluster-checks signoff-cluster-nested \
+  signoff-cluster-extra
 	@$(call stages_passed,$^)
 
 # Flows to GDS without the placed and final reports, which run later on the side threads
@@ -327,12 +330,29 @@ signoff-cluster-judge: signoff-cluster-flow signoff-engine-judge
 	  --out $(SIGNOFF_OUT)/pf_cluster || $(stage_failed)
 	@$(stage_end)
 
-# Beside it, the top's B0 lane, once the engine's B0 views exist
-signoff-cluster-b0: signoff-cluster-flow signoff-engine-extra
+# Beside it, the top's B0 lane, once the engine's B0 views exist: the B0 ECO, then the B0 sign-off beside the B0
+# own checks
+signoff-cluster-b0-eco: signoff-cluster-flow signoff-engine-extra
+	@$(call stage_start,on $(SIGNOFF_JUDGE_THREADS) threads)
+	for target in $(SIGNOFF_CLUSTER_B0_ECO); do \
+	  $(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_JUDGE_THREADS) ECO_THREADS=$(SIGNOFF_JUDGE_THREADS) \
+	    CLUSTER_B0_VARIANT=$(SIGNOFF_VARIANT) $$target || $(stage_stop); \
+	done
+	@$(stage_end)
+
+signoff-cluster-b0: signoff-cluster-b0-eco
 	@$(call stage_start,on $(SIGNOFF_JUDGE_THREADS) threads)
 	for target in $(SIGNOFF_CLUSTER_B0); do \
-	  $(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_JUDGE_THREADS) ECO_THREADS=$(SIGNOFF_JUDGE_THREADS) \
-	    CHECKS_THREADS=$(SIGNOFF_JUDGE_THREADS) CLUSTER_B0_VARIANT=$(SIGNOFF_VARIANT) $$target || $(stage_failed); \
+	  $(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_JUDGE_THREADS) CLUSTER_B0_VARIANT=$(SIGNOFF_VARIANT) \
+	    $$target || $(stage_failed); \
+	done
+	@$(stage_end)
+
+signoff-cluster-b0-checks: signoff-cluster-b0-eco
+	@$(call stage_start,on $(SIGNOFF_CHECK_THREADS) threads)
+	for target in $(SIGNOFF_CLUSTER_B0_CHECKS); do \
+	  $(MAKE) --no-print-directory -j1 -k CHECKS_THREADS=$(SIGNOFF_CHECK_THREADS) \
+	    CLUSTER_B0_VARIANT=$(SIGNOFF_VARIANT) $$target || $(stage_failed); \
 	done
 	@$(stage_end)
 
@@ -356,7 +376,7 @@ signoff-cluster-nested: signoff-cluster-judge signoff-cluster-checks
 	  NESTED_VIOLATIONS=$(SIGNOFF_OUT)/pf_cluster/drc/violations.txt checks-cluster-nested || $(stage_failed)
 	@$(stage_end)
 
-signoff-cluster-extra: signoff-cluster-nested signoff-cluster-reports signoff-cluster-b0
+signoff-cluster-extra: signoff-cluster-nested signoff-cluster-reports signoff-cluster-b0 signoff-cluster-b0-checks
 	@$(call stage_start,on $(SIGNOFF_CLUSTER_THREADS) threads)
 	for target in $(SIGNOFF_CLUSTER_EXTRA); do \
 	  $(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_CLUSTER_THREADS) ECO_THREADS=$(SIGNOFF_CLUSTER_THREADS) \
