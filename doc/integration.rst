@@ -7,9 +7,9 @@ Headers and payload enter in the middle of the north edge, candidate records lea
 What the ports do is specified in *Cluster interface*, and the way the block is built behind them in *Cluster plan*.
 
 Revision A0 is built to GDS, and revision B0 is made on the same routed database, but neither is signed off (see Open items).
-The positions on this page come from the routed top of the eighth pass (flow variant ``top10``, ``6_final.odb`` after its threshold-voltage ECO), described in *Eighth pass of the top*.
-The ninth pass (``top11``, *Ninth pass of the top*) keeps that placement and clock tree and routes again from global routing, so the positions, pins and scan chains hold for it too, and the hand-off views of both revisions are written from the ninth pass.
-The port items and clock arrivals below are still the eighth pass's sign-off (``signoff run signoff/pf_cluster.toml -D variant=top10``).
+The outline and pin positions on this page come from the routed top of the eighth pass (flow variant ``top10``, ``6_final.odb`` after its threshold-voltage ECO), described in *Eighth pass of the top*; the ninth and tenth passes keep that floorplan and its pins.
+The tenth pass (``top13``, *Tenth pass of the top*) places, builds the clock tree and routes again, and the hand-off views of both revisions are written from it (``make cluster-views FLOW_VARIANT=top13``, ``make cluster-b0-views CLUSTER_B0_VARIANT=top13``); the clock arrivals, skew and drop below are its sign-off's (``signoff run signoff/pf_cluster.toml -D variant=top13``).
+The port items are still the eighth pass's sign-off (``signoff run signoff/pf_cluster.toml -D variant=top10``); the scan chains are stitched by location at placement, so their lengths may differ in the tenth pass, while their ends and order of units stay as described.
 Each figure on this page names the run that produced it.
 
 Outline
@@ -108,7 +108,7 @@ Clocks and resets
 
 Setup uncertainty is 28 ps and hold uncertainty 5 ps in A0 (10 ps in B0), with 5% derates.
 The Liberty views carry the cluster's clock insertion in their arcs, so you do not add it as a latency.
-The eighth pass's sign-off (``-D variant=top10``, *Eighth pass of the top*, section *Sign-off*) gives the mean clock arrival at the port registers as follows:
+The tenth pass's sign-off (``-D variant=top13``, *Tenth pass of the top*, section *Sign-off*) gives the mean clock arrival at the port registers as follows (the eighth pass's: 417.8, 312.0 and 252.5 ps for ``clk``):
 
 .. list-table::
    :header-rows: 1
@@ -119,16 +119,17 @@ The eighth pass's sign-off (``-D variant=top10``, *Eighth pass of the top*, sect
      - TT
      - FF
    * - ``clk``
-     - 417.8 ps
-     - 312.0 ps
-     - 252.5 ps
+     - 428.2 ps
+     - 320.0 ps
+     - 259.3 ps
    * - ``pclk``
-     - 83.1 ps
-     - 60.2 ps
-     - 47.7 ps
+     - 84.6 ps
+     - 61.1 ps
+     - 48.3 ps
 
 The B0 sign-off on the same pass gives the same arrivals, because B0 leaves the clock tree as it is.
-Inside the block, the project's own clock skew check on the eighth pass measured 99.7 ps at SS and 72.8 ps at FF through the hierarchy, against the 100 ps limit (*Own sign-off checks*, section *Results on the eighth pass*).
+Its port registers lie within 26.6 ps of the mean arrival at SS (47.2 ps allowed).
+Inside the block, the project's own clock skew check on the tenth pass measured 103.1 ps at SS and 78.8 ps at FF through the hierarchy, against the 100 ps limit, which it misses (*Own sign-off checks*, section *Results on the tenth pass*; 99.7 ps in the eighth pass).
 
 Both resets are active low, asserted asynchronously and released through a two-stage synchronizer in their own domain.
 Both clocks must run while either reset is low.
@@ -280,7 +281,7 @@ Sign-off takes every bump point as an ideal source, so any drop in front of the 
      - 1.61% (11.3 mV)
      - 1.51% (10.6 mV)
      - 1.7%
-     - sign-off of the eighth pass (``-D variant=top10``)
+     - sign-off of the tenth pass (``-D variant=top13``; the same in the eighth and ninth)
    * - Engine, from its pins
      - 0.24% (1.70 mV)
      - 0.23% (1.60 mV)
@@ -410,8 +411,8 @@ Open items
 ----------
 
 Neither revision of the top is signed off.
-The ninth pass's A0 sign-off (``-D variant=top11``) ended ``SIGNOFF FAIL`` with 23 checks passed: its detailed route left no marker, and routing, lvs and the drc rules pass but for the M4.W.3 tool item below, so its remaining open items are 125 pins over 160 ps at SS (117 of them pass-through repeater inputs, worst 359.8 ps), 19 clock pins at up to 75.3 ps at TT (the collector's ``cand_data`` registers) and, in B0, 276 pins over 110 ps and a hold miss of 1.3 ps on one header scan input.
-Setup at SS is +0.7 ps and hold at FF +3.7 ps there (*Ninth pass of the top*).
+The tenth pass's A0 sign-off (``-D variant=top13``) ended ``SIGNOFF OPEN`` with 25 checks passed: its detailed route left no marker, and routing, lvs and the drc rules pass but for the M4.W.3 tool item below, so its remaining open items are 33 pins over 160 ps at SS (32 of them pass-through repeater inputs, worst 308.0 ps), 8 clock pins at up to 69.4 ps at TT (the collector's ``out_engine_q`` registers) and, in B0, 163 pins over 110 ps; B0's hold with 10 ps of uncertainty passes (+2.1 ps).
+Setup at SS is +6.3 ps and hold at FF +7.1 ps there (*Tenth pass of the top*).
 The table below is the eighth pass's.
 The eighth pass's A0 sign-off (``-D variant=top10``) ended ``SIGNOFF FAIL`` with 22 checks passed.
 Setup at SS (+9.9 ps), hold at FF (+1.5 ps), the port budgets, equivalence and the static drop pass there.

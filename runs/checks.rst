@@ -282,6 +282,34 @@ Results on the ninth pass
 * The nested black-box check passes: all 5,122 M4.W.3 markers lie within supply pins of the SRAMs inside the engines.
 * The top's B0 change list passes: 171 of 79,497 instances, 0.22% against 3%.
 
+Results on the tenth pass
+-------------------------
+
+``make -k checks-cluster-scan checks-cluster-x checks-cluster-timing checks-cluster-targets CLUSTER_VARIANT=top13 CHECKS_THREADS=2`` (50.8 min, Icarus for the scan shift) ran on the tenth pass after its threshold-voltage ECO, with the flow's own extraction, in the clean clone at commit b1ffaae, beside the A0 sign-off, and ``make checks-cluster-nested CLUSTER_VARIANT=top13 NESTED_VIOLATIONS=build/signoff/pf_cluster_top13/drc/violations.txt`` after it.
+``make -k checks-cluster-b0 CLUSTER_B0_VARIANT=top13 CHECKS_THREADS=2`` (39.6 min) ran the same checks on the top's B0 with the B0 engine in each instance.
+
+* The scan record traces all nine chains, and the scan shift passes (39,753 flops), in A0 and in B0.
+* Control outputs pass (5 outputs, 200 cycles), in A0 and in B0.
+* Flat timing passes in A0 and in B0 (in the ninth pass it failed by 4.1 ps of setup in A0, and in B0 by 2.1 ps of setup and 1.3 ps of hold):
+
+  .. code-block:: text
+
+     A0      mode    corner                       setup                      hold
+             func    slow                  0.0 (0.0, 0)             29.9 (0.0, 0)
+             func    fast                152.4 (0.0, 0)              7.1 (0.0, 0)
+             shift   slow                713.0 (0.0, 0)             30.8 (0.0, 0)
+             shift   fast                836.1 (0.0, 0)              7.1 (0.0, 0)
+     B0      func    slow                  1.9 (0.0, 0)             26.9 (0.0, 0)
+             func    fast                152.6 (0.0, 0)              2.1 (0.0, 0)
+             shift   slow                713.0 (0.0, 0)             26.3 (0.0, 0)
+             shift   fast                836.1 (0.0, 0)              2.1 (0.0, 0)
+
+* Clock skew through the hierarchy fails: 103.1 ps at SS in A0 against 100 ps (104.1 ps in the ninth pass), from a header register's clock (``u_header/range_proto[110]``, 412.4 ps) to a register in ``u_engine_3`` (515.5 ps); 78.8 ps at FF; 103.3 ps at SS and 78.9 ps at FF in B0. The engine clock trim brought ``u_engine_6`` and ``u_engine_2`` into the pack (their earliest registers at 431.3 and 432.2 ps), but once routed the engines' earliest registers still spread from 420.4 ps (``u_engine_1`` and ``u_engine_5``) to 470.9 ps (``u_engine_3``), 50 ps, where the clock tree stage's estimate had their pins within 26.5 ps.
+* Cell targets pass: hold buffers 6,675 cells, 486.6 um², 3.57% of the cell area; SLVT 3,508 of 81,050 cells, 4.33% in A0 and 3,665, 4.52% in B0.
+* The B0 count passes: 304 of 81,058 instances, 0.38% against 3% (202 nets over 110 ps and 102 buffers at 102 hold endpoints under 10 ps; 1.05% in the ninth pass).
+* The nested black-box check passes: all 5,255 M4.W.3 markers lie within supply pins of the SRAMs inside the engines.
+* The top's B0 change list passes: 157 of 81,058 instances, 0.19% against 3%.
+
 Failing runs
 ------------
 

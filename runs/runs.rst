@@ -733,7 +733,7 @@ Record paths are relative to this folder.
    * - ``pf_cluster``
      - A0
      - Tenth pass (``top13``), threshold-voltage ECO, 85 swaps
-     - GDS, flow's extraction
+     - GDS, ``SIGNOFF OPEN`` with 25 checks passed (every miss pending)
      - +6.3
      - 0.0
      - +7.1
@@ -741,6 +741,17 @@ Record paths are relative to this folder.
      - 0
      - 
      - ``cluster/route_top10.rst``
+   * - ``pf_cluster``
+     - B0
+     - Threshold-voltage ECO (``make cluster-b0-vt``) on the tenth pass (``top13``), 157 swaps
+     - GDS, ``SIGNOFF FAIL`` with 25 checks passed (slack on a stale pending row only; ``--only slack`` passes)
+     - +6.3
+     - 0.0
+     - +2.1
+     - 0
+     - 0
+     -
+     - ``cluster/route_top10.rst``
 
-The top's B0 rows come from the eighth and ninth passes.
+The top's B0 rows come from the eighth, ninth and tenth passes.
 The own checks of the routed levels (scan shift, control outputs, flat timing, clock skew, cell targets and the B0 count) are recorded in ``checks.rst``, and the testbench runs in ``bench.rst``.

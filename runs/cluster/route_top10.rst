@@ -142,3 +142,71 @@ Read hop by hop from the routed DEF (1,584 hop nets), as in the ninth pass:
      - 321
 
 The slots took the hops' own overflow away at the first global route, but the stage's ten extra rounds against the spine's overflow still moved 23 hops into the halo strips beside the spine (y = 179 to 182 um and 237 to 241 um): bits 217 to 232 over the south engines and 289 to 305 over the north, all of them hops over the two middle engine columns, whose channels meet the spine's most crowded stretch.
+
+Sign-off
+--------
+
+``signoff run signoff/pf_cluster.toml -D variant=top13 -j 8 --out build/signoff/pf_cluster_top13`` on the ECO's database (56.8 min, beside the B0 stages and the own checks):
+
+.. code-block:: text
+
+   SIGNOFF OPEN pf_cluster (not signed off): 25 passed; open: drc, clocks, electrical, record
+   slack: 36 of 36 pass; setup at SS +6.3 ps (u_header/take to a dispatcher flow table register),
+          hold at FF +7.1 ps (func and shift)
+   routing 6 of 6, lvs 7 of 7: pass
+   drc: 3 of 4; M4.W.3 5,255 (the tool row, the SRAM pads inside the engines; 5,122 in the ninth pass)
+   electrical: 33 pins over 160 ps at SS (125 in the ninth pass), 32 of them pass-through repeater
+               inputs, worst u_passthru/ps_rep_2_222/A 308.0 ps, and u_dispatch/beat_q[24] D at 203.5 ps;
+               outputs under the limit
+   clocks: 8 of 12,973 clock pins over 60 ps at TT, worst u_collect/out_engine_q[7] 69.4 ps (19 pins at
+           75.3 ps in the ninth pass); port registers within 26.6 ps of the mean arrival (47.2 ps allowed)
+   ir: 1.61% VDD at u_engine_0, 1.51% VSS at u_engine_7 (at most 1.7%)
+   power: 454.8 mW
+
+Every miss is on the pending list, so the verdict is ``SIGNOFF OPEN``, where the ninth pass's full run ended ``SIGNOFF FAIL`` on stale pending rows.
+None of the header gate inputs or the wire buffers on the north edge strip is over 160 ps any more.
+The clock-pin misses moved again: with the split leaf's copy beside its buffer, the collector's ``cand_data`` leaf passes, and the far group of the split leaf (the collector's eight ``out_engine_q`` registers) hangs on the copy's own wire of about 100 um.
+
+Revision B0 of the top
+----------------------
+
+``make cluster-b0-vt CLUSTER_B0_VARIANT=top13 NUM_CORES=7`` (20.4 min, beside the A0 sign-off) on a copy of the routed A0 top, with B0's functional constraints and without the clock-gate step (``ECO_CLOCK_GATES=0``, the clock network being frozen):
+
+.. code-block:: text
+
+   eco-vt before: worst setup 6.3 ps, worst hold 2.1 ps, 204 pins over their slew limit
+   eco-vt: round 1, 0 setup endpoints under the margin, 157 cells to SLVT, 0 undone for hold
+   eco-vt after round 2: worst setup 6.3 ps, worst hold 2.1 ps, 163 pins over their slew limit
+   changes: 157 of 81058 instances are touched (0.19%), against a limit of 3% (2431).
+   CHANGES PASS: 0 fault(s)
+
+With 20 ps of hold margin at global route, B0's hold (10 ps of uncertainty) holds at +2.1 ps without a swap; the ninth pass's B0 was 1.3 ps short.
+The change note (``b0_changes.rst``, written by ``eco/changes.tcl``) lists the 157 swaps, all for slew.
+
+``signoff run signoff/pf_cluster_b0.toml -D variant=top13 -j 7 --out build/signoff/pf_cluster_b0_top13`` (59.6 min):
+
+.. code-block:: text
+
+   SIGNOFF FAIL pf_cluster_b0 (not signed off): 25 passed; failed: slack; open: drc, clocks, electrical, record
+   slack: 36 of 37; setup at SS +6.3 ps, hold at FF +2.1 ps (func and shift); the one failure is the
+          pending row of the ninth pass's hold miss, under which nothing fails any more
+   frozen 7 of 7, routing 6 of 6, lvs 7 of 7: pass
+   drc: M4.W.3 5,255 (the tool item, as in A0)
+   electrical: 163 pins over 110 ps at SS (276 in the ninth pass), worst u_passthru/ps_rep_2_222/A 308.0 ps
+   clocks: as A0
+
+With that row removed, ``signoff run signoff/pf_cluster_b0.toml -D variant=top13 --only slack -j 6 --out build/signoff/pf_cluster_b0_top13_slack`` (2.9 min) passed slack, 36 of 36.
+The 163 were not sorted by kind in this pass. In the ninth pass's A0 database read at 110 ps, the pass-through's end segments (repeaters every 100 um at most) put 49 repeater inputs between 110 and 160 ps, and hops that were not in the halo strips 93 more.
+
+Views
+-----
+
+``make cluster-views FLOW_VARIANT=top13`` and ``make cluster-b0-views CLUSTER_B0_VARIANT=top13`` write both revisions' hand-off views, each corner's Liberty in a session of its own.
+
+What the next pass needs
+------------------------
+
+* Electrical: the 23 hops that the global route stage's extra rounds move into the halo strips; close M2 and M4 there (region adjustments or obstructions between the engines' inner edges and the spine's rows), so that a rerouted hop keeps M6; for B0, end segments of at most about 70 um (``PASSTHRU_SEGMENT``).
+* Clocks: the split leaf's far group on 100 um of the copy's wire (69.4 ps at TT); the copy at the far group, fed by a repeater of its own.
+* Skew through the hierarchy (own check, 103.1 ps): the engines' clocks spread 50 ps once routed, where the clock tree stage's estimate had them within 26.5 ps; a balance of the engine buffers after routing, by threshold-voltage swaps of the engine clock buffers in the A0 ECO (no wire moves), would measure the routed arrivals.
+* ``make signoff`` from a clean clone: about 6.2 hours from this pass's stage times, over the bar; the global route stage (105 min) is most of it.

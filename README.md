@@ -7,7 +7,7 @@ The design is SystemVerilog, built in the ASAP7 kit with OpenROAD-flow-scripts a
 
 ![Routed top by unit](runs/cluster/pf_cluster_units.png)
 
-The routed `pf_cluster` of the ninth pass (variant `top11`, 380.68 x 420.52 um, detailed routing without a marker), drawn from its database by `flow/cluster/picture_floorplan.py` (`make cluster-units-picture UNITS_VARIANT=top11`).
+The routed `pf_cluster` of the tenth pass (variant `top13`, 380.68 x 420.52 um, detailed routing without a marker), drawn from its database by `flow/cluster/picture_floorplan.py` (`make cluster-units-picture UNITS_VARIANT=top13`).
 The engines are light grey with their nine SRAMs each in dark grey, the north row placed R0 and the south row MX so that every engine's pins face the spine.
 In the spine the APB block is purple, the header unit green, the dispatcher blue and the collector orange, and the two pass-through register columns at the spine's ends are black, as are the pass-through bus's repeaters in the three channels between the engine columns (one per bit in each channel at the bit's height, and those of the end segments nearer the spine), whose wires run over the engines.
 The dispatcher's head logic stands in its own fence at the spine's centre (68.6 um wide), between the header unit and the west tables on one side and the collector and the east tables on the other.
@@ -15,30 +15,30 @@ The top's other cells (clock tree, repair buffers, reset synchronizers) are mid 
 
 ## Targets and results
 
-Revision A0 is measured below, and the B0 column holds the engine's B0, signed off on the tree of commit 4afd011 (`runs/engine/b0_eco.rst`), and the top's B0 on the ninth pass, by threshold-voltage swaps, from its B0 sign-off (`runs/cluster/route_top9.rst`; not signed off).
+Revision A0 is measured below, and the B0 column holds the engine's B0, signed off on the tree of commit 4afd011 (`runs/engine/b0_eco.rst`), and the top's B0 on the tenth pass, by threshold-voltage swaps, from its B0 sign-off (`runs/cluster/route_top10.rst`; not signed off).
 Engine figures come from its sign-off on the tree of commit d785831 (`runs/signoff.csv`), which passed again under the re-divided drop share (0.3%) and the outline goal on the tree of commit 89b99a3.
-Top figures come from the ninth pass (variant `top11`): its sign-off on the scripts of commit 4c62437 and the project's own checks (`runs/cluster/route_top9.rst`, `runs/checks.rst`), on the frozen RTL of commit 0457d83 and the eighth pass's placement and clock tree; every row of the top's column comes from it.
+Top figures come from the tenth pass (variant `top13`): its sign-off on the scripts of commit b1ffaae (placement and clock tree on those of commit b4f0cce) and the project's own checks (`runs/cluster/route_top10.rst`, `runs/checks.rst`), on the frozen RTL of commit 0457d83 and the ninth pass's synthesis and floorplan; every row of the top's column comes from it.
 
 | Target | Limit | Engine, A0 | Top, A0 | B0 | Run |
 |---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 943 ps | +34.4 ps | +0.7 ps (after the threshold-voltage ECO; -8.4 ps before it, on the flow's extraction) | +34.4 ps (engine); +0.7 ps (top) | `runs/signoff.csv`, `runs/cluster/route_top9.rst`, `runs/engine/b0_eco.rst` |
-| Hold at FF | 0 ps with 5 ps uncertainty (A0), 10 ps (B0) | +10.1 ps | +3.7 ps | +5.9 ps with 10 ps (engine); -1.3 ps on 1 endpoint (top) | `runs/signoff.csv`, `runs/cluster/route_top9.rst`, `runs/engine/b0_eco.rst` |
-| Router markers, shorts, drc rules | none | none | none, no short; drc: see status | as A0 | `runs/cluster/route_top9.rst` |
-| Data-net max transition | 160 ps (A0), 110 ps (B0) | passes, no net over 110 ps | 125 pins over 160 ps, worst 359.8 ps, 117 of them pass-through repeater inputs (hops through the spine's halo strips); outputs under the limit | 105.2 ps worst (engine); 276 pins over 110 ps, worst 359.8 ps (top) | `runs/engine/ir.rst`, `runs/cluster/route_top9.rst`, `runs/engine/b0_eco.rst` |
-| Clock-pin transition at TT | 60 ps | passes | 19 of 12,973 pins at up to 75.3 ps (the collector's `cand_data` leaf) | as A0 (top) | `runs/cluster/route_top9.rst` |
-| Clock skew through the hierarchy | 100 ps | 31 ps in the engine | 104.1 ps at SS, 71.6 ps at FF (own check fails by 4.1 ps; 99.7 ps in the eighth pass) | 44.6 ps (engine, own check) | `runs/engine/slew_hold.rst`, `runs/checks.rst`, `runs/engine/b0_eco.rst` |
-| Hold buffers | under 8% of cell area | 3.83% | 2.74% (5,067 cells) | 3.76% (engine) | `runs/checks.rst`, `runs/engine/b0_eco.rst` |
-| SLVT share | at most 35% of cells | 7.99% | 4.52% | 8.05% (engine) | `runs/checks.rst`, `runs/engine/b0_eco.rst` |
+| Core clock, SS 0.63 V 100 C | 943 ps | +34.4 ps | +6.3 ps (after the threshold-voltage ECO; -15.6 ps before it, on the flow's extraction) | +34.4 ps (engine); +6.3 ps (top) | `runs/signoff.csv`, `runs/cluster/route_top10.rst`, `runs/engine/b0_eco.rst` |
+| Hold at FF | 0 ps with 5 ps uncertainty (A0), 10 ps (B0) | +10.1 ps | +7.1 ps | +5.9 ps with 10 ps (engine); +2.1 ps with 10 ps (top) | `runs/signoff.csv`, `runs/cluster/route_top10.rst`, `runs/engine/b0_eco.rst` |
+| Router markers, shorts, drc rules | none | none | none, no short; drc: see status | as A0 | `runs/cluster/route_top10.rst` |
+| Data-net max transition | 160 ps (A0), 110 ps (B0) | passes, no net over 110 ps | 33 pins over 160 ps, worst 308.0 ps, 32 of them pass-through repeater inputs (hops moved into the spine's halo strips); outputs under the limit | 105.2 ps worst (engine); 163 pins over 110 ps, worst 308.0 ps (top) | `runs/engine/ir.rst`, `runs/cluster/route_top10.rst`, `runs/engine/b0_eco.rst` |
+| Clock-pin transition at TT | 60 ps | passes | 8 of 12,973 pins at up to 69.4 ps (the collector's `out_engine_q` registers on a split leaf) | as A0 (top) | `runs/cluster/route_top10.rst` |
+| Clock skew through the hierarchy | 100 ps | 31 ps in the engine | 103.1 ps at SS, 78.8 ps at FF (own check fails by 3.1 ps; 104.1 ps in the ninth pass) | 44.6 ps (engine, own check) | `runs/engine/slew_hold.rst`, `runs/checks.rst`, `runs/engine/b0_eco.rst` |
+| Hold buffers | under 8% of cell area | 3.83% | 3.57% (6,675 cells) | 3.76% (engine) | `runs/checks.rst`, `runs/engine/b0_eco.rst` |
+| SLVT share | at most 35% of cells | 7.99% | 4.33% | 8.05% (engine) | `runs/checks.rst`, `runs/engine/b0_eco.rst` |
 | Engine starting utilization | 53% | 53.1% | | | `runs/engine/contexts.rst` |
-| Cells | 22,000 engine and 17,000 top planned, at most 1.5 x 34,000 synthesized at the top | 18,116 synthesized | 48,023 synthesized, 79,489 logic cells routed | | `runs/signoff.csv`, `runs/cluster/route_top9.rst` |
+| Cells | 22,000 engine and 17,000 top planned, at most 1.5 x 34,000 synthesized at the top | 18,116 synthesized | 48,023 synthesized, 81,050 logic cells routed | | `runs/signoff.csv`, `runs/cluster/route_top10.rst` |
 | Spine height | 55 um planned | | 60 um, global route without overflow | | `runs/cluster/route_top3.rst` |
-| B0 instances touched | at most 3% per level | 31 of 22,154 (0.14%) | 837 of 79,497 (1.05%) | 7 of 22,154 added (0.03%, engine); 171 of 79,497 swapped (0.22%, top) | `runs/engine/ir.rst`, `runs/checks.rst`, `runs/engine/b0_eco.rst`, `runs/cluster/b0_changes.rst` |
-| Static IR drop | 2% per rail, shared as 0.3% engine and 1.7% top | 0.24% | 1.61% VDD, 1.51% VSS, fed at the flip-chip bumps | 0.243% (engine) | `runs/engine/ir.rst`, `runs/cluster/route_top9.rst`, `runs/engine/b0_eco.rst` |
+| B0 instances touched | at most 3% per level | 31 of 22,154 (0.14%) | 304 of 81,058 (0.38%) | 7 of 22,154 added (0.03%, engine); 157 of 81,058 swapped (0.19%, top) | `runs/engine/ir.rst`, `runs/checks.rst`, `runs/engine/b0_eco.rst`, `runs/cluster/b0_changes.rst` |
+| Static IR drop | 2% per rail, shared as 0.3% engine and 1.7% top | 0.24% | 1.61% VDD, 1.51% VSS, fed at the flip-chip bumps | 0.243% (engine) | `runs/engine/ir.rst`, `runs/cluster/route_top10.rst`, `runs/engine/b0_eco.rst` |
 | Sustained walk rate | 8000 bytes per 1000 cycles | 8000 | 8000 | | `runs/signoff.csv`, `runs/bench.rst` |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 97.8% | | `runs/bench.rst` |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20 | 30 of 30, 20 of 20 | | `runs/bench.rst` |
 
-SRAM timing and power rest on the kit's typical-only views, so every slack that passes through a macro, the power (51.4 mW an engine, 455.3 mW for the cluster) and the static drop are estimates.
+SRAM timing and power rest on the kit's typical-only views, so every slack that passes through a macro, the power (51.4 mW an engine, 454.8 mW for the cluster) and the static drop are estimates.
 Every run, with its stage, slack, overflow, router markers and area, is listed in `runs/runs.rst`.
 
 ## Status
@@ -47,27 +47,29 @@ Every run, with its stage, slack, overflow, router markers and area, is listed i
 The engine signs off (`SIGNOFF PASS`, every check of `signoff run signoff/pf_engine.toml`).
 Its routed layout is 82.62 x 174.96 um, with its nine SRAM macros in two mirrored columns and a south row, and its pins on the south edge.
 
-The top's latest pass is its ninth (variant `top11`, `runs/cluster/route_top9.rst`).
-It keeps the eighth pass's placement and clock tree and changes the global route stage only: a quarter of M6 is kept from the global router over the spine, where the supply stacks' pads, which the router does not see, cover 24.7% of the M6 tracks; M2 and M4 are taken away over the engines out to the die's edge; a clock leaf wider than 80 um is split in two; and the stage repairs slew to 110 ps and hold with 15 ps of margin, B0's limits.
-Its detailed route converged with no marker in twelve passes (66 min; the eighth pass left 26 markers after sixteen passes in 95 min, all at the header unit's corner where the M6 pads had been overfilled).
-`signoff run signoff/pf_cluster.toml -D variant=top11` (62.5 min on 6 threads) ended `SIGNOFF FAIL` with 23 checks passed, and its routing, lvs and drc failed only on the pending rows of the eighth pass's markers and shorts, under which nothing failed any more; with those rows removed, a run of only those three checks passed routing and lvs and left drc open on the M4.W.3 tool row alone.
-Routing, lvs (no short) and the drc rules other than M4.W.3 are clean, and setup at SS (+0.7 ps), hold at FF (+3.7 ps), the output budgets and the static drop pass.
+The top's latest pass is its tenth (variant `top13`, `runs/cluster/route_top10.rst`).
+It keeps the ninth pass's synthesis and floorplan and runs placement and every later stage again.
+The pass-through hops now take rows by the global router's routing cells, at most three bits a cell and no more than its free M6 tracks, where up to five bits had shared a cell with four free tracks and the router's extra rounds had moved hops off their rows; the global route stage obstructs M2 and M4 along the engines' outer edges, adds a buffer ahead of each engine clock pin more than 20 ps ahead of the latest, keeps a split clock leaf's copy beside its buffer, and repairs hold with 20 ps of margin; the VT ECO may give a clock gate whose enable misses setup its SLVT twin (none needed it in this pass).
+Its detailed route converged with no marker in twelve passes (72.8 min on 15 threads).
+`signoff run signoff/pf_cluster.toml -D variant=top13` (56.8 min on 8 threads) ended `SIGNOFF OPEN` with 25 checks passed: every miss is on the pending list.
+Routing, lvs (no short), the drc rules other than M4.W.3, setup at SS (+6.3 ps), hold at FF (+7.1 ps), the output budgets, port skew and the static drop pass.
 Still open, in `signoff/pending`:
-- 125 pins over 160 ps at SS (50 in the eighth pass), 117 of them pass-through repeater inputs, worst 359.8 ps: the hops no longer take the engines' edge strip, but 54 of them (15 before) leave their M6 row and cross on M2 in the 2 um halo strips between the engines and the spine's rows, for a reason not yet found;
-- 19 clock pins at up to 75.3 ps at typical (8 at 76.2 ps before): the leaf split cleared the collector's `out_engine_q` pins, but its copy hangs 47 um east on the parent net, and the `cand_data` leaf next to it got slower;
+- 33 pins over 160 ps at SS (125 in the ninth pass), 32 of them pass-through repeater inputs, worst 308.0 ps: the hops' own overflow is gone at the first global route, but the global route stage's extra rounds against the spine's overflow still moved 23 hops (54 before) into the halo strips beside the spine; the other is a dispatcher register input (203.5 ps);
+- 8 clock pins at up to 69.4 ps at typical (19 at 75.3 ps before): the far group of the collector's split leaf now hangs on about 100 um of the copy's own wire;
 - the M4.W.3 markers inside the engines' SRAM black boxes, a tool row (`make checks-cluster-nested` stands in), and the top's row in `runs/signoff.csv`.
 
-`make signoff` from a clean checkout was not run on the ninth pass's scripts; from its stage times (global route 87 min, of which 32 min is the slew repair to 110 ps, detailed route 66 min, sign-off 63 min, the top's B0 beside it) it would take about 5.5 hours, near the 6 hour bar.
+`make signoff` from a clean checkout was not run on the tenth pass's scripts.
+It now runs the top's B0 lane beside the A0 sign-off, and the B0 own checks beside the B0 sign-off; from this pass's stage times (engine 29 min, top synthesis and floorplan about 15 min, placement 14, clock tree 18, global route 105, detailed route 73, finish 11, VT ECO 22, then the A0 sign-off, 57 min, and the A0 own checks, 51 min, beside the B0 VT ECO, 20 min, and then the B0 sign-off, 60 min, beside the B0 own checks, about 45 min, and the B0 views last) it would take about 6.2 hours, over the 6 hour bar; the global route stage's slew repair to 110 ps (32 min) and hold repair to 20 ps (60 min with its second round) are most of the growth since the sixth pass.
 
-Earlier passes, each with its record in `runs/cluster/`: the eighth (`top10`) first met setup and hold at sign-off after the threshold-voltage ECO but left 26 router markers; the seventh (`top9`) took the pass-through bus out of the spine, over the engines; the sixth (`top8`) was the last built whole by `make signoff` in a fresh clone (`runs/make_signoff.rst`); the fifth (`top7s`) first met the static drop.
+Earlier passes, each with its record in `runs/cluster/`: the ninth (`top11`) first routed without a marker, on the eighth pass's clock tree; the eighth (`top10`) first met setup and hold at sign-off after the threshold-voltage ECO but left 26 router markers; the seventh (`top9`) took the pass-through bus out of the spine, over the engines; the sixth (`top8`) was the last built whole by `make signoff` in a fresh clone (`runs/make_signoff.rst`); the fifth (`top7s`) first met the static drop.
 The closure ECO (`make cluster-eco`) and the reroute stage (`make cluster-reroute`) route on the routed database; neither is part of `make signoff` (their trials left 3,046 markers on the fourth pass and 17,769 violations after one pass on the eighth).
 
 The function checks pass at the top (eleven bench runs with 8000 bytes per 1000 cycles, gate-level 22 of 22).
-The project's own checks (`make checks-engine checks-cluster`) pass on the engine; on the ninth pass of the top the scan shift, control X, cell targets, B0 count (1.05%) and nested black-box check pass, and the flat timing (setup -4.1 ps at SS on two paths from `cand_ready` to the collector's output clock gate, where sign-off reads +0.7 ps) and the clock skew through the hierarchy (104.1 ps at SS against 100 ps) fail; on the top's B0 the flat timing fails by 2.1 ps of setup and 1.3 ps of hold and the skew by 3.9 ps (`runs/checks.rst`).
+The project's own checks (`make checks-engine checks-cluster`) pass on the engine; on the tenth pass of the top the scan shift, control X, flat timing (it failed by 4.1 ps on the ninth), cell targets, B0 count (0.38%) and nested black-box check pass, and the clock skew through the hierarchy fails (103.1 ps at SS against 100 ps: the engines' clocks spread 50 ps once routed); on the top's B0 the same checks pass and the skew fails at 103.3 ps (`runs/checks.rst`).
 
 Revision B0: the engine's B0 signs off (`signoff run signoff/pf_engine_b0.toml`, 28 passed; `runs/engine/b0_eco.rst`, change list `runs/engine/b0_changes.rst`).
-The top's B0 on the ninth pass is made by threshold-voltage swaps alone (`make cluster-b0-vt CLUSTER_B0_VARIANT=top11`), 171 of 79,497 instances (0.22%), listed with their reasons in `runs/cluster/b0_changes.rst`; `signoff run signoff/pf_cluster_b0.toml -D variant=top11` ended `SIGNOFF FAIL` with 25 checks passed (65.3 min; it ran before the top's B0 rows were added to `signoff/pending`, so its drc, slack, clocks and electrical misses show as failures): the frozen check (no cell, pin or clock-tree change), setup (+0.7 ps), routing and lvs pass, drc fails only on the M4.W.3 tool item, hold misses by 1.3 ps on one header scan input whose cells are RVT already, and 276 pins are over 110 ps, most of them the A0 hops.
-Hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and routed database) are built for A0 by `make engine-views` and `make cluster-views FLOW_VARIANT=top11`, and for B0 by `make engine-b0-views` and `make cluster-b0-views CLUSTER_B0_VARIANT=top11`, both built for the ninth pass; `doc/integration.rst` describes what chip integration needs from them (its port items and clock arrivals are still the eighth pass's).
+The top's B0 on the tenth pass is made by threshold-voltage swaps alone (`make cluster-b0-vt CLUSTER_B0_VARIANT=top13`), 157 of 81,058 instances (0.19%), listed with their reasons in `runs/cluster/b0_changes.rst`; `signoff run signoff/pf_cluster_b0.toml -D variant=top13` (59.6 min) ended `SIGNOFF FAIL` with 25 checks passed, failing only on the pending row of the ninth pass's hold miss, under which nothing failed any more (removed; `--only slack` then passed): the frozen check, setup (+6.3 ps), hold with 10 ps of uncertainty (+2.1 ps), routing and lvs pass, and still open are 163 pins over 110 ps (276 in the ninth pass), the clock pins as in A0, the M4.W.3 tool item and the record.
+Hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and routed database) are built for A0 by `make engine-views` and `make cluster-views FLOW_VARIANT=top13`, and for B0 by `make engine-b0-views` and `make cluster-b0-views CLUSTER_B0_VARIANT=top13`; `doc/integration.rst` describes what chip integration needs from them.
 Release 1.0 is not made, since no revision of the top signs off.
 
 **RTL freeze.**
@@ -95,7 +97,7 @@ Build output goes to `build/`, which you can make a link to a large disk.
 | `make cluster-eco` | the older closure ECO that adds cells and routes them (not in `make signoff`) |
 | `make cluster-views engine-views` | hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC, routed database); `engine-b0-views` and `cluster-b0-views` for B0 |
 | `make cluster-units-picture` | the unit picture of the routed top at the head of this file (`UNITS_VARIANT` picks the variant) |
-| `make signoff` | both levels from a clean checkout to GDS, then the sign-off command at each level, the own checks, and revision B0 at each level (ECO, views, sign-off, own checks), with independent stages side by side and each stage's wall time in `build/signoff/times.log`; the top stops at `cluster-route` while router markers remain, as in its run from a fresh clone on the sixth pass (`runs/make_signoff.rst`), and after the top's finish its threshold-voltage ECO runs, while the older closure ECO is left out |
+| `make signoff` | both levels from a clean checkout to GDS, then the sign-off command at each level, the own checks, and revision B0 at each level (ECO, views, sign-off, own checks), with independent stages side by side (the top's B0 lane beside its A0 sign-off) and each stage's wall time in `build/signoff/times.log`; the top stops at `cluster-route` while router markers remain, as in its run from a fresh clone on the sixth pass (`runs/make_signoff.rst`), and after the top's finish its threshold-voltage ECO runs, while the older closure ECO is left out |
 | `make checks-engine checks-cluster` | the project's own checks on the routed levels |
 | `signoff run signoff/pf_engine.toml` | the whole sign-off of one level (`pf_cluster.toml` for the top) |
 
