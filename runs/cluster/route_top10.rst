@@ -201,7 +201,7 @@ The 163 were not sorted by kind in this pass. In the ninth pass's A0 database re
 Views
 -----
 
-``make cluster-views FLOW_VARIANT=top13`` and ``make cluster-b0-views CLUSTER_B0_VARIANT=top13`` write both revisions' hand-off views, each corner's Liberty in a session of its own.
+``make cluster-views FLOW_VARIANT=top13`` (5.2 min) and ``make cluster-b0-views CLUSTER_B0_VARIANT=top13`` (5.0 min) wrote both revisions' hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and routed database), each corner's Liberty in a session of its own.
 
 What the next pass needs
 ------------------------
