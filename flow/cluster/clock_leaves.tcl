@@ -7,6 +7,14 @@
 # The copy stands beside the first buffer, so that the input net keeps its length and the far group gets a wire of
 # its own. In the ninth pass the copy stood at the far group's middle: the gate's root net then ran 47 um further
 # east, and the next leaf on that net (the collector's cand_data registers) reached 75.3 ps of pin slew at TT.
+# In the tenth pass the copy beside the buffer drove the collector's eight out_engine_q registers over about 100 um
+# of its own wire, and they reached 69.4 ps at TT (60 ps allowed): a leaf's slew there is the wire's, not the
+# driver's, while the two far groups of two clock-gate pins each, 60 and 65 um from their buffers, passed. So when
+# the far group's middle lies more than CLOCK_LEAF_REPEAT um from the buffer and the group has at least
+# CLOCK_LEAF_REPEAT_SINKS sinks, a second copy
+# (the repeater) stands beside the buffer on the input net and drives the long wire to the copy, which stands at
+# the far group's middle and drives only its short leaf; the registers' pins then see a short wire, and the long
+# wire's slew lands on one buffer input.
 
 # Middle of a group of {x y iterm} points along one axis, in dbu
 proc clock_leaf_middle {group axis} {
@@ -27,6 +35,7 @@ proc clock_leaf_dummy {inst} {
 proc split_clock_leaves {span_limit} {
   set block [ord::get_db_block]
   set limit [ord::microns_to_dbu $span_limit]
+  set repeat_limit [ord::microns_to_dbu $::env(CLOCK_LEAF_REPEAT)]
   set split 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -99,23 +108,43 @@ proc split_clock_leaves {span_limit} {
       utl::error FLW 160 "clock leaves: no input net on [$buffer getName]"
     }
     set name "clkleaf_split_$split"
+    set output_name [[$driver getMTerm] getName]
     set copy [odb::dbInst_create $block $master $name]
     set leaf_net [odb::dbNet_create $block "${name}_net"]
     $leaf_net setSigType CLOCK
-    [$copy findITerm $input_name] connect $input_net
-    [$copy findITerm [[$driver getMTerm] getName]] connect $leaf_net
+    [$copy findITerm $output_name] connect $leaf_net
     foreach p $far {
       set iterm [lindex $p 2]
       $iterm disconnect
       $iterm connect $leaf_net
     }
-    set mx $bx
-    set my $by
+    # The far group's middle, and its distance from the buffer
+    set fx [clock_leaf_middle $far 0]
+    set fy [clock_leaf_middle $far 1]
+    set reach [expr {abs($fx - $bx) + abs($fy - $by)}]
+    if {$reach > $repeat_limit && [llength $far] >= $::env(CLOCK_LEAF_REPEAT_SINKS)} {
+      set repeater [odb::dbInst_create $block $master "${name}_rep"]
+      set repeater_net [odb::dbNet_create $block "${name}_rep_net"]
+      $repeater_net setSigType CLOCK
+      [$repeater findITerm $input_name] connect $input_net
+      [$repeater findITerm $output_name] connect $repeater_net
+      [$copy findITerm $input_name] connect $repeater_net
+      $repeater setLocation $bx $by
+      $repeater setPlacementStatus PLACED
+      set mx $fx
+      set my $fy
+      set how [format "fed by %s_rep beside the buffer over %.1f um" $name [ord::dbu_to_microns $reach]]
+    } else {
+      [$copy findITerm $input_name] connect $input_net
+      set mx $bx
+      set my $by
+      set how "beside the buffer"
+    }
     $copy setLocation $mx $my
     $copy setPlacementStatus PLACED
-    puts [format "clock leaves: %s split (%d sinks over %.1f um); %s at (%.1f, %.1f) takes %d of them" \
+    puts [format "clock leaves: %s split (%d sinks over %.1f um); %s at (%.1f, %.1f), %s, takes %d of them" \
       [$net getName] [llength $sinks] [ord::dbu_to_microns [expr {max($width, $height)}]] $name \
-      [ord::dbu_to_microns $mx] [ord::dbu_to_microns $my] [llength $far]]
+      [ord::dbu_to_microns $mx] [ord::dbu_to_microns $my] $how [llength $far]]
     incr split
   }
   if {$split} {

@@ -182,6 +182,11 @@ export PORT_REPEATER_CELL = BUFx4f_ASAP7_75t_R
 # Clock leaf nets whose registers spread wider than this (um) are split in two ahead of global routing
 # (clock_leaves.tcl); the eighth pass had one, of 109 um, and the next widest leaves spread 65 um at most
 export CLOCK_LEAF_SPAN = 80
+# A split leaf's far group of at least CLOCK_LEAF_REPEAT_SINKS sinks whose middle lies more than CLOCK_LEAF_REPEAT
+# um from the buffer gets its copy at its middle, fed by a repeater beside the buffer (clock_leaves.tcl); in the
+# tenth pass the collector's eight out_engine_q registers, 68 um away, reached 69.4 ps at TT on the copy's wire
+export CLOCK_LEAF_REPEAT = 40
+export CLOCK_LEAF_REPEAT_SINKS = 4
 # Engines whose clock pins arrive more than this (ps, slow corner) ahead of the latest engine's get one more buffer
 # ahead of global routing (engine_trim.tcl); the ninth pass's pins spread over 46 ps at the clock tree stage and its
 # engines' registers over 59 ps once routed, and the tenth pass's pins over 26.5 ps at the clock tree stage, where
@@ -201,11 +206,15 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_ste
 # 62.6 ps short once extracted after detailed routing, and were not repaired at all.
 export TNS_END_PERCENT = 100
 export GRT_SETUP_MARGIN ?= 30
-# The stage's slew repair aims at 110 ps (32% under 160 ps) and its hold repair at 20 ps of margin (grt_pre.tcl).
+# The stage's slew repair aims at 75 ps (32% under the flow constraints' 110 ps) and its hold repair at 20 ps of
+# margin (grt_pre.tcl).
 # The ninth pass repaired hold to 15 ps here and read +2.0 ps at the finish stage, +3.7 ps after the VT ECO, which
 # left revision B0 (5 ps more hold uncertainty) 1.3 ps short on one scan input.
 export GRT_SLEW_MARGIN ?= 32
 export GRT_HOLD_MARGIN ?= 20
+# Pass-through nets whose slew on the stage's parasitics is over this (ps, the slew repair's own target) are released
+# to the slew repair (passthru_release.tcl)
+export PASSTHRU_RELEASE_SLEW = 75
 # Detailed routing stops on its own once clean. The pass cap is a guard against a run that does not converge: a
 # pass over the spine took 20 to 40 minutes on 12 threads while thousands of markers were left (sixth pass), and
 # make cluster-route fails if any marker remains. The seventh pass was still converging at its ninth pass (223,

@@ -2,9 +2,10 @@
 
 set ::global_route_stage 1
 set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_MARGIN)
-# Slew and hold are repaired here to revision B0's limits: data-net slew to 110 ps (GRT_SLEW_MARGIN percent under
-# the 160 ps limit) and hold with GRT_HOLD_MARGIN ps, which leaves 10 ps on this stage's parasitics once B0's hold
-# uncertainty (5 ps over A0's) is counted. On the eighth pass, repaired to 144 ps and 10 ps here, B0 by
+# Slew and hold are repaired here to revision B0's limits: data-net slew to 75 ps (GRT_SLEW_MARGIN percent under
+# the flow constraints' 110 ps, B0's limit, against the detailed route's longer wires) and hold with
+# GRT_HOLD_MARGIN ps, which leaves 10 ps on this stage's parasitics once B0's hold uncertainty (5 ps over A0's) is
+# counted. On the eighth pass, repaired to 144 ps and 10 ps here, B0 by
 # threshold-voltage swaps alone left 279 pins over 110 ps and 5 hold misses of up to 3.5 ps on scan inputs whose
 # only cells were already RVT.
 set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
@@ -77,3 +78,6 @@ puts "global route: M6 reduced by $::env(SPINE_M6_ADJUSTMENT) over the spine [ad
 source $::env(CLUSTER_FLOW)/engine_lanes.tcl
 puts "global route: M2 and M4 taken away over [block_engine_lanes {M2 M4}] engines, out to the die's edge"
 puts "global route: [block_engine_edges {M2 M4} $::env(ENGINE_EDGE_DEPTH)] obstructions along the engines' outer edges"
+
+# The slew repair may buffer the pass-through nets whose slew is over its target (passthru_release.tcl)
+source $::env(CLUSTER_FLOW)/passthru_release.tcl
