@@ -249,6 +249,16 @@ export ECO_HOLD_MARGIN ?= 2
 export ECO_VT_ROUNDS ?= 4
 # Clock gates whose enable misses setup take SLVT (A0 only; revision B0 keeps the clock network frozen)
 export ECO_CLOCK_GATES ?= 1
+# Skew through the hierarchy (eco_vt.tcl, A0 only): moves while the estimate is over ECO_SKEW_TARGET ps, the own
+# check's 100 ps less a margin for the estimate; an engine's registers lie ECO_ENGINE_CLOCK_INSIDE ps after its
+# clock pin at the slow corner (earliest and latest; tenth pass, flat own check against the routed pins' arrivals:
+# u_engine_1 251.5 ps to 420.4 and 465.1 ps, u_engine_3 301.2 ps to 470.9 and 515.5 ps)
+export ECO_SKEW ?= 1
+export ECO_SKEW_CLOCK = clk
+export ECO_SKEW_TARGET ?= 95
+export ECO_SKEW_ROUNDS ?= 6
+export ECO_SKEW_HOLD_MARGIN ?= 7
+export ECO_ENGINE_CLOCK_INSIDE = 169 214
 
 # Finishing: the engine's layout goes into the merged GDS, with the empty SRAM cells that it holds
 export ADDITIONAL_GDS = $(wildcard $(ENGINE_VIEWS)/pf_engine.gds)

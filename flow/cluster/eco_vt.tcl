@@ -18,7 +18,9 @@
 # enable in the flat own check: cand_ready enters at the south edge's centre and reaches the gate 85 um east in the
 # spine, and the gate's clock pin comes 164 ps earlier than the registers' that the port's budget counts from.
 # Revision B0 keeps the clock network frozen, so its run leaves the gates as they are.
-# Other sequential cells and the clock tree keep their flavours. The database is written as the fill stage's, so
+# Clock skew (ECO_SKEW = 1, A0 only): clock buffers at the ends of the skew through the hierarchy change flavour
+# (below).
+# Other sequential cells and the rest of the clock tree keep their flavours. The database is written as the fill stage's, so
 # that the finish stage extracts, reports and merges it again.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -252,6 +254,150 @@ if {[info exists ::env(ECO_CLOCK_GATES)] && $::env(ECO_CLOCK_GATES)} {
     puts "eco-vt: [llength $batch] clock gates to SLVT ([join [lmap entry $batch {[lindex $entry 0] getName}] {, }])"
   }
   summary "after the clock gates"
+}
+
+# Clock skew through the hierarchy (ECO_SKEW = 1, A0 only): the own check times the engines' registers flat, from the
+# earliest register of the top or of an engine to the latest. Here the engines are their timing views, so an
+# engine's registers are estimated from its clock pin's arrival plus ECO_ENGINE_CLOCK_INSIDE (the pin's earliest
+# and latest register at the slow corner, read from the own check). In the tenth pass the engines' clock pins
+# arrived 251.5 to 301.2 ps at the slow corner once routed, where the clock tree stage had them within 26.5 ps: the
+# latest, u_engine_3, hangs on about 50 ps of wire between its tap repeater and its buffer, and the own check read
+# 103.1 ps, from a header register at 412.4 ps to u_engine_3's latest register at 515.5 ps. No wire can move here,
+# so while the estimate is over ECO_SKEW_TARGET ps: if the latest register is an engine's, the buffers that drive
+# only that engine's clock pin take SLVT; if the earliest is a top register, its leaf buffer, when it drives only
+# register clock pins, takes the next slower flavour. Each move is kept only if the design's worst hold slack at
+# the fast corner stays at least ECO_SKEW_HOLD_MARGIN ps or does not get worse: revision B0, made from this
+# database with 5 ps more hold uncertainty and its clock network frozen, needs that much more.
+proc skew_estimate {} {
+  lassign $::env(ECO_ENGINE_CLOCK_INSIDE) inside_min inside_max
+  set lo 1e9
+  set hi -1e9
+  set lo_pin ""
+  set hi_pin ""
+  foreach pin $::skew_register_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} {
+      continue
+    }
+    if {$arrival < $lo} {
+      set lo $arrival
+      set lo_pin $pin
+    }
+    if {$arrival > $hi} {
+      set hi $arrival
+      set hi_pin $pin
+    }
+  }
+  foreach pin $::skew_engine_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival + $inside_min < $lo} {
+      set lo [expr {$arrival + $inside_min}]
+      set lo_pin $pin
+    }
+    if {$arrival + $inside_max > $hi} {
+      set hi [expr {$arrival + $inside_max}]
+      set hi_pin $pin
+    }
+  }
+  return [list [expr {$hi - $lo}] $lo $lo_pin $hi $hi_pin]
+}
+# The buffer that drives a pin's net, if it is a buffer or an inverter
+proc clock_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} {
+    return ""
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  set cell [get_cells -of_objects $driver]
+  if {![regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+    return ""
+  }
+  return $cell
+}
+proc net_loads {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  return [get_pins -quiet -of_objects $net -filter "direction == input"]
+}
+if {[info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW)} {
+  set skew_register_pins {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match u_engine_* [get_full_name $cell]] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    if {$::env(ECO_SKEW_CLOCK) ni [lmap clock [get_property $pin clocks] {get_property $clock name}]} {
+      continue
+    }
+    lappend skew_register_pins $pin
+  }
+  set skew_engine_pins [get_pins u_engine_*/clk]
+  set done {}
+  for {set round 1} {$round <= $::env(ECO_SKEW_ROUNDS)} {incr round} {
+    lassign [skew_estimate] skew lo lo_pin hi hi_pin
+    puts [format "eco-vt skew: round %d, estimate %.1f ps, from %s (%.1f ps) to %s (%.1f ps)" $round $skew       [get_full_name $lo_pin] $lo [get_full_name $hi_pin] $hi]
+    if {$skew <= $::env(ECO_SKEW_TARGET)} {
+      break
+    }
+    # The move: the late engine's own buffers to SLVT, or the early register's leaf one flavour slower
+    set moves {}
+    if {[lsearch -exact $skew_engine_pins $hi_pin] >= 0 && ![dict exists $done [get_full_name $hi_pin]]} {
+      dict set done [get_full_name $hi_pin] 1
+      set pin $hi_pin
+      while {[llength [net_loads $pin]] == 1 && [set cell [clock_driver $pin]] ne ""} {
+        set inst [sta_inst $cell]
+        set master [twin [[$inst getMaster] getName] SL]
+        if {$master ne ""} {
+          lappend moves [list $inst $master]
+        }
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+      }
+    } elseif {[lsearch -exact $skew_engine_pins $lo_pin] < 0 && [set cell [clock_driver $lo_pin]] ne ""} {
+      set inst [sta_inst $cell]
+      if {![dict exists $done [$inst getName]]} {
+        dict set done [$inst getName] 1
+        set leaf 1
+        foreach load [net_loads $lo_pin] {
+          if {[lsearch -exact $skew_register_pins $load] < 0} {
+            set leaf 0
+          }
+        }
+        set own [lsearch -exact $flavours [flavour_of $inst]]
+        if {$leaf && $own > 0} {
+          lappend moves [list $inst [twin [[$inst getMaster] getName] [lindex $flavours [expr {$own - 1}]]]]
+        }
+      }
+    }
+    if {![llength $moves]} {
+      puts "eco-vt skew: no move left at the estimate's ends"
+      break
+    }
+    set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
+    set batch {}
+    foreach move $moves {
+      lassign $move inst master
+      lappend batch [list $inst [[$inst getMaster] getName]]
+      swap $inst $master skew
+    }
+    retime
+    set hold_after [expr {[sta::worst_slack_cmd min] * 1e12}]
+    set names [join [lmap entry $batch {[lindex $entry 0] getName}] {, }]
+    if {$hold_after < $::env(ECO_SKEW_HOLD_MARGIN) && $hold_after < $hold_before} {
+      foreach entry $batch {
+        lassign $entry inst before
+        replace_cell [dict get $::sta_of $inst] $before
+        set last [lindex [lsearch -all -exact -index 0 $changes [$inst getName]] end]
+        set changes [lreplace $changes $last $last]
+      }
+      retime
+      puts [format "eco-vt skew: %s undone, worst hold %.1f ps against %.1f ps" $names $hold_after $hold_before]
+    } else {
+      puts "eco-vt skew: $names swapped"
+    }
+  }
+  summary "after the skew moves"
 }
 
 # Setup and slew: cells to SLVT, each kept if its hold margin holds
