@@ -163,6 +163,14 @@ proc swap {inst master reason} {
   }
 }
 
+# Undo a swap and take it off the list
+proc unswap {inst before} {
+  upvar #0 changes changes
+  replace_cell [dict get $::sta_of $inst] $before
+  set last [lindex [lsearch -all -exact -index 0 $changes [$inst getName]] end]
+  set changes [lreplace $changes $last $last]
+}
+
 summary "before"
 
 # Swaps are made in batches, each from one consistent timing of the design: the paths of a timing are stale once a
@@ -193,15 +201,12 @@ proc worst_insts {kind corner margin count} {
 # Time the design afresh after a batch, undo each swap whose cell is then under the margin on the other side
 # (kind min: hold, max: setup), and return how many were undone
 proc settle {batch kind margin} {
-  upvar changes changes
   retime
   set undone 0
   foreach entry $batch {
     lassign $entry inst before
     if {[output_slack $inst $kind] < $margin} {
-      replace_cell [dict get $::sta_of $inst] $before
-      set last [lindex [lsearch -all -exact -index 0 $changes [$inst getName]] end]
-      set changes [lreplace $changes $last $last]
+      unswap $inst $before
       incr undone
     }
   }
@@ -242,10 +247,7 @@ if {[info exists ::env(ECO_CLOCK_GATES)] && $::env(ECO_CLOCK_GATES)} {
   set hold_after [expr {[sta::worst_slack_cmd min] * 1e12}]
   if {[llength $batch] && $hold_after < $hold_margin && $hold_after < $hold_before} {
     foreach entry $batch {
-      lassign $entry inst before
-      replace_cell [dict get $::sta_of $inst] $before
-      set last [lindex [lsearch -all -exact -index 0 $changes [$inst getName]] end]
-      set changes [lreplace $changes $last $last]
+      unswap {*}$entry
     }
     retime
     puts [format "eco-vt: %d clock gates to SLVT undone, worst hold %.1f ps against %.1f ps" [llength $batch] \
@@ -386,10 +388,7 @@ if {[info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW)} {
     set names [join [lmap entry $batch {[lindex $entry 0] getName}] {, }]
     if {$hold_after < $::env(ECO_SKEW_HOLD_MARGIN) && $hold_after < $hold_before} {
       foreach entry $batch {
-        lassign $entry inst before
-        replace_cell [dict get $::sta_of $inst] $before
-        set last [lindex [lsearch -all -exact -index 0 $changes [$inst getName]] end]
-        set changes [lreplace $changes $last $last]
+        unswap {*}$entry
       }
       retime
       puts [format "eco-vt skew: %s undone, worst hold %.1f ps against %.1f ps" $names $hold_after $hold_before]
