@@ -161,13 +161,16 @@ cluster-eco:
 # finish stage's report and merge then extract, report and merge it again (called directly, as for B0, so that no
 # earlier stage is judged again). The list of swaps marks it as done.
 ECO_VT_LIST = $(CLUSTER_REPORTS)/eco_vt_changes.txt
+# make signoff writes the final report in the top's report lane instead, beside the sign-off (ECO_VT_FINAL_REPORT=0)
+ECO_VT_FINAL_REPORT ?= 1
 cluster-eco-vt:
 	if [ ! -e $(ECO_VT_LIST) ] || [ $(CLUSTER_RESULTS)/5_route.odb -nt $(ECO_VT_LIST) ]; then \
 	  $(CLUSTER_FLOW) ECO_ODB=$(abspath $(CLUSTER_RESULTS))/6_final.odb ECO_SPEF=$(abspath $(CLUSTER_RESULTS))/6_final.spef \
 	    ECO_SDC=constraints/pf_cluster_func.sdc ECO_OUT_ODB=$(abspath $(CLUSTER_RESULTS))/6_1_fill.odb \
 	    RUN_SCRIPT=flow/cluster/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt run && \
 	  cp $(CLUSTER_RESULTS)/6_1_fill.sdc $(CLUSTER_RESULTS)/6_final.sdc && \
-	  $(CLUSTER_FLOW) do-6_report do-gds && $(MAKE) --no-print-directory cluster-final-report; fi
+	  $(CLUSTER_FLOW) do-6_report do-gds && \
+	  if [ "$(ECO_VT_FINAL_REPORT)" = 1 ]; then $(MAKE) --no-print-directory cluster-final-report; fi; fi
 
 # Fill, final report with extraction and drop, the merged GDS, then setup and hold from the SPEF at each corner
 cluster-finish:
@@ -225,8 +228,10 @@ SIGNOFF_CHECK_THREADS ?= 2
 
 # Later stages, such as revision B0: make targets run in the order given, with NUM_CORES, ECO_THREADS and
 # CHECKS_THREADS set to the stage's threads. Engine stages run on the side threads once the engine's own checks are
-# done, beside the top's flow. The top's B0 lane runs on the judge's threads beside the A0 sign-off, and the top's
-# last stages on the top's threads once both sign-offs, the checks and the reports are done.
+# done, beside the top's flow. The top's B0 lane runs on the judge's threads beside the A0 sign-off; the B0 final
+# report and views run in the B0 checks lane, beside the B0 sign-off, and the top's last stages (none now) on the
+# top's threads once both sign-offs, the checks and the reports are done. The final reports leave the ECO stages of
+# make signoff for the report lanes, which shortens its longest lane (the B0 lane) by about 13 minutes.
 # signoff-config-NAME judges signoff/NAME.toml. The lists are read in recipes only, so a makefile included further
 # down can set them.
 # Revision B0 is made on each level's routed A0 database, judged and checked; the top's B0 reads the B0 engine's views
@@ -234,8 +239,8 @@ SIGNOFF_CHECK_THREADS ?= 2
 SIGNOFF_ENGINE_EXTRA ?= engine-b0 signoff-config-pf_engine_b0 checks-engine-b0
 SIGNOFF_CLUSTER_B0_ECO ?= cluster-b0-vt
 SIGNOFF_CLUSTER_B0 ?= signoff-cluster-b0-config
-SIGNOFF_CLUSTER_B0_CHECKS ?= checks-cluster-b0
-SIGNOFF_CLUSTER_EXTRA ?= cluster-b0-views
+SIGNOFF_CLUSTER_B0_CHECKS ?= checks-cluster-b0 cluster-b0-final-report cluster-b0-views
+SIGNOFF_CLUSTER_EXTRA ?=
 
 # Stage stamps in the times log. A failed stage is logged and marked, and the stages after it in its lane still run;
 # signoff-build and signoff-run fail at the end on any mark. A failed flow stops every stage that needs its database.
@@ -320,7 +325,7 @@ signoff-engine-extra: signoff-engine-checks
 signoff-cluster-flow: signoff-engine-flow
 	@$(call stage_start,on $(SIGNOFF_CLUSTER_THREADS) threads)
 	$(MAKE) --no-print-directory -j1 -S NUM_CORES=$(SIGNOFF_CLUSTER_THREADS) FLOW_VARIANT=$(SIGNOFF_VARIANT) \
-	  cluster-route signoff-cluster-gds cluster-eco-vt || $(stage_stop)
+	  ECO_VT_FINAL_REPORT=0 cluster-route signoff-cluster-gds cluster-eco-vt || $(stage_stop)
 	@$(stage_end)
 
 # The top's sign-off, whose levels check reads the engine's run
@@ -331,12 +336,12 @@ signoff-cluster-judge: signoff-cluster-flow signoff-engine-judge
 	@$(stage_end)
 
 # Beside it, the top's B0 lane, once the engine's B0 views exist: the B0 ECO, then the B0 sign-off beside the B0
-# own checks
+# own checks, final report and views
 signoff-cluster-b0-eco: signoff-cluster-flow signoff-engine-extra
 	@$(call stage_start,on $(SIGNOFF_JUDGE_THREADS) threads)
 	for target in $(SIGNOFF_CLUSTER_B0_ECO); do \
 	  $(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_JUDGE_THREADS) ECO_THREADS=$(SIGNOFF_JUDGE_THREADS) \
-	    CLUSTER_B0_VARIANT=$(SIGNOFF_VARIANT) $$target || $(stage_stop); \
+	    CLUSTER_B0_VARIANT=$(SIGNOFF_VARIANT) CLUSTER_B0_FINAL_REPORT=0 $$target || $(stage_stop); \
 	done
 	@$(stage_end)
 
@@ -351,7 +356,7 @@ signoff-cluster-b0: signoff-cluster-b0-eco
 signoff-cluster-b0-checks: signoff-cluster-b0-eco
 	@$(call stage_start,on $(SIGNOFF_CHECK_THREADS) threads)
 	for target in $(SIGNOFF_CLUSTER_B0_CHECKS); do \
-	  $(MAKE) --no-print-directory -j1 -k CHECKS_THREADS=$(SIGNOFF_CHECK_THREADS) \
+	  $(MAKE) --no-print-directory -j1 -k CHECKS_THREADS=$(SIGNOFF_CHECK_THREADS) ECO_THREADS=$(SIGNOFF_CHECK_THREADS) \
 	    CLUSTER_B0_VARIANT=$(SIGNOFF_VARIANT) $$target || $(stage_failed); \
 	done
 	@$(stage_end)

@@ -158,10 +158,12 @@ cluster-b0-vt:
 	  RUN_SCRIPT=flow/cluster/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt run
 	$(MAKE) --no-print-directory cluster-b0-finish cluster-b0-changes
 
+# make signoff writes the final report in the B0 checks lane instead, beside the B0 sign-off (CLUSTER_B0_FINAL_REPORT=0)
+CLUSTER_B0_FINAL_REPORT ?= 1
 cluster-b0-finish:
 	cp $(CLUSTER_B0_RESULTS)/6_1_fill.sdc $(CLUSTER_B0_RESULTS)/6_final.sdc
 	$(CLUSTER_B0_FLOW) do-6_report do-gds
-	$(MAKE) --no-print-directory cluster-b0-final-report
+	if [ "$(CLUSTER_B0_FINAL_REPORT)" = 1 ]; then $(MAKE) --no-print-directory cluster-b0-final-report; fi
 
 cluster-b0-final-report:
 	$(CLUSTER_B0_FLOW) PLAN_CELLS=17000 REPORT_ODB=$(CLUSTER_B0_RESULTS)/6_final.odb \
