@@ -255,7 +255,7 @@ stages_passed = cd $(SIGNOFF_STAGES) && failed=$$(ls $(addsuffix .failed,$(1)) 2
   test -z "$$failed" || { echo "$@: failed stages:" $$failed; exit 1; }
 
 .PHONY: signoff signoff-build signoff-run signoff-engine-flow signoff-engine-gds signoff-engine-reports \
-  signoff-engine-judge signoff-engine-checks signoff-engine-extra signoff-cluster-flow signoff-cluster-gds \
+  signoff-engine-judge signoff-engine-checks signoff-engine-extra signoff-cluster-flow signoff-cluster-extract \
   signoff-cluster-judge signoff-cluster-b0-eco signoff-cluster-b0 signoff-cluster-b0-checks signoff-cluster-checks \
   signoff-cluster-reports signoff-cluster-nested signoff-cluster-extra signoff-cluster-b0-config
 
@@ -278,8 +278,11 @@ signoff-run: signoff-engine-judge signoff-engine-checks signoff-engine-extra sig
 signoff-engine-gds:
 	$(ENGINE_FLOW) finish
 
-signoff-cluster-gds:
-	$(CLUSTER_FLOW) finish
+# The top's fill and extraction only: the VT ECO after it extracts, reports (drop, metrics) and merges again, so the
+# first report's drop analysis and metrics are left out here (on the tenth pass's database 1.5 min against 11.2)
+signoff-cluster-extract:
+	$(CLUSTER_FLOW) SKIP_REPORT_METRICS=1 PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-6_1_fill do-6_1_fill.sdc \
+	  do-6_final.sdc do-6_report
 
 # Each stage's own make runs one job at a time (-j1), since the flow's makefile races on its SDC files under a
 # parallel make. The top's flow stops at its first failure (-S): it inherits --keep-going from make signoff, and
@@ -325,7 +328,7 @@ signoff-engine-extra: signoff-engine-checks
 signoff-cluster-flow: signoff-engine-flow
 	@$(call stage_start,on $(SIGNOFF_CLUSTER_THREADS) threads)
 	$(MAKE) --no-print-directory -j1 -S NUM_CORES=$(SIGNOFF_CLUSTER_THREADS) FLOW_VARIANT=$(SIGNOFF_VARIANT) \
-	  ECO_VT_FINAL_REPORT=0 cluster-route signoff-cluster-gds cluster-eco-vt || $(stage_stop)
+	  ECO_VT_FINAL_REPORT=0 cluster-route signoff-cluster-extract cluster-eco-vt || $(stage_stop)
 	@$(stage_end)
 
 # The top's sign-off, whose levels check reads the engine's run
