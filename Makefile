@@ -163,13 +163,18 @@ cluster-eco:
 ECO_VT_LIST = $(CLUSTER_REPORTS)/eco_vt_changes.txt
 # make signoff writes the final report in the top's report lane instead, beside the sign-off (ECO_VT_FINAL_REPORT=0)
 ECO_VT_FINAL_REPORT ?= 1
+# With FINISH_REPORT_LIGHT=1 (make signoff) the finish stage's report after an ECO extracts and writes the final
+# database, netlist and SPEF but leaves out the flow's drop analysis and metrics, which nothing after it reads:
+# sign-off analyses the drop itself (on the tenth pass's database 1.5 min against 11.2)
+FINISH_REPORT_LIGHT ?= 0
+LIGHT_REPORT = SKIP_REPORT_METRICS=1 PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 cluster-eco-vt:
 	if [ ! -e $(ECO_VT_LIST) ] || [ $(CLUSTER_RESULTS)/5_route.odb -nt $(ECO_VT_LIST) ]; then \
 	  $(CLUSTER_FLOW) ECO_ODB=$(abspath $(CLUSTER_RESULTS))/6_final.odb ECO_SPEF=$(abspath $(CLUSTER_RESULTS))/6_final.spef \
 	    ECO_SDC=constraints/pf_cluster_func.sdc ECO_OUT_ODB=$(abspath $(CLUSTER_RESULTS))/6_1_fill.odb \
 	    RUN_SCRIPT=flow/cluster/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt run && \
 	  cp $(CLUSTER_RESULTS)/6_1_fill.sdc $(CLUSTER_RESULTS)/6_final.sdc && \
-	  $(CLUSTER_FLOW) do-6_report do-gds && \
+	  $(CLUSTER_FLOW) $(if $(filter 1,$(FINISH_REPORT_LIGHT)),$(LIGHT_REPORT)) do-6_report do-gds && \
 	  if [ "$(ECO_VT_FINAL_REPORT)" = 1 ]; then $(MAKE) --no-print-directory cluster-final-report; fi; fi
 
 # Fill, final report with extraction and drop, the merged GDS, then setup and hold from the SPEF at each corner
@@ -231,7 +236,8 @@ SIGNOFF_CHECK_THREADS ?= 2
 # done, beside the top's flow. The top's B0 lane runs on the judge's threads beside the A0 sign-off; the B0 final
 # report and views run in the B0 checks lane, beside the B0 sign-off, and the top's last stages (none now) on the
 # top's threads once both sign-offs, the checks and the reports are done. The final reports leave the ECO stages of
-# make signoff for the report lanes, which shortens its longest lane (the B0 lane) by about 13 minutes.
+# make signoff for the report lanes, and the finish reports there are light (FINISH_REPORT_LIGHT), which shortens
+# its longest lane (the top's flow, then the B0 lane) by about 42 minutes on the tenth pass's stage times.
 # signoff-config-NAME judges signoff/NAME.toml. The lists are read in recipes only, so a makefile included further
 # down can set them.
 # Revision B0 is made on each level's routed A0 database, judged and checked; the top's B0 reads the B0 engine's views
@@ -278,11 +284,9 @@ signoff-run: signoff-engine-judge signoff-engine-checks signoff-engine-extra sig
 signoff-engine-gds:
 	$(ENGINE_FLOW) finish
 
-# The top's fill and extraction only: the VT ECO after it extracts, reports (drop, metrics) and merges again, so the
-# first report's drop analysis and metrics are left out here (on the tenth pass's database 1.5 min against 11.2)
+# The top's fill and extraction only, for the VT ECO after it, which writes the final database and the merged GDS
 signoff-cluster-extract:
-	$(CLUSTER_FLOW) SKIP_REPORT_METRICS=1 PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-6_1_fill do-6_1_fill.sdc \
-	  do-6_final.sdc do-6_report
+	$(CLUSTER_FLOW) $(LIGHT_REPORT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # Each stage's own make runs one job at a time (-j1), since the flow's makefile races on its SDC files under a
 # parallel make. The top's flow stops at its first failure (-S): it inherits --keep-going from make signoff, and
@@ -328,7 +332,8 @@ signoff-engine-extra: signoff-engine-checks
 signoff-cluster-flow: signoff-engine-flow
 	@$(call stage_start,on $(SIGNOFF_CLUSTER_THREADS) threads)
 	$(MAKE) --no-print-directory -j1 -S NUM_CORES=$(SIGNOFF_CLUSTER_THREADS) FLOW_VARIANT=$(SIGNOFF_VARIANT) \
-	  ECO_VT_FINAL_REPORT=0 cluster-route signoff-cluster-extract cluster-eco-vt || $(stage_stop)
+	  ECO_VT_FINAL_REPORT=0 FINISH_REPORT_LIGHT=1 cluster-route signoff-cluster-extract cluster-eco-vt \
+	  || $(stage_stop)
 	@$(stage_end)
 
 # The top's sign-off, whose levels check reads the engine's run
@@ -344,7 +349,7 @@ signoff-cluster-b0-eco: signoff-cluster-flow signoff-engine-extra
 	@$(call stage_start,on $(SIGNOFF_JUDGE_THREADS) threads)
 	for target in $(SIGNOFF_CLUSTER_B0_ECO); do \
 	  $(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_JUDGE_THREADS) ECO_THREADS=$(SIGNOFF_JUDGE_THREADS) \
-	    CLUSTER_B0_VARIANT=$(SIGNOFF_VARIANT) CLUSTER_B0_FINAL_REPORT=0 $$target || $(stage_stop); \
+	    CLUSTER_B0_VARIANT=$(SIGNOFF_VARIANT) CLUSTER_B0_FINAL_REPORT=0 FINISH_REPORT_LIGHT=1 $$target || $(stage_stop); \
 	done
 	@$(stage_end)
 

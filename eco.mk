@@ -162,7 +162,7 @@ cluster-b0-vt:
 CLUSTER_B0_FINAL_REPORT ?= 1
 cluster-b0-finish:
 	cp $(CLUSTER_B0_RESULTS)/6_1_fill.sdc $(CLUSTER_B0_RESULTS)/6_final.sdc
-	$(CLUSTER_B0_FLOW) do-6_report do-gds
+	$(CLUSTER_B0_FLOW) $(if $(filter 1,$(FINISH_REPORT_LIGHT)),$(LIGHT_REPORT)) do-6_report do-gds
 	if [ "$(CLUSTER_B0_FINAL_REPORT)" = 1 ]; then $(MAKE) --no-print-directory cluster-b0-final-report; fi
 
 cluster-b0-final-report:
