@@ -215,6 +215,9 @@ export GRT_HOLD_MARGIN ?= 20
 # Pass-through nets whose slew on the stage's parasitics is over this (ps, the slew repair's own target) are released
 # to the slew repair (passthru_release.tcl)
 export PASSTHRU_RELEASE_SLEW = 75
+# ... if the repair can put its buffers within this many um of rows (passthru_release.tcl; its own legalization
+# moves a buffer 27 um at most)
+export PASSTHRU_RELEASE_REACH = 20
 # Detailed routing stops on its own once clean. The pass cap is a guard against a run that does not converge: a
 # pass over the spine took 20 to 40 minutes on 12 threads while thousands of markers were left (sixth pass), and
 # make cluster-route fails if any marker remains. The seventh pass was still converging at its ninth pass (223,
