@@ -7,9 +7,9 @@ Headers and payload enter in the middle of the north edge, candidate records lea
 What the ports do is specified in *Cluster interface*, and the way the block is built behind them in *Cluster plan*.
 
 Revision A0 is built to GDS, and revision B0 is made on the same routed database, but neither is signed off (see Open items).
-The outline and pin positions on this page come from the routed top of the eighth pass (flow variant ``top10``, ``6_final.odb`` after its threshold-voltage ECO), described in *Eighth pass of the top*; the ninth and tenth passes keep that floorplan and its pins.
-The tenth pass (``top13``, *Tenth pass of the top*) places, builds the clock tree and routes again, and the hand-off views of both revisions are written from it (``make cluster-views FLOW_VARIANT=top13``, ``make cluster-b0-views CLUSTER_B0_VARIANT=top13``); the clock arrivals, skew and drop below are its sign-off's (``signoff run signoff/pf_cluster.toml -D variant=top13``).
-The port items are still the eighth pass's sign-off (``signoff run signoff/pf_cluster.toml -D variant=top10``); the scan chains are stitched by location at placement, so their lengths may differ in the tenth pass, while their ends and order of units stay as described.
+The outline and pin positions on this page come from the routed top of the eighth pass (flow variant ``top10``, ``6_final.odb`` after its threshold-voltage ECO), described in *Eighth pass of the top*; the ninth to eleventh passes keep that floorplan and its pins.
+The eleventh pass (``top14``, *Eleventh pass of the top*) keeps the tenth pass's placement and clock tree and routes again, and the hand-off views of both revisions are written from it (``make cluster-views FLOW_VARIANT=top14``, ``make cluster-b0-views CLUSTER_B0_VARIANT=top14``); the clock arrivals, skew, drop and port items below are its sign-offs' (``signoff run signoff/pf_cluster.toml -D variant=top14`` and ``signoff run signoff/pf_cluster_b0.toml -D variant=top14``).
+The scan chain record below is still the eighth pass's; the chains are stitched by location at placement, so their lengths may differ in later passes, while their ends and order of units stay as described (the eleventh pass's scan shift check passes on its 39,753 flops).
 Each figure on this page names the run that produced it.
 
 Outline
@@ -108,7 +108,7 @@ Clocks and resets
 
 Setup uncertainty is 28 ps and hold uncertainty 5 ps in A0 (10 ps in B0), with 5% derates.
 The Liberty views carry the cluster's clock insertion in their arcs, so you do not add it as a latency.
-The tenth pass's sign-off (``-D variant=top13``, *Tenth pass of the top*, section *Sign-off*) gives the mean clock arrival at the port registers as follows (the eighth pass's: 417.8, 312.0 and 252.5 ps for ``clk``):
+The eleventh pass's sign-off (``-D variant=top14``, *Eleventh pass of the top*, section *Sign-off*) gives the mean clock arrival at the port registers as follows (the tenth pass's: 428.2, 320.0 and 259.3 ps for ``clk``):
 
 .. list-table::
    :header-rows: 1
@@ -119,17 +119,17 @@ The tenth pass's sign-off (``-D variant=top13``, *Tenth pass of the top*, sectio
      - TT
      - FF
    * - ``clk``
-     - 428.2 ps
-     - 320.0 ps
-     - 259.3 ps
+     - 425.2 ps
+     - 317.5 ps
+     - 257.1 ps
    * - ``pclk``
-     - 84.6 ps
-     - 61.1 ps
-     - 48.3 ps
+     - 87.0 ps
+     - 62.7 ps
+     - 49.5 ps
 
 The B0 sign-off on the same pass gives the same arrivals, because B0 leaves the clock tree as it is.
-Its port registers lie within 26.6 ps of the mean arrival at SS (47.2 ps allowed).
-Inside the block, the project's own clock skew check on the tenth pass measured 103.1 ps at SS and 78.8 ps at FF through the hierarchy, against the 100 ps limit, which it misses (*Own sign-off checks*, section *Results on the tenth pass*; 99.7 ps in the eighth pass).
+Its port registers lie within 21.6 ps of the mean arrival at SS (47.2 ps allowed).
+Inside the block, the project's own clock skew check on the eleventh pass measured 80.6 ps at SS and 59.4 ps at FF through the hierarchy, against the 100 ps limit (*Own sign-off checks*, section *Results on the eleventh pass*; 103.1 ps in the tenth pass).
 
 Both resets are active low, asserted asynchronously and released through a two-stage synchronizer in their own domain.
 Both clocks must run while either reset is low.
@@ -200,7 +200,7 @@ The constraints assume a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on e
 ``test_mode`` and ``scan_en`` carry no budget in the functional and shift constraints, because each mode holds them constant (0 in functional mode, 1 in shift mode).
 The implementation constraints time them over ten functional cycles, which is one shift cycle, so change ``scan_en`` only between shift cycles.
 
-Every port item passes in the eighth pass's A0 sign-off (``-D variant=top10``) and in its B0 sign-off on the same pass (``signoff run signoff/pf_cluster_b0.toml -D variant=top10``):
+Every port item passes in the eleventh pass's A0 sign-off (``-D variant=top14``) and in its B0 sign-off on the same pass (``signoff run signoff/pf_cluster_b0.toml -D variant=top14``), read from their timing reports at each corner:
 
 .. list-table::
    :header-rows: 1
@@ -211,32 +211,32 @@ Every port item passes in the eighth pass's A0 sign-off (``-D variant=top10``) a
      - B0
      - Where
    * - Input setup, SS
-     - +9.9 ps
-     - +15.8 ps
-     - ``pay_flow[7]`` to a flow table register of the dispatcher
+     - +4.2 ps
+     - +4.2 ps
+     - ``pay_flow[13]`` to a flow table register of the dispatcher
    * - Output setup, SS
-     - +45.5 ps
-     - +45.5 ps
+     - +27.9 ps
+     - +27.9 ps
      - ``cand_valid``
    * - Input hold, FF
-     - +9.7 ps
-     - +4.7 ps
-     - ``apb_pwdata[30]``
+     - +20.4 ps
+     - +15.4 ps
+     - ``apb_paddr[6]``
    * - Output hold, FF
-     - +51.7 ps
-     - +46.7 ps
-     - ``ps_out[266]``
+     - +50.2 ps
+     - +45.2 ps
+     - ``ps_out[200]``
    * - Port registers off the mean arrival, SS
-     - 14.9 ps (at most 47.2 ps)
-     - 14.9 ps (at most 47.2 ps)
-     - ``u_dispatch/pay_ready``
+     - 21.6 ps (at most 47.2 ps)
+     - 21.6 ps (at most 47.2 ps)
+     - ``u_passthru/west_q[186]``
    * - Output transition, SS
      - none over 160 ps
      - none over 110 ps
      - every output port
 
-Note that in A0 the ``pay_flow`` input path is also the top's worst setup path, with 9.9 ps to spare, so the payload source must keep within its 425 ps budget.
-The ``ps_in`` paths hold with at least 32.1 ps in A0.
+Note that the ``pay_flow`` input path is also the top's worst setup path, with 4.2 ps to spare, so the payload source must keep within its 425 ps budget.
+The ``ps_in`` paths hold with at least 37.8 ps in A0 (32.8 ps in B0).
 
 Power
 -----
@@ -281,7 +281,7 @@ Sign-off takes every bump point as an ideal source, so any drop in front of the 
      - 1.61% (11.3 mV)
      - 1.51% (10.6 mV)
      - 1.7%
-     - sign-off of the tenth pass (``-D variant=top13``; the same in the eighth and ninth)
+     - sign-off of the eleventh pass (``-D variant=top14``; the same in the eighth to tenth)
    * - Engine, from its pins
      - 0.24% (1.70 mV)
      - 0.23% (1.60 mV)
@@ -290,7 +290,7 @@ Sign-off takes every bump point as an ideal source, so any drop in front of the 
 
 The top meets its share on both rails.
 Its worst drop lies inside an engine, at the middle of its height (``u_engine_0`` for VDD, ``u_engine_7`` for VSS).
-The same sign-off estimated 454.4 mW at TT on the sustained workload, of which 411.4 mW is the eight engines at 51.4 mW each.
+The same sign-off estimated 454.9 mW at TT on the sustained workload, of which 411.4 mW is the eight engines at 51.4 mW each.
 Both the drop and the power are estimates (see Estimates).
 
 Scan
@@ -334,7 +334,7 @@ Capture with ``test_mode`` high and ``scan_en`` low is not one of the signed-off
 Views
 -----
 
-A0 views are written from the routed databases, the engine's by ``make engine-views`` into ``build/engine/views`` and the top's by ``make cluster-views FLOW_VARIANT=NAME`` into ``build/cluster/views/NAME``, where ``NAME`` is the top's flow variant (``top11`` for ``make signoff``).
+A0 views are written from the routed databases, the engine's by ``make engine-views`` into ``build/engine/views`` and the top's by ``make cluster-views FLOW_VARIANT=NAME`` into ``build/cluster/views/NAME``, where ``NAME`` is the top's flow variant (``top14`` for ``make signoff``).
 B0 views are written by ``make engine-b0-views`` into ``build/engine_b0/views`` and ``make cluster-b0-views CLUSTER_B0_VARIANT=NAME`` into ``build/cluster_b0/views/NAME``, with the same files, B0's constraints (``pf_engine_b0_*.sdc``, ``pf_cluster_b0_*.sdc``) in place of A0's, and the top's Liberty read against the B0 engine.
 ``make signoff`` writes all four sets.
 For chip integration you need the top's set, and the engine's set only to rebuild or to time the cluster flat.
@@ -353,13 +353,13 @@ For chip integration you need the top's set, and the engine's set only to rebuil
      - the engine's B0 ECO on the routed engine
      - built, engine B0 signed off
    * - Top, A0
-     - the ninth pass after its threshold-voltage ECO (``make cluster-views FLOW_VARIANT=top11``, into ``build/cluster/views/top11``)
+     - the eleventh pass after its threshold-voltage ECO (``make cluster-views FLOW_VARIANT=top14``, into ``build/cluster/views/top14``)
      - built, not signed off
    * - Top, B0
-     - the ninth pass's B0 by threshold-voltage swaps (``make cluster-b0-views CLUSTER_B0_VARIANT=top11``, into ``build/cluster_b0/views/top11``)
+     - the eleventh pass's B0 by threshold-voltage swaps (``make cluster-b0-views CLUSTER_B0_VARIANT=top14``, into ``build/cluster_b0/views/top14``)
      - built, not signed off
 
-The top's A0 database, netlist and SPEF in ``build/cluster/views/top11`` are the same files as the ninth pass's ``6_final`` results, and the database is the one on which its sign-off ran.
+The top's A0 database, netlist and SPEF in ``build/cluster/views/top14`` are the same files as the eleventh pass's ``6_final`` results, and the database is the one on which its sign-off ran.
 The SPEF is the flow's own extraction.
 
 .. list-table::
@@ -392,7 +392,7 @@ The SPEF is the flow's own extraction.
      - ``pf_cluster.odb``
 
 Each corner's Liberty is written in a session that loads that corner alone.
-The top's GDS of the eighth pass references the four SRAM masters of the kit (``fakeram_256x64``, ``fakeram7_256x32``, ``fakeram7_64x21``, ``fakeregfile_64x64``) but does not define them, so the chip's layout must bring their real layouts.
+The top's GDS (eighth to eleventh passes) references the four SRAM masters of the kit (``fakeram_256x64``, ``fakeram7_256x32``, ``fakeram7_64x21``, ``fakeregfile_64x64``) but does not define them, so the chip's layout must bring their real layouts.
 B0 keeps the outline, the pins, the clock tree and the macros of A0, so a floorplan made with the A0 abstract holds for B0 as well.
 
 Estimates
@@ -402,7 +402,7 @@ The kit's SRAM Liberty has one typical view for every corner.
 The following figures rest on it and are estimates:
 
 * every timing path inside an engine that passes through an SRAM, at SS and at FF (the engine's constraints derate the SRAMs by 10% each way for this reason)
-* the power of the engines (51.4 mW each, of which 44.3 mW is in the SRAMs, with the specification's assumed SRAM power added) and so the cluster's 454.4 mW in the eighth pass's sign-off
+* the power of the engines (51.4 mW each, of which 44.3 mW is in the SRAMs, with the specification's assumed SRAM power added) and so the cluster's 454.9 mW in the eleventh pass's sign-off
 * the static drop at both levels, which rests on that power
 
 The cluster's own port timing does not depend on the SRAM views, because every engine port is registered at the engine's boundary.
@@ -411,13 +411,7 @@ Open items
 ----------
 
 Neither revision of the top is signed off.
-The tenth pass's A0 sign-off (``-D variant=top13``) ended ``SIGNOFF OPEN`` with 25 checks passed: its detailed route left no marker, and routing, lvs and the drc rules pass but for the M4.W.3 tool item below, so its remaining open items are 33 pins over 160 ps at SS (32 of them pass-through repeater inputs, worst 308.0 ps), 8 clock pins at up to 69.4 ps at TT (the collector's ``out_engine_q`` registers) and, in B0, 163 pins over 110 ps; B0's hold with 10 ps of uncertainty passes (+2.1 ps).
-Setup at SS is +6.3 ps and hold at FF +7.1 ps there (*Tenth pass of the top*).
-The table below is the eighth pass's.
-The eighth pass's A0 sign-off (``-D variant=top10``) ended ``SIGNOFF FAIL`` with 22 checks passed.
-Setup at SS (+9.9 ps), hold at FF (+1.5 ps), the port budgets, equivalence and the static drop pass there.
-B0 was made on the same routed database by threshold-voltage swaps alone (269 of 76,268 instances), which move no cell and no wire.
-Its sign-off (``signoff run signoff/pf_cluster_b0.toml -D variant=top10``) ended ``SIGNOFF FAIL`` with 23 checks passed, among them setup at SS (+10.9 ps) and the frozen check, which finds no change of port, logic, clock tree, placement, pin or outline.
+The eleventh pass's A0 sign-off (``-D variant=top14``) ended ``SIGNOFF OPEN`` with 26 checks passed, and its B0 sign-off with 27 (*Eleventh pass of the top*): the detailed route left no marker, routing, lvs, the clock pins, setup at SS (+4.2 ps), hold at FF (+7.5 ps in A0, +2.5 ps with 10 ps of uncertainty in B0), the port budgets, equivalence and the static drop pass, and the frozen check passes in B0.
 The items that are still open and matter to integration are these:
 
 .. list-table::
@@ -428,32 +422,21 @@ The items that are still open and matter to integration are these:
      - Revision
      - Figure
      - Where
-   * - Router markers and shorts
-     - A0 and B0
-     - 26 router markers left by the detailed route, and 5 shorts in sign-off, 3 of them to VDD or VSS on M4
-     - header unit, x = 53 to 80 um and y = 209 to 235 um, where its signal wires meet the supply via stacks
    * - Data-net transition, SS
      - A0
-     - 50 pins over 160 ps, worst 277.6 ps
-     - inputs of the pass-through bus's channel repeaters (``u_passthru/ps_rep_*``)
+     - 19 pins over 160 ps, worst 335.1 ps
+     - 17 inputs of the pass-through bus's channel repeaters (``u_passthru/ps_rep_*``, worst 276.1 ps) and two repair buffers' inputs (``wire64780``, on a payload input's chain, and ``wire64567``)
    * - Data-net transition, SS
      - B0
-     - 279 pins over 110 ps, worst 277.6 ps
-     - the same repeater inputs and other long wires
-   * - Clock-pin transition, TT
+     - 77 pins over 110 ps, worst 335.1 ps
+     - the same pins, other pass-through repeater inputs, 7 repair buffers' inputs and 4 dispatcher inputs
+   * - M4.W.3 markers
      - A0 and B0
-     - 8 of 12,973 clock pins over 60 ps, worst 76.2 ps
-     - the eight ``u_collect/out_engine_q`` registers, on one 109 um leaf behind the collector's output clock gate
-   * - Hold at FF with 10 ps uncertainty
-     - B0
-     - -3.5 ps on 5 endpoints
-     - scan inputs of header unit registers (``u_header/wdata_q[12]`` to ``u_header/range_low[47]``)
+     - 5,034
+     - within the SRAMs' supply pins inside the engines
 
 All of them lie inside the block, and none is at a port.
-Sign-off's drc check also finds 6 M4.AUX.3 and 8 M6.S.1 markers where the router's markers lie.
-These markers and shorts are under the abstract's obstruction and do not touch a chip net, but they must be cleared before the layout is released.
-The slow repeater inputs are driven by bus hops that ran on M2 along the engines' edge strip instead of straight on M6 (71 of the 1,584 hops), and the bus's own timing passes.
-The B0 hold misses lie on paths whose cells are RVT already, so they need delay cells, which a B0 by swaps alone cannot add.
-The drc check fails as well on 5,289 M4.W.3 markers, which all lie within the supply pins of the SRAMs inside the engines.
-Sign-off leaves out black boxes only for the top's own instances, so that item stays open as a tool limitation, and the project's nested black-box check, which passes on the eighth pass, covers it instead.
-The project's own checks (scan shift, control outputs, flat timing, clock skew, cell targets, B0 count and the nested black-box check) all pass on the eighth pass (*Own sign-off checks*, section *Results on the eighth pass*).
+The slow repeater inputs are driven by bus hops that the global router left in the 2 um strips between the engines and the spine's rows (14 of the 1,584 hops), and the bus's own timing passes.
+The M4.W.3 markers all lie within the supply pins of the SRAMs inside the engines.
+Sign-off leaves out black boxes only for the top's own instances, so that item stays open as a tool limitation, and the project's nested black-box check, which passes on the eleventh pass, covers it instead.
+The project's own checks (scan shift, control outputs, flat timing, clock skew, cell targets, B0 count and the nested black-box check) all pass on the eleventh pass, in A0 and in B0 (*Own sign-off checks*, section *Results on the eleventh pass*).

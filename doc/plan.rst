@@ -540,6 +540,8 @@ On the eighth pass the bus's setup passed and its end segments took no repair bu
 On the ninth pass no hop took the edge strip, but 54 hops (15 in the eighth pass) ran down their channel on M3 and crossed on M2 in the 2 um halo strips between the engines and the spine's rows, and 129 repeater inputs were over 160 ps (``runs/cluster/route_top9.rst``).
 The cause was the hops' own overflow: up to five bits shared a routing cell with four free tracks, and the global router's extra rounds moved hops off their rows.
 On the tenth pass, with the slots, the hops' first global route has no overflow, and 23 hops still reach the halo strips, moved there by the extra rounds against the spine's overflow over the two middle engine columns (``runs/cluster/route_top10.rst``).
+From the eleventh pass the global route stage releases a held net to its slew repair when its slew on the stage's parasitics is over the repair's target and the repair can put its buffers on rows, which takes in the end segments but not the hops across an engine, whose middle lies up to 41 um from any row (``flow/cluster/passthru_release.tcl``).
+Read from the global router's grid after its route, the rows of the hops that had gone into the halo strips have free M6 tracks all along (9 tracks, 6 used, in every routing cell over the engine): the detours are what the extra rounds left behind, not a lack of tracks, but an incremental route of those nets kept their routes as they were (``runs/cluster/route_top11.rst``).
 
 Timing budgets
 --------------
@@ -602,6 +604,8 @@ Branches of 97 um east and west of the centre, each splitting into two of 48.5 u
 The top's tree is built after the engine is routed, and is balanced against the engine's insertion delay as its timing view gives it, one corner at a time.
 The skew between any two flops of the cluster, engines included, must stay within 100 ps.
 Each engine's clock pin hangs on the tree net whose arrival is nearest the goal within reach (``flow/cluster/engine_taps.tcl``); from the tenth pass the global route stage adds one buffer ahead of each engine pin that arrives more than 20 ps before the latest engine's (``flow/cluster/engine_trim.tcl``), since in the ninth pass the engines' registers started 59 ps apart once routed and the skew through the hierarchy was 104.1 ps.
+Once routed, the engines' pins still spread more than the clock tree stage estimates (50 ps in the tenth pass against 26.5 ps), so from the eleventh pass the A0 threshold-voltage ECO estimates the skew through the hierarchy from the routed database and, while it is over 95 ps, gives the late engine's own clock buffers their SLVT twins or the early register's leaf buffer a slower flavour (``flow/cluster/eco_vt.tcl``); on the tenth pass's database two swaps took the estimate from 102.8 to 86.1 ps.
+A gated clock whose few registers lie far apart gets its leaf split in two at global route (``flow/cluster/clock_leaves.tcl``); a far group of four or more registers more than 40 um away gets its own buffer at its middle, fed by a repeater beside the first buffer, since a leaf's slew at the end of a long wire is the wire's (the tenth pass's far group of eight registers at 68 um reached 69.4 ps at TT, the eleventh pass's worst clock pin 36.6 ps).
 ``pclk`` serves only the APB side at the spine's west end and has a small tree of its own.
 
 Power

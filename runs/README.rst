@@ -29,14 +29,14 @@ Figures through a macro rest on the SRAMs' typical-only views and are estimates.
      - 3,064
      - ``engine/runs.rst``, ``signoff.csv``
    * - ``pf_cluster``
-     - GDS with 811 router markers (third pass, ``top3g``), ``SIGNOFF FAIL`` with every miss listed
-     - -110.4
-     - -1.03
-     - -1.2
+     - GDS, eleventh pass (``top14``), ``SIGNOFF OPEN`` with 26 checks passed (every miss pending: 19 pins over 160 ps, the M4.W.3 tool item); B0 ``SIGNOFF OPEN`` with 27
+     - +4.2
      - 0
-     - 811
-     - 12,570
-     - ``cluster/route_top3.rst``
+     - +7.5
+     - 0
+     - 0
+     - 13,632
+     - ``cluster/route_top11.rst``, ``runs.rst``, ``signoff.csv``
    * - bench
      - eleven runs on the RTL and on both netlists, from random starts too
      - 

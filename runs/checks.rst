@@ -282,6 +282,35 @@ Results on the ninth pass
 * The nested black-box check passes: all 5,122 M4.W.3 markers lie within supply pins of the SRAMs inside the engines.
 * The top's B0 change list passes: 171 of 79,497 instances, 0.22% against 3%.
 
+Results on the eleventh pass
+----------------------------
+
+``make -k checks-cluster-scan checks-cluster-x checks-cluster-timing checks-cluster-targets CLUSTER_VARIANT=top14 CHECKS_THREADS=2`` (42.4 min, Icarus for the scan shift) ran on the eleventh pass after its threshold-voltage ECO, with the flow's own extraction, in the clean clone at commit 90b79cc, beside the A0 sign-off, and ``make checks-cluster-nested CLUSTER_VARIANT=top14 NESTED_VIOLATIONS=build/signoff/pf_cluster_top14/drc/violations.txt`` after it.
+``make -k checks-cluster-b0 CLUSTER_B0_VARIANT=top14 CHECKS_THREADS=2`` (38.2 min) ran the same checks on the top's B0 with the B0 engine in each instance.
+Every check passes, in A0 and in B0:
+
+* The scan record traces all nine chains, and the scan shift passes (39,753 flops).
+* Control outputs pass (5 outputs, 200 cycles).
+* Flat timing passes:
+
+  .. code-block:: text
+
+     A0      mode    corner                       setup                      hold
+             func    slow                  0.4 (0.0, 0)             29.3 (0.0, 0)
+             func    fast                154.3 (0.0, 0)              7.5 (0.0, 0)
+             shift   slow                706.3 (0.0, 0)             29.7 (0.0, 0)
+             shift   fast                833.1 (0.0, 0)              7.5 (0.0, 0)
+     B0      func    slow                  3.0 (0.0, 0)             24.7 (0.0, 0)
+             func    fast                154.2 (0.0, 0)              2.5 (0.0, 0)
+             shift   slow                706.3 (0.0, 0)             24.7 (0.0, 0)
+             shift   fast                833.1 (0.0, 0)              2.5 (0.0, 0)
+
+* Clock skew through the hierarchy passes: 80.6 ps at SS in A0 against 100 ps (103.1 ps in the tenth pass), from the same header register's clock (``u_header/range_proto[110]``, 411.9 ps) to the same register in ``u_engine_3`` (492.5 ps); 59.4 ps at FF; 80.7 ps at SS and 59.5 ps at FF in B0. The VT ECO's estimate on the same database read 80.8 ps and made no move (``cluster/route_top11.rst``).
+* Cell targets pass: hold buffers 6,605 cells, 481.5 um², 3.53% of the cell area; SLVT 3,496 of 81,101 cells, 4.31% in A0 and 3,584, 4.42% in B0.
+* The B0 count passes: 215 of 81,109 instances, 0.27% against 3% (116 nets over 110 ps and 99 buffers at 99 hold endpoints under 10 ps; 0.38% in the tenth pass).
+* The nested black-box check passes: all 5,034 M4.W.3 markers lie within supply pins of the SRAMs inside the engines.
+* The top's B0 change list passes: 88 of 81,109 instances, 0.11% against 3%.
+
 Results on the tenth pass
 -------------------------
 

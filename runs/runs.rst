@@ -752,6 +752,61 @@ Record paths are relative to this folder.
      - 0
      -
      - ``cluster/route_top10.rst``
+   * - ``pf_cluster``
+     - A0
+     - Eleventh pass (``top14``), first start: 196 held pass-through nets released to the slew repair
+     - global route, stopped in the slew repair (DPL-0036 on 4 wire buffers over the engines)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``cluster/route_top11.rst``
+   * - ``pf_cluster``
+     - A0
+     - Eleventh pass (``top14``), 109 end segments released to the slew repair, split leaf's far group on its own buffer
+     - global route and its repair, flow's constraints
+     - +26.7
+     - 0.0
+     - +19.7
+     - 0
+     -
+     -
+     - ``cluster/route_top11.rst``
+   * - ``pf_cluster``
+     - A0
+     - Eleventh pass routed (``top14``), passes 0 to 7
+     - detailed route, flow's extraction
+     - -4.9
+     - -0.01
+     - +7.5
+     - 0
+     - 0
+     - 86.2%
+     - ``cluster/route_top11.rst``
+   * - ``pf_cluster``
+     - A0
+     - Eleventh pass (``top14``), threshold-voltage ECO, 65 swaps (skew estimate 80.8 ps, no move)
+     - GDS, ``SIGNOFF OPEN`` with 26 checks passed (every miss pending)
+     - +4.2
+     - 0.0
+     - +7.5
+     - 0
+     - 0
+     -
+     - ``cluster/route_top11.rst``
+   * - ``pf_cluster``
+     - B0
+     - Threshold-voltage ECO (``make cluster-b0-vt``) on the eleventh pass (``top14``), 88 swaps
+     - GDS, ``SIGNOFF OPEN`` with 27 checks passed (every miss pending)
+     - +4.2
+     - 0.0
+     - +2.5
+     - 0
+     - 0
+     -
+     - ``cluster/route_top11.rst``
 
-The top's B0 rows come from the eighth, ninth and tenth passes.
+The top's B0 rows come from the eighth to eleventh passes.
 The own checks of the routed levels (scan shift, control outputs, flat timing, clock skew, cell targets and the B0 count) are recorded in ``checks.rst``, and the testbench runs in ``bench.rst``.

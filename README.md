@@ -7,7 +7,7 @@ The design is SystemVerilog, built in the ASAP7 kit with OpenROAD-flow-scripts a
 
 ![Routed top by unit](runs/cluster/pf_cluster_units.png)
 
-The routed `pf_cluster` of the tenth pass (variant `top13`, 380.68 x 420.52 um, detailed routing without a marker), drawn from its database by `flow/cluster/picture_floorplan.py` (`make cluster-units-picture UNITS_VARIANT=top13`).
+The routed `pf_cluster` of the eleventh pass (variant `top14`, 380.68 x 420.52 um, detailed routing without a marker), drawn from its database by `flow/cluster/picture_floorplan.py` (`make cluster-units-picture UNITS_VARIANT=top14`).
 The engines are light grey with their nine SRAMs each in dark grey, the north row placed R0 and the south row MX so that every engine's pins face the spine.
 In the spine the APB block is purple, the header unit green, the dispatcher blue and the collector orange, and the two pass-through register columns at the spine's ends are black, as are the pass-through bus's repeaters in the three channels between the engine columns (one per bit in each channel at the bit's height, and those of the end segments nearer the spine), whose wires run over the engines.
 The dispatcher's head logic stands in its own fence at the spine's centre (68.6 um wide), between the header unit and the west tables on one side and the collector and the east tables on the other.
@@ -15,30 +15,30 @@ The top's other cells (clock tree, repair buffers, reset synchronizers) are mid 
 
 ## Targets and results
 
-Revision A0 is measured below, and the B0 column holds the engine's B0, signed off on the tree of commit 4afd011 (`runs/engine/b0_eco.rst`), and the top's B0 on the tenth pass, by threshold-voltage swaps, from its B0 sign-off (`runs/cluster/route_top10.rst`; not signed off).
+Revision A0 is measured below, and the B0 column holds the engine's B0, signed off on the tree of commit 4afd011 (`runs/engine/b0_eco.rst`), and the top's B0 on the eleventh pass, by threshold-voltage swaps, from its B0 sign-off (`runs/cluster/route_top11.rst`; not signed off).
 Engine figures come from its sign-off on the tree of commit d785831 (`runs/signoff.csv`), which passed again under the re-divided drop share (0.3%) and the outline goal on the tree of commit 89b99a3.
-Top figures come from the tenth pass (variant `top13`): its sign-off on the scripts of commit b1ffaae (placement and clock tree on those of commit b4f0cce) and the project's own checks (`runs/cluster/route_top10.rst`, `runs/checks.rst`), on the frozen RTL of commit 0457d83 and the ninth pass's synthesis and floorplan; every row of the top's column comes from it.
+Top figures come from the eleventh pass (variant `top14`): its sign-off on the scripts of commit 90b79cc for the global route stage and after (placement and clock tree the tenth pass's, on the scripts of commit b4f0cce) and the project's own checks (`runs/cluster/route_top11.rst`, `runs/checks.rst`), on the frozen RTL of commit 0457d83 and the ninth pass's synthesis and floorplan; every row of the top's column comes from it.
 
 | Target | Limit | Engine, A0 | Top, A0 | B0 | Run |
 |---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 943 ps | +34.4 ps | +6.3 ps (after the threshold-voltage ECO; -15.6 ps before it, on the flow's extraction) | +34.4 ps (engine); +6.3 ps (top) | `runs/signoff.csv`, `runs/cluster/route_top10.rst`, `runs/engine/b0_eco.rst` |
-| Hold at FF | 0 ps with 5 ps uncertainty (A0), 10 ps (B0) | +10.1 ps | +7.1 ps | +5.9 ps with 10 ps (engine); +2.1 ps with 10 ps (top) | `runs/signoff.csv`, `runs/cluster/route_top10.rst`, `runs/engine/b0_eco.rst` |
-| Router markers, shorts, drc rules | none | none | none, no short; drc: see status | as A0 | `runs/cluster/route_top10.rst` |
-| Data-net max transition | 160 ps (A0), 110 ps (B0) | passes, no net over 110 ps | 33 pins over 160 ps, worst 308.0 ps, 32 of them pass-through repeater inputs (hops moved into the spine's halo strips); outputs under the limit | 105.2 ps worst (engine); 163 pins over 110 ps, worst 308.0 ps (top) | `runs/engine/ir.rst`, `runs/cluster/route_top10.rst`, `runs/engine/b0_eco.rst` |
-| Clock-pin transition at TT | 60 ps | passes | 8 of 12,973 pins at up to 69.4 ps (the collector's `out_engine_q` registers on a split leaf) | as A0 (top) | `runs/cluster/route_top10.rst` |
-| Clock skew through the hierarchy | 100 ps | 31 ps in the engine | 103.1 ps at SS, 78.8 ps at FF (own check fails by 3.1 ps; 104.1 ps in the ninth pass) | 44.6 ps (engine, own check) | `runs/engine/slew_hold.rst`, `runs/checks.rst`, `runs/engine/b0_eco.rst` |
-| Hold buffers | under 8% of cell area | 3.83% | 3.57% (6,675 cells) | 3.76% (engine) | `runs/checks.rst`, `runs/engine/b0_eco.rst` |
-| SLVT share | at most 35% of cells | 7.99% | 4.33% | 8.05% (engine) | `runs/checks.rst`, `runs/engine/b0_eco.rst` |
+| Core clock, SS 0.63 V 100 C | 943 ps | +34.4 ps | +4.2 ps (after the threshold-voltage ECO; -4.9 ps before it, on the flow's extraction) | +34.4 ps (engine); +4.2 ps (top) | `runs/signoff.csv`, `runs/cluster/route_top11.rst`, `runs/engine/b0_eco.rst` |
+| Hold at FF | 0 ps with 5 ps uncertainty (A0), 10 ps (B0) | +10.1 ps | +7.5 ps | +5.9 ps with 10 ps (engine); +2.5 ps with 10 ps (top) | `runs/signoff.csv`, `runs/cluster/route_top11.rst`, `runs/engine/b0_eco.rst` |
+| Router markers, shorts, drc rules | none | none | none, no short; drc: see status | as A0 | `runs/cluster/route_top11.rst` |
+| Data-net max transition | 160 ps (A0), 110 ps (B0) | passes, no net over 110 ps | 19 pins over 160 ps, worst 335.1 ps: 17 pass-through repeater inputs (hops left in the spine's halo strips, worst 276.1 ps) and two repair buffers; outputs under the limit | 105.2 ps worst (engine); 77 pins over 110 ps, worst 335.1 ps (top; 163 in the tenth pass) | `runs/engine/ir.rst`, `runs/cluster/route_top11.rst`, `runs/engine/b0_eco.rst` |
+| Clock-pin transition at TT | 60 ps | passes | passes, 36.6 ps worst | as A0 (top) | `runs/cluster/route_top11.rst` |
+| Clock skew through the hierarchy | 100 ps | 31 ps in the engine | 80.6 ps at SS, 59.4 ps at FF (own check; 103.1 ps in the tenth pass) | 44.6 ps (engine, own check); 80.7 ps at SS (top, own check) | `runs/engine/slew_hold.rst`, `runs/checks.rst`, `runs/engine/b0_eco.rst` |
+| Hold buffers | under 8% of cell area | 3.83% | 3.53% (6,605 cells) | 3.76% (engine); 3.53% (top) | `runs/checks.rst`, `runs/engine/b0_eco.rst` |
+| SLVT share | at most 35% of cells | 7.99% | 4.31% | 8.05% (engine); 4.42% (top) | `runs/checks.rst`, `runs/engine/b0_eco.rst` |
 | Engine starting utilization | 53% | 53.1% | | | `runs/engine/contexts.rst` |
-| Cells | 22,000 engine and 17,000 top planned, at most 1.5 x 34,000 synthesized at the top | 18,116 synthesized | 48,023 synthesized, 81,050 logic cells routed | | `runs/signoff.csv`, `runs/cluster/route_top10.rst` |
+| Cells | 22,000 engine and 17,000 top planned, at most 1.5 x 34,000 synthesized at the top | 18,116 synthesized | 48,023 synthesized, 81,101 logic cells routed | | `runs/signoff.csv`, `runs/cluster/route_top11.rst` |
 | Spine height | 55 um planned | | 60 um, global route without overflow | | `runs/cluster/route_top3.rst` |
-| B0 instances touched | at most 3% per level | 31 of 22,154 (0.14%) | 304 of 81,058 (0.38%) | 7 of 22,154 added (0.03%, engine); 157 of 81,058 swapped (0.19%, top) | `runs/engine/ir.rst`, `runs/checks.rst`, `runs/engine/b0_eco.rst`, `runs/cluster/b0_changes.rst` |
-| Static IR drop | 2% per rail, shared as 0.3% engine and 1.7% top | 0.24% | 1.61% VDD, 1.51% VSS, fed at the flip-chip bumps | 0.243% (engine) | `runs/engine/ir.rst`, `runs/cluster/route_top10.rst`, `runs/engine/b0_eco.rst` |
+| B0 instances touched | at most 3% per level | 31 of 22,154 (0.14%) | 215 of 81,109 (0.27%) | 7 of 22,154 added (0.03%, engine); 88 of 81,109 swapped (0.11%, top) | `runs/engine/ir.rst`, `runs/checks.rst`, `runs/engine/b0_eco.rst`, `runs/cluster/b0_changes.rst` |
+| Static IR drop | 2% per rail, shared as 0.3% engine and 1.7% top | 0.24% | 1.61% VDD, 1.51% VSS, fed at the flip-chip bumps | 0.243% (engine) | `runs/engine/ir.rst`, `runs/cluster/route_top11.rst`, `runs/engine/b0_eco.rst` |
 | Sustained walk rate | 8000 bytes per 1000 cycles | 8000 | 8000 | | `runs/signoff.csv`, `runs/bench.rst` |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 97.8% | | `runs/bench.rst` |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20 | 30 of 30, 20 of 20 | | `runs/bench.rst` |
 
-SRAM timing and power rest on the kit's typical-only views, so every slack that passes through a macro, the power (51.4 mW an engine, 454.8 mW for the cluster) and the static drop are estimates.
+SRAM timing and power rest on the kit's typical-only views, so every slack that passes through a macro, the power (51.4 mW an engine, 454.9 mW for the cluster) and the static drop are estimates.
 Every run, with its stage, slack, overflow, router markers and area, is listed in `runs/runs.rst`.
 
 ## Status
@@ -47,29 +47,29 @@ Every run, with its stage, slack, overflow, router markers and area, is listed i
 The engine signs off (`SIGNOFF PASS`, every check of `signoff run signoff/pf_engine.toml`).
 Its routed layout is 82.62 x 174.96 um, with its nine SRAM macros in two mirrored columns and a south row, and its pins on the south edge.
 
-The top's latest pass is its tenth (variant `top13`, `runs/cluster/route_top10.rst`).
-It keeps the ninth pass's synthesis and floorplan and runs placement and every later stage again.
-The pass-through hops now take rows by the global router's routing cells, at most three bits a cell and no more than its free M6 tracks, where up to five bits had shared a cell with four free tracks and the router's extra rounds had moved hops off their rows; the global route stage obstructs M2 and M4 along the engines' outer edges, adds a buffer ahead of each engine clock pin more than 20 ps ahead of the latest, keeps a split clock leaf's copy beside its buffer, and repairs hold with 20 ps of margin; the VT ECO may give a clock gate whose enable misses setup its SLVT twin (none needed it in this pass).
-Its detailed route converged with no marker in twelve passes (72.8 min on 15 threads).
-`signoff run signoff/pf_cluster.toml -D variant=top13` (56.8 min on 8 threads) ended `SIGNOFF OPEN` with 25 checks passed: every miss is on the pending list.
-Routing, lvs (no short), the drc rules other than M4.W.3, setup at SS (+6.3 ps), hold at FF (+7.1 ps), the output budgets, port skew and the static drop pass.
+The top's latest pass is its eleventh (variant `top14`, `runs/cluster/route_top11.rst`).
+It keeps the tenth pass's placement and clock tree and runs the global route stage and every later stage again.
+The global route stage now releases the pass-through nets over its slew target to its slew repair where the repair can buffer them on rows (the end segments), gives a split clock leaf's far group of registers its own buffer fed by a repeater, and the A0 VT ECO estimates the skew through the hierarchy and may balance the engines' clock buffers (it made no move in this pass, its estimate being 80.8 ps).
+Its detailed route converged with no marker in eight passes (56.5 min on 15 threads).
+`signoff run signoff/pf_cluster.toml -D variant=top14 --record` (54.3 min on 8 threads) ended `SIGNOFF OPEN` with 26 checks passed: every miss is on the pending list.
+Routing, lvs (no short), the drc rules other than M4.W.3, setup at SS (+4.2 ps), hold at FF (+7.5 ps), the clock pins (36.6 ps worst at TT, where the tenth pass had 8 pins at 69.4 ps), the output budgets, port skew and the static drop pass, and the run recorded the top's figures in `runs/signoff.csv`.
 Still open, in `signoff/pending`:
-- 33 pins over 160 ps at SS (125 in the ninth pass), 32 of them pass-through repeater inputs, worst 308.0 ps: the hops' own overflow is gone at the first global route, but the global route stage's extra rounds against the spine's overflow still moved 23 hops (54 before) into the halo strips beside the spine; the other is a dispatcher register input (203.5 ps);
-- 8 clock pins at up to 69.4 ps at typical (19 at 75.3 ps before): the far group of the collector's split leaf now hangs on about 100 um of the copy's own wire;
-- the M4.W.3 markers inside the engines' SRAM black boxes, a tool row (`make checks-cluster-nested` stands in), and the top's row in `runs/signoff.csv`.
+- 19 pins over 160 ps at SS (33 in the tenth pass): 17 pass-through repeater inputs on the 14 hops that the global route stage's extra rounds leave in the halo strips beside the spine (worst 276.1 ps), and two repair buffers' inputs, the worst a payload input's buffer that the stage's legalization drew off an engine into the far channel (335.1 ps);
+- the M4.W.3 markers inside the engines' SRAM black boxes, a tool row (`make checks-cluster-nested` stands in).
 
-`make signoff` from a clean checkout was not run on the tenth pass's scripts.
-It now runs the top's B0 lane beside the A0 sign-off, and the B0 own checks beside the B0 sign-off; from this pass's stage times (engine 29 min, top synthesis and floorplan about 15 min, placement 14, clock tree 18, global route 105, detailed route 73, finish 11, VT ECO 22, then the A0 sign-off, 57 min, and the A0 own checks, 51 min, beside the B0 VT ECO, 20 min, and then the B0 sign-off, 60 min, beside the B0 own checks, about 45 min, and the B0 views last) it would take about 6.2 hours, over the 6 hour bar; the global route stage's slew repair to 110 ps (32 min) and hold repair to 20 ps (60 min with its second round) are most of the growth since the sixth pass.
+`make signoff` from a clean checkout was not run on the eleventh pass's scripts: a pass and a whole `make signoff` do not fit one session side by side.
+Its lanes were shortened for it: the top's first finish is fill and extraction only (`signoff-cluster-extract`), the finish reports after the A0 and B0 VT ECOs leave out the flow's drop analysis and metrics, which nothing after them reads (`FINISH_REPORT_LIGHT=1`; sign-off analyses the drop itself), and the final reports and the B0 views run in the report lanes beside the sign-offs; on the tenth pass's database the light report took 1.5 min against 11.2.
+From this pass's stage times (engine 29 min, top synthesis and floorplan about 15, placement 14, clock tree 18, global route 107, detailed route 57, fill and extraction about 2, the A0 VT ECO with a light report about 5, the B0 VT ECO with a light report about 5, then the B0 sign-off about 60 min, beside the A0 sign-off, 54 min, and the own checks) it would take about 5.2 hours, under the 6 hour bar; that is an estimate, not a run.
 
-Earlier passes, each with its record in `runs/cluster/`: the ninth (`top11`) first routed without a marker, on the eighth pass's clock tree; the eighth (`top10`) first met setup and hold at sign-off after the threshold-voltage ECO but left 26 router markers; the seventh (`top9`) took the pass-through bus out of the spine, over the engines; the sixth (`top8`) was the last built whole by `make signoff` in a fresh clone (`runs/make_signoff.rst`); the fifth (`top7s`) first met the static drop.
+Earlier passes, each with its record in `runs/cluster/`: the tenth (`top13`) placed the hops by the global router's routing cells and routed the clock tree that this pass keeps; the ninth (`top11`) first routed without a marker, on the eighth pass's clock tree; the eighth (`top10`) first met setup and hold at sign-off after the threshold-voltage ECO but left 26 router markers; the seventh (`top9`) took the pass-through bus out of the spine, over the engines; the sixth (`top8`) was the last built whole by `make signoff` in a fresh clone (`runs/make_signoff.rst`); the fifth (`top7s`) first met the static drop.
 The closure ECO (`make cluster-eco`) and the reroute stage (`make cluster-reroute`) route on the routed database; neither is part of `make signoff` (their trials left 3,046 markers on the fourth pass and 17,769 violations after one pass on the eighth).
 
 The function checks pass at the top (eleven bench runs with 8000 bytes per 1000 cycles, gate-level 22 of 22).
-The project's own checks (`make checks-engine checks-cluster`) pass on the engine; on the tenth pass of the top the scan shift, control X, flat timing (it failed by 4.1 ps on the ninth), cell targets, B0 count (0.38%) and nested black-box check pass, and the clock skew through the hierarchy fails (103.1 ps at SS against 100 ps: the engines' clocks spread 50 ps once routed); on the top's B0 the same checks pass and the skew fails at 103.3 ps (`runs/checks.rst`).
+The project's own checks (`make checks-engine checks-cluster`) pass on the engine, and on the eleventh pass of the top every one passes in A0 and in B0: scan shift, control X, flat timing, clock skew through the hierarchy (80.6 ps at SS, 103.1 ps in the tenth pass), cell targets, B0 count (0.27%), the nested black-box check and the B0 change list (`runs/checks.rst`).
 
 Revision B0: the engine's B0 signs off (`signoff run signoff/pf_engine_b0.toml`, 28 passed; `runs/engine/b0_eco.rst`, change list `runs/engine/b0_changes.rst`).
-The top's B0 on the tenth pass is made by threshold-voltage swaps alone (`make cluster-b0-vt CLUSTER_B0_VARIANT=top13`), 157 of 81,058 instances (0.19%), listed with their reasons in `runs/cluster/b0_changes.rst`; `signoff run signoff/pf_cluster_b0.toml -D variant=top13` (59.6 min) ended `SIGNOFF FAIL` with 25 checks passed, failing only on the pending row of the ninth pass's hold miss, under which nothing failed any more (removed; `--only slack` then passed): the frozen check, setup (+6.3 ps), hold with 10 ps of uncertainty (+2.1 ps), routing and lvs pass, and still open are 163 pins over 110 ps (276 in the ninth pass), the clock pins as in A0, the M4.W.3 tool item and the record.
-Hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and routed database) are built for A0 by `make engine-views` and `make cluster-views FLOW_VARIANT=top13`, and for B0 by `make engine-b0-views` and `make cluster-b0-views CLUSTER_B0_VARIANT=top13`; `doc/integration.rst` describes what chip integration needs from them.
+The top's B0 on the eleventh pass is made by threshold-voltage swaps alone (`make cluster-b0-vt CLUSTER_B0_VARIANT=top14`), 88 of 81,109 instances (0.11%), listed with their reasons in `runs/cluster/b0_changes.rst`; `signoff run signoff/pf_cluster_b0.toml -D variant=top14 --record` (60.3 min) ended `SIGNOFF OPEN` with 27 checks passed: the frozen check, setup (+4.2 ps), hold with 10 ps of uncertainty (+2.5 ps), the clock pins, routing and lvs pass, and still open, on the pending list, are 77 pins over 110 ps (163 in the tenth pass; 46 of them pass-through repeater inputs on hops and 17 end repeater inputs after a hop) and the M4.W.3 tool item.
+Hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and routed database) are built for A0 by `make engine-views` and `make cluster-views FLOW_VARIANT=top14`, and for B0 by `make engine-b0-views` and `make cluster-b0-views CLUSTER_B0_VARIANT=top14`; `doc/integration.rst` describes what chip integration needs from them.
 Release 1.0 is not made, since no revision of the top signs off.
 
 **RTL freeze.**
