@@ -1,7 +1,7 @@
 Eleventh pass of the top
 ========================
 
-This pass (flow variant ``top14``) keeps the tenth pass's synthesis, floorplan, placement and clock tree (variant ``top13``, ``route_top10.rst``), copied, and runs the global route stage and every later stage again in the clean clone, on the scripts of commit 90b79cc, each stage on 15 threads with nothing beside it but short probes until sign-off.
+This pass (flow variant ``top14``) keeps the tenth pass's synthesis, floorplan, placement and clock tree (variant ``top13``, ``route_top10.rst``), copied, and runs the global route stage and every later stage again in the clean clone, on the scripts of commit 90b79cc, each stage on 15 threads, with probes of 4 threads and a CI dry run (two lanes of 2) beside the global route stage and nothing beside the detailed route, until sign-off.
 Each change comes from the tenth pass's databases and reports:
 
 * Pass-through nets whose slew on the global route's parasitics is over the slew repair's own target are released to that repair, if it can legalize its buffers on rows (``passthru_release.tcl``, ``PASSTHRU_RELEASE_SLEW``, ``PASSTHRU_RELEASE_REACH``).
