@@ -80,6 +80,14 @@ module pf_dispatch
   logic [E-1:0][COUNT_W-1:0]         busy_count;
   logic [E-1:0]                      words_home;
 
+  // engine reservations
+  logic [E-1:0]                      run_q;
+  logic [E-1:0]                      pick_run_q;
+  logic [E-1:0][COUNT_W-1:0]         reserve_count;
+  logic [E-1:0][COUNT_W-1:0]         load;
+  logic                              run_fall;
+  logic                              run_fall_q;
+
   // header queue
   logic [SLOTS-1:0]                  slot_valid;
   logic [SLOTS-1:0]                  slot_alloc;
@@ -106,7 +114,6 @@ module pf_dispatch
   logic [SLOTS-1:0]                  probe_pick_q;
   logic [E-1:0]                      probe_hit;
   logic                              live_q;
-  logic                              found_q;
   logic [ENGINE_W-1:0]               engine_q;
   logic [E-1:0]                      engine_sel;
   logic [FLOW_W-1:0]                 probe_flow_next;
@@ -121,11 +128,8 @@ module pf_dispatch
 
   // header acceptance
   logic [2:0]                        slot_count;
-  logic [2:0]                        reserved;
-  logic [SLOTS-1:0]                  slot_reserved;
   logic [E-1:0][COUNT_W-1:0]         engine_free;
   logic [E/2-1:0][COUNT_W:0]         pair_free_q;
-  logic [2:0]                        reserved_q;
   logic                              take_1_q;
   logic                              take_2_q;
   logic signed [AVAIL_W-1:0]         avail_q;
@@ -598,11 +602,13 @@ module pf_dispatch
       end else if (leave && slot_ahead[s] != '0) begin
         slot_ahead[s] <= slot_ahead[s] - 1'b1;
       end
+      if (hdr_take && write_ptr == SLOT_W'(s)) begin
+        slot_engine[s] <= node_engine[0];
+      end
       if (root_valid && root_ptr == SLOT_W'(s)) begin
         slot_root[s] <= root;
       end
       if (commit && alloc_ptr == SLOT_W'(s)) begin
-        slot_engine[s] <= engine_q;
         slot_ctx[s] <= pick_ctx;
       end
     end
@@ -636,11 +642,39 @@ module pf_dispatch
 
   assign probe = ~phase_q & ~decide_q & ~retry_q & slot_valid[alloc_ptr] & ~slot_alloc[alloc_ptr];
 
-  // fewest busy contexts among running engines, lowest number on a tie
+  // -------------------------------------------------------------------
+  // Engine reservation at the handshake
+
+  // A header reserves a context on an engine in the cycle after its handshake, and the engine counts it as busy
+  // from then on. The context itself is picked at the commit, once the header's tag is free, and the commit does
+  // not read RUN_EN, so the flow is walked there whatever RUN_EN becomes. The engine is picked among those running
+  // in the cycle before the handshake, when hdr_ready was decided from the same engines.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_q <= '0;
+      pick_run_q <= '0;
+      reserve_count <= '0;
+    end else begin
+      run_q <= run_en;
+      pick_run_q <= run_q;
+      for (int e = 0; e < E; e++) begin
+        reserve_count[e] <= reserve_count[e] + COUNT_W'(hdr_take && node_engine[0] == ENGINE_W'(e))
+                            - COUNT_W'(commit && engine_sel[e]);
+      end
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < E; e++) begin
-      node_ok[E-1+e] = run_en[e] & (busy_count[e] < COUNT_W'(N));
-      node_count[E-1+e] = busy_count[e];
+      load[e] = busy_count[e] + reserve_count[e];
+    end
+  end
+
+  // fewest busy or reserved contexts among running engines, lowest number on a tie
+  always_comb begin
+    for (int e = 0; e < E; e++) begin
+      node_ok[E-1+e] = pick_run_q[e] & (load[e] < COUNT_W'(N));
+      node_count[E-1+e] = load[e];
       node_engine[E-1+e] = ENGINE_W'(e);
     end
     for (int k = E - 2; k >= 0; k--) begin
@@ -657,15 +691,14 @@ module pf_dispatch
   end
 
   // The tables register their hits in the probe cycle, and the live flag follows a cycle later, so the commit
-  // comes two cycles after the probe. The engine and its free context are registered in every cycle and read
+  // comes two cycles after the probe. The slot's engine and its free context are registered in every cycle and read
   // in the cycle before the commit, since a context can be freed but not taken in between.
   always_ff @(posedge clk) begin
-    found_q <= node_ok[0];
-    engine_q <= node_engine[0];
+    engine_q <= slot_engine[alloc_ptr];
     live_q <= |probe_hit;
   end
 
-  assign commit = decide_q & ~live_q & found_q;
+  assign commit = decide_q & ~live_q;
 
   always_comb begin
     for (int e = 0; e < E; e++) begin
@@ -696,33 +729,28 @@ module pf_dispatch
   // -------------------------------------------------------------------
   // Header acceptance
 
-  assign slot_reserved = slot_valid & ~slot_alloc;
-
   always_comb begin
     slot_count = '0;
-    reserved = '0;
     for (int s = 0; s < SLOTS; s++) begin
       slot_count = slot_count + 3'(slot_valid[s]);
-      reserved = reserved + 3'(slot_reserved[s]);
     end
     for (int e = 0; e < E; e++) begin
-      engine_free[e] = run_en[e] ? COUNT_W'(N) - busy_count[e] : '0;
+      engine_free[e] = run_en[e] ? COUNT_W'(N) - load[e] : '0;
     end
   end
 
-  // Free contexts on running engines less the reserved ones, from a snapshot two cycles old.
+  // Free contexts on running engines, from a snapshot two cycles old.
   // Headers accepted since the snapshot, and one that may cross now, are taken off again.
   always_ff @(posedge clk) begin
     for (int p = 0; p < E / 2; p++) begin
       pair_free_q[p] <= engine_free[2*p] + engine_free[2*p+1];
     end
-    reserved_q <= reserved;
   end
 
   // add as a balanced tree
   assign half_free_0 = (COUNT_W + 2)'(pair_free_q[0]) + (COUNT_W + 2)'(pair_free_q[1]);
   assign half_free_1 = (COUNT_W + 2)'(pair_free_q[2]) + (COUNT_W + 2)'(pair_free_q[3]);
-  assign avail_sum = AVAIL_W'(half_free_0) + AVAIL_W'(half_free_1) - AVAIL_W'(reserved_q);
+  assign avail_sum = AVAIL_W'(half_free_0) + AVAIL_W'(half_free_1);
 
   always_ff @(posedge clk) begin
     avail_q <= avail_sum;
@@ -740,11 +768,24 @@ module pf_dispatch
 
   assign recent_takes = 3'(take_2_q) + 3'(take_1_q) + 3'(hdr_take) + 3'(hdr_ready_q);
 
+  // The snapshot is two cycles older than the engines that the next header is picked from. Hold hdr_ready low
+  // while an engine has stopped in between, since the snapshot still counts its free contexts.
+  assign run_fall = |(run_q & ~run_en);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_fall_q <= 1'b0;
+    end else begin
+      run_fall_q <= run_fall;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       hdr_ready_q <= 1'b0;
     end else begin
-      hdr_ready_q <= (slot_count + 3'(hdr_take) + 3'(hdr_ready_q) < 3'(SLOTS)) & (avail_q > $signed(AVAIL_W'(recent_takes))) & ~head_wait_q;
+      hdr_ready_q <= (slot_count + 3'(hdr_take) + 3'(hdr_ready_q) < 3'(SLOTS)) & (avail_q > $signed(AVAIL_W'(recent_takes)))
+                     & ~head_wait_q & ~run_fall & ~run_fall_q;
     end
   end
 
@@ -823,11 +864,11 @@ module pf_dispatch
   assign asg_root = asg_root_q;
 
   // -------------------------------------------------------------------
-  // Engine quiet: no busy context, every word home, nothing on the buses
+  // Engine quiet: no busy or reserved context, every word home, nothing on the buses
 
   always_comb begin
     for (int e = 0; e < E; e++) begin
-      quiet[e] = (busy_count[e] == '0) & words_home[e] & ~cmd_valid_q[e] & ~asg_valid_q[e];
+      quiet[e] = (busy_count[e] == '0) & (reserve_count[e] == '0) & words_home[e] & ~cmd_valid_q[e] & ~asg_valid_q[e];
     end
   end
 
