@@ -216,7 +216,7 @@ cluster-clean:
 # Sign-off from a clean checkout
 
 # The variant that signoff/pf_cluster.toml judges
-SIGNOFF_VARIANT ?= top14
+SIGNOFF_VARIANT ?= top15
 SIGNOFF_OUT = build/signoff
 SIGNOFF_TIMES = $(SIGNOFF_OUT)/times.log
 SIGNOFF_STAGES = $(SIGNOFF_OUT)/stages
@@ -263,7 +263,7 @@ stages_passed = cd $(SIGNOFF_STAGES) && failed=$$(ls $(addsuffix .failed,$(1)) 2
 .PHONY: signoff signoff-build signoff-run signoff-engine-flow signoff-engine-gds signoff-engine-reports \
   signoff-engine-judge signoff-engine-checks signoff-engine-extra signoff-cluster-flow signoff-cluster-extract \
   signoff-cluster-judge signoff-cluster-b0-eco signoff-cluster-b0 signoff-cluster-b0-checks signoff-cluster-checks \
-  signoff-cluster-reports signoff-cluster-nested signoff-cluster-extra signoff-cluster-b0-config
+  signoff-cluster-reports signoff-cluster-nested signoff-cluster-b0-nested signoff-cluster-extra signoff-cluster-b0-config
 
 # Every stage as soon as its inputs exist. Each stage pins its own threads, so make's job count only bounds how many
 # stages run at once.
@@ -277,7 +277,7 @@ signoff-build: signoff-engine-flow signoff-engine-reports signoff-cluster-flow s
 
 signoff-run: signoff-engine-judge signoff-engine-checks signoff-engine-extra signoff-cluster-judge \
   signoff-cluster-b0-eco signoff-cluster-b0 signoff-cluster-b0-checks signoff-cluster-checks signoff-cluster-nested \
-  signoff-cluster-extra
+  signoff-cluster-b0-nested signoff-cluster-extra
 	@$(call stages_passed,$^)
 
 # Flows to GDS without the placed and final reports, which run later on the side threads
@@ -389,7 +389,15 @@ signoff-cluster-nested: signoff-cluster-judge signoff-cluster-checks
 	  NESTED_VIOLATIONS=$(SIGNOFF_OUT)/pf_cluster/drc/violations.txt checks-cluster-nested || $(stage_failed)
 	@$(stage_end)
 
-signoff-cluster-extra: signoff-cluster-nested signoff-cluster-reports signoff-cluster-b0 signoff-cluster-b0-checks
+# The same check on the B0 sign-off's markers, once that sign-off has written them
+signoff-cluster-b0-nested: signoff-cluster-b0 signoff-cluster-b0-checks
+	@$(call stage_start,on 1 thread)
+	$(MAKE) --no-print-directory -j1 CLUSTER_B0_VARIANT=$(SIGNOFF_VARIANT) \
+	  NESTED_B0_VIOLATIONS=$(SIGNOFF_OUT)/pf_cluster_b0/drc/violations.txt checks-cluster-b0-nested || $(stage_failed)
+	@$(stage_end)
+
+signoff-cluster-extra: signoff-cluster-nested signoff-cluster-b0-nested signoff-cluster-reports signoff-cluster-b0 \
+  signoff-cluster-b0-checks
 	@$(call stage_start,on $(SIGNOFF_CLUSTER_THREADS) threads)
 	for target in $(SIGNOFF_CLUSTER_EXTRA); do \
 	  $(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_CLUSTER_THREADS) ECO_THREADS=$(SIGNOFF_CLUSTER_THREADS) \

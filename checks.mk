@@ -103,6 +103,15 @@ checks-cluster-nested:
 	python3 flow/checks/nested_boxes.py --violations $(NESTED_VIOLATIONS) $(addprefix --rule ,$(NESTED_RULES)) \
 	  --top $(CLUSTER_FINAL).odb --block $(ENGINE_FINAL).odb --lef $(NESTED_LEFS) --workdir $(CHECKS)/cluster/nested
 
+# The same on the B0 top's own markers, against the B0 databases. It reads B0's sign-off output, so make signoff runs
+# it after that sign-off and not among the other B0 checks.
+NESTED_B0_VIOLATIONS ?= build/signoff/pf_cluster_b0/drc/violations.txt
+.PHONY: checks-cluster-b0-nested
+checks-cluster-b0-nested:
+	python3 flow/checks/nested_boxes.py --violations $(NESTED_B0_VIOLATIONS) $(addprefix --rule ,$(NESTED_RULES)) \
+	  --top $(CLUSTER_B0_FINAL).odb --block $(ENGINE_B0_FINAL).odb --lef $(NESTED_LEFS) \
+	  --workdir $(CLUSTER_B0_CHECKS)/nested
+
 # ---------------------------------------------------------------------------
 # Bad inputs, on each of which its check must fail
 

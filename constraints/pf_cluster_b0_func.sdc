@@ -8,7 +8,8 @@ set_case_analysis 0 [get_ports scan_en]
 
 source constraints/pf_cluster_ports.sdc
 
-# Data-net limit
-# B0's 110 ps binds the data paths of both clocks. The clock tree is frozen at A0, so its nets keep A0's 160 ps
-# from the port constraints.
-set_max_transition -data_path 110 [all_clocks]
+# Slew limit
+# B0's 110 ps is set on the whole design, so that it also binds the nets that no clock reaches: the resets, scan_en
+# and test_mode. The frozen clock tree is held to it too, because OpenSTA takes the tightest limit that applies to a
+# pin, and with propagated clocks it applies a clock's data-path limit to the tree's own pins.
+set_max_transition 110 [current_design]

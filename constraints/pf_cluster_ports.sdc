@@ -57,6 +57,9 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]
 # Resets
 # Both resets assert asynchronously, through the synchronizers' clears on to the ready outputs and every flop, and
 # are released by those synchronizers. Bound their paths to one core period instead of timing them against a clock.
+# Paths through preset and clear arcs are timed, which OpenSTA does not do by default, so that the bound runs on past
+# the synchronizers' clear pins.
+set ::sta_preset_clear_arcs_enabled 1
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # A reset input has no clock, so its hold check is meaningless.
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -15,7 +15,14 @@ set_timing_derate -late 1.05
 
 # Mode: chains shifting, reset synchronizers bypassed
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+# Scan flops' SE pins, which a netlist from before scan insertion does not have
+set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name=~SDF*"] -filter "lib_pin_name==SE"]
+if {[llength $scan_enables]} {
+  # Hold the scan flops' SE pins at 1 rather than the scan_en port. The port also drives the SE pin of every clock
+  # gate, and OpenSTA passes no clock edge through a gate whose SE is held at 1, so the registers behind the gates
+  # would go untimed.
+  set_case_analysis 1 $scan_enables
+}
 # Both resets stay released while the chains shift, because reset is applied before a scan load begins. The
 # functional mode times the reset paths.
 set_case_analysis 1 [get_ports {rst_n presetn}]
@@ -31,7 +38,8 @@ set apb [at_mean_arrival pclk]
 set budget [expr {0.4 * $shift_period}]
 
 # Scan chains 0 to 7 and the core ports
-set core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+# scan_en is timed as a core input, which gives the clock gates' SE pins their gating check.
+set core_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
   hdr_valid hdr_flow[*] hdr_proto[*] hdr_dport[*] pay_valid pay_data[*] pay_flow[*] pay_last pay_bytes[*]
   cand_ready ps_in[*]}]
 set core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]

@@ -149,7 +149,8 @@ Both clocks must run while either reset is low.
      - 40 ns (8 ``pclk`` cycles bind)
      - 160 ns (16 ``clk`` cycles bind)
 
-The constraints bound each reset input to one core period (943 ps) from the port to every register that it clears, and check no hold against it.
+The constraints bound each reset input to one core period (943 ps) from the port to every register that it clears, through the synchronizers' clears and their outputs, and check no hold against it.
+The bound reaches past the synchronizers only where the timer follows preset and clear arcs, which the constraints turn on for OpenSTA (``sta_preset_clear_arcs_enabled``), so set the equivalent in any other timer.
 In shift mode ``test_mode`` bypasses the synchronizers, and both resets must stay high while the chains shift.
 
 Port budgets
@@ -158,7 +159,7 @@ Port budgets
 Each budget is the share of the cycle that lies outside the cluster, set as input and output delay in the constraints (``pf_cluster_ports.sdc`` among the views).
 It counts from the mean clock arrival at the cluster's port registers, so the cluster's own insertion is not charged to the chip.
 Minimum delays are 0 on every port.
-The constraints assume a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output, with a transition limit of 160 ps in A0 and 110 ps in B0.
+The constraints assume a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output, with a transition limit on every net of 160 ps in A0 and 110 ps in B0.
 
 .. list-table::
    :header-rows: 1
@@ -197,8 +198,10 @@ The constraints assume a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on e
      - 4,000 ps (40%)
      - 4,000 ps (40%)
 
-``test_mode`` and ``scan_en`` carry no budget in the functional and shift constraints, because each mode holds them constant (0 in functional mode, 1 in shift mode).
-The implementation constraints time them over ten functional cycles, which is one shift cycle, so change ``scan_en`` only between shift cycles.
+``test_mode`` carries no budget in the functional and shift constraints, and ``scan_en`` none in the functional ones, because those modes hold them constant (0 in functional mode, 1 in shift mode).
+In shift mode the constraints hold the scan flops' SE pins at 1 rather than the ``scan_en`` port, because the port also drives the SE pin of every clock gate, and a gate whose SE is held at 1 passes no clock edge in OpenSTA.
+``scan_en`` then takes the shift budget of every port, which times it into the clock gates.
+The implementation constraints time ``test_mode`` and ``scan_en`` over ten functional cycles, which is one shift cycle, so change ``scan_en`` only between shift cycles.
 
 Every port item passes in the eleventh pass's A0 sign-off (``-D variant=top14``) and in its B0 sign-off on the same pass (``signoff run signoff/pf_cluster_b0.toml -D variant=top14``), read from their timing reports at each corner:
 

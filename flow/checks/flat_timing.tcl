@@ -3,7 +3,7 @@
 # Usage: sta -no_init -no_splash -exit flow/checks/flat_timing.tcl from the project root, with the session's
 # settings in the environment (flat_timing.py sets them): FLAT_TOP, FLAT_NETLISTS, FLAT_LIBS, FLAT_SPEF,
 # FLAT_BLOCKS (INSTANCE_PATTERN=SPEF for each hardened block), FLAT_SDC, FLAT_MODE, FLAT_CORNER and FLAT_REPORT,
-# FLAT_SCAN_ENABLE in a mode that holds the scan enable at 1, and FLAT_TYPICAL_MACROS.
+# FLAT_SCAN_ENABLE (the scan enable port) in a shift mode, and FLAT_TYPICAL_MACROS.
 foreach name {FLAT_TOP FLAT_NETLISTS FLAT_LIBS FLAT_SPEF FLAT_SDC FLAT_MODE FLAT_CORNER FLAT_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FLAT error: $name is not set"
@@ -79,17 +79,33 @@ foreach name [expr {[info exists ::env(FLAT_TYPICAL_MACROS)] ? $::env(FLAT_TYPIC
   set_timing_derate -late -cell_delay 1.10 $masters
 }
 
-# OpenSTA passes no clock edge through an ICG cell whose SE pin is held at 1, so in shift mode the registers behind
-# every clock gate would go untimed. The scan enable's case analysis is moved from its port to the scan flops' SE
-# pins, which selects the same shift paths and leaves the gates' SE pins to a gating check.
-if {[info exists ::env(FLAT_SCAN_ENABLE)] && $::env(FLAT_SCAN_ENABLE) ne ""} {
-  set scan_cells [get_cells -hierarchical -filter "ref_name=~SDF*"]
-  set scan_pins [get_pins -of_objects $scan_cells -filter "lib_pin_name==SE"]
-  unset_case_analysis [get_ports $::env(FLAT_SCAN_ENABLE)]
-  set_case_analysis 1 $scan_pins
-  puts "FLAT progress: scan enable held at 1 on [llength $scan_pins] scan flop SE pins instead of $::env(FLAT_SCAN_ENABLE)"
-}
 read_parasitics
+
+# Check that the shift mode times every scan flop's scan input for setup and hold
+# OpenSTA passes no clock edge through an ICG cell whose SE pin is held at 1. A shift SDC that holds the scan enable
+# port, rather than the scan flops' SE pins, leaves every register behind a clock gate untimed, and no slack shows it.
+if {[info exists ::env(FLAT_SCAN_ENABLE)] && $::env(FLAT_SCAN_ENABLE) ne ""} {
+  set scan_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name=~SDF*"] -filter "lib_pin_name==SI"]
+  if {![llength $scan_inputs]} {
+    puts "FLAT error: no scan flop in a shift mode"
+    exit 1
+  }
+  set untimed {}
+  foreach pin $scan_inputs {
+    if {[get_property $pin slack_max] eq "INF" || [get_property $pin slack_min] eq "INF"} {
+      lappend untimed [get_full_name $pin]
+    }
+  }
+  puts "FLAT progress: [llength $scan_inputs] scan inputs, [llength $untimed] without a setup or hold path\
+    (scan enable $::env(FLAT_SCAN_ENABLE))"
+  if {[llength $untimed]} {
+    foreach name [lrange $untimed 0 19] {
+      puts "FLAT untimed $name"
+    }
+    puts "FLAT error: [llength $untimed] scan inputs are not timed in $mode"
+    exit 1
+  }
+}
 
 # Check that every net with a load is annotated
 # Dummy clock loads and unread inputs drive nothing, so they have no parasitics to miss.
