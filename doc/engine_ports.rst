@@ -32,7 +32,7 @@ Ports
      - The engine's scan chain (tied off in the RTL, stitched in the layout)
    * - ``run_en``
      - in
-     - Engine is running; table commands are carried out only while it is low
+     - Engine is running. Table commands are carried out only while it is low, and assigns and payload whatever its value.
    * - ``idle``
      - out
      - No context busy, no visit in flight, queues and record path empty
@@ -91,7 +91,7 @@ Payload
 The top keeps four credits for each context, one for each beat that the context can buffer, and sends a payload command only with a credit in hand.
 The engine returns a credit on ``rel_`` when it has walked the last byte of a beat.
 ``cmd_last`` marks a flow's last beat, and ``cmd_bytes`` is read only with it.
-A context's first payload command may arrive before or after its assign command, and the engine walks nothing of the context until both have arrived.
+A context's first payload command may arrive before, in the same cycle as, or after its assign command, and the engine walks nothing of the context until both have arrived.
 
 The payload buffer has 64 words.
 Each buffered beat takes one word from a shared free list, and each context holds at most four, so that ``NUM_CONTEXTS`` above 16 shares the words as a pool.

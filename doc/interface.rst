@@ -129,33 +129,41 @@ Flows
 
 A flow is announced by one header and carried by one or more payload beats, of which the last has ``pay_last`` high.
 Every flow has at least one byte.
+A header may reuse a tag only after the last beat of every earlier flow with that tag.
+Any other order is forbidden input.
 
 Headers
 ~~~~~~~
 
 A header is accepted only when a flow context can be reserved for it on a running engine, and ``hdr_ready`` says so.
-``hdr_ready`` is low while every context of every running engine is busy or held for an accepted header, while every engine is stopped, and while the core logic is in reset.
+``hdr_ready`` is low while every context of every running engine is busy or reserved, while every engine is stopped, and while the core logic is in reset.
 
-Headers go in at most once every three cycles, except after a pause.
-After 16 cycles without a header, four can go in on consecutive cycles, and each later one goes in at least three cycles after the one before.
-While headers keep coming and contexts are free, one goes in every third cycle.
+Up to four accepted headers wait inside the cluster to be entered in the flow table, and at most one is entered every third cycle.
+While contexts are free and no header waits for its tag, four headers go in on consecutive cycles after nine cycles without a header, and the fifth goes in four cycles after the fourth at the earliest.
+While headers keep coming, one goes in every third cycle.
+In any ``W`` consecutive cycles, with ``W`` of 5 or more, at most 4 + floor((``W`` - 5) / 3) headers go in.
 
 The header unit compares ``hdr_proto`` and ``hdr_dport`` with the 24 range entries (``RANGE_n``).
 The first enabled entry, in order of ``n``, whose protocol equals ``hdr_proto`` and whose range holds ``hdr_dport`` (low and high ports included) gives the flow its port group.
 A header that matches no entry takes the group in ``DEFAULT_GROUP``.
 The root state of the group, from ``ROOT_g``, is where the flow's walk starts.
 
-The dispatcher gives the flow to the running engine with the fewest busy contexts (the lowest engine number on a tie) and to that engine's lowest free context.
-A context is busy from the header's acceptance until the engine releases it.
+In the cycle after the handshake, the dispatcher reserves a context for the header on the running engine with the fewest busy or reserved contexts (the lowest engine number on a tie).
+The engines considered are those whose ``RUN_EN`` bit was set, as the dispatcher sees it, in the cycle before the handshake (see "Registers").
+The context number, the engine's lowest free context, is picked later, when the flow is entered in the flow table.
+The flow is entered after the headers ahead of it, once its tag is free.
+The engine counts the context as busy from the reservation until the cluster frees it, after the flow's last record has left on ``cand_``.
+The flow is entered, assigned and walked on that engine whatever ``RUN_EN`` becomes after its acceptance.
 
 A flow tag is live from its header's acceptance until its context is released.
-A header whose tag is still live waits inside the cluster until the old flow is released, and headers behind it wait too, so two flows with one tag never exist together.
-While it waits, ``hdr_ready`` is low.
+A header whose tag is still live waits inside the cluster until the old flow is released, so two flows with one tag never exist together.
+Up to three more headers can go in behind it before ``hdr_ready`` falls, and they wait too.
 
 Payload
 ~~~~~~~
 
 A beat belongs to the live flow with its tag.
+A beat whose tag matches a waiting header belongs to the latest such header accepted before it.
 The first beat may follow its header's acceptance in the next cycle, and every beat of a flow must come after its header.
 Beats of different flows may interleave freely, and the beats of one flow keep their order.
 The first byte of a beat is ``pay_data[7:0]``.
@@ -164,7 +172,7 @@ Only the last beat of a flow may carry fewer than eight bytes, and ``pay_bytes``
 Each context buffers at most four beats that its engine has not yet walked, and an engine buffers at most 64 beats in all.
 A beat whose flow has no free buffer waits, and so does every beat behind it, with ``pay_ready`` low, until its engine has walked a whole beat and freed a buffer for it.
 A beat whose tag matches a header that is waiting for its tag to be released also waits, since it belongs to the new flow.
-Such a beat, and a beat without a free buffer, can already have been accepted at the port and wait in the cluster's four-beat input queue, and ``pay_ready`` falls once that queue is full.
+Such a beat, and a beat without a free buffer, can already have been accepted at the port and wait in the cluster's five-beat input queue (the waiting beat and four behind it), and ``pay_ready`` falls once that queue is full.
 
 A beat whose tag is not live and is not held by a waiting header breaks these rules.
 It is accepted, discarded and counted in ``UNKNOWN_BEATS``, and ``ERROR.UNKNOWN`` is set.
@@ -219,7 +227,7 @@ Table formats
      - Word
    * - Class map
      - 0
-     - 64 x 21
+     - 64 x 21, at ``TBL_ADDR`` bits 5:0 (addresses 64 to 255 reach words 0 to 63)
      - bits ``5j+4:5j`` give the class of byte ``4a+j`` in word ``a``; bit 20 makes the word's parity even
    * - Node bank 0 to 3
      - 1 to 4
@@ -255,8 +263,8 @@ Table formats
      - Reserved, write 0
 
 A transition word holds four 16-bit entries, entry ``j`` in bits ``16j+15:16j``.
-In each entry, bits 9:0 are the next state, bit 10 is the target's match bit, and bits 15:11 are reserved.
-A rule-list entry has the rule ID in bits 15:0 and the last-entry flag in bit 16; bits 31:17 are reserved.
+In each entry, bits 9:0 are the next state, bit 10 is the target's match bit, and bits 15:11 are reserved and ignored by the walk.
+A rule-list entry has the rule ID in bits 15:0 and the last-entry flag in bit 16, and bits 31:17 are reserved and ignored by the walk.
 A state's rule list starts at its rule-list pointer and runs up to and including the first entry with the last-entry flag, wrapping from 255 to 0.
 
 A class-map word whose parity is odd when it is read for a walk sets the engine's bit in ``ERROR.PARITY``.
@@ -279,6 +287,8 @@ Candidate records
 
 A context is released, and its tag stops being live, only after every record of its flow has been transferred on ``cand_``.
 While ``cand_ready`` is low, records collect inside the cluster.
+A byte's match is found only when the state that it entered is read.
+The records of a flow's latest byte can therefore wait inside the cluster until its next byte arrives or its last beat ends the flow.
 Once an engine's match queue has no room for the visits in flight, the engine stops walking, and the payload stream stops when that engine's buffers are full.
 No record is ever lost or repeated.
 
@@ -368,7 +378,7 @@ A write to a read-only register and a read of a write-only register complete wit
      - ``PERF_CTRL``
      - WO
      - 
-     - Write 1: copy the counters to ``PERF_BYTES`` and ``PERF_CYCLES``; write 2: clear the counters
+     - Write 1: copy the counters to ``PERF_BYTES`` and ``PERF_CYCLES``; write 2: clear the counters; other values do nothing
    * - 0x044
      - ``PERF_BYTES``
      - RO
@@ -400,19 +410,24 @@ For a header accepted while the write is in progress, either value may apply.
 
 An engine is idle when none of its contexts is busy or reserved, its queues and record paths are empty, and all its payload credits have returned.
 Clearing a ``RUN_EN`` bit stops new flows on that engine, and its current flows run to their release.
+The dispatcher sees a write to ``RUN_EN`` one cycle after the register takes it, well before the write completes on APB, so a header accepted after the write has completed is never reserved on an engine that it stopped.
+``hdr_ready`` is low in the two cycles after the first cycle in which the dispatcher sees a bit cleared.
 
 Table access
 ~~~~~~~~~~~~
 
 Load a table word as follows: clear the engines' ``RUN_EN`` bits, poll ``STATUS`` until their idle bits are set, write ``TBL_SEL``, ``TBL_ADDR``, ``TBL_WDATA_LO`` and ``TBL_WDATA_HI``, and write 1 to ``TBL_CMD``.
 The write goes to every engine named in ``TBL_SEL`` at once.
+It is done when its write to ``TBL_CMD`` completes, so the next command can follow at once.
 Unused high bits of a narrower table's word are ignored.
 
 To read a word, set exactly one bit in ``TBL_SEL`` and write 2 to ``TBL_CMD``.
-``STATUS`` bit 8 is high until the word has arrived in ``TBL_RDATA_LO`` and ``TBL_RDATA_HI``, and bit 9 then rises; it falls at the next table command.
+``STATUS`` bit 8 is high until the word has arrived in ``TBL_RDATA_LO`` and ``TBL_RDATA_HI``, and bit 9 then rises.
+Bit 9 falls when the next table command is accepted.
+Wait for bit 8 to fall before the next table command.
 A read of the class map returns its 21 bits with zeros above, and likewise for the rule list.
 
-A write to ``TBL_CMD`` completes with ``apb_pslverr`` high, and issues nothing, when ``TBL_SEL`` is 0, when a read names more than one engine, when any named engine has its ``RUN_EN`` bit set or is not idle, when a table command is still busy, or when the value is neither 1 nor 2.
+A write to ``TBL_CMD`` completes with ``apb_pslverr`` high, issues nothing and leaves ``STATUS``, ``TBL_RDATA_LO`` and ``TBL_RDATA_HI`` as they were, when ``TBL_SEL`` is 0, when a read names more than one engine, when any named engine has its ``RUN_EN`` bit set or is not idle, when a table command is still busy, or when the value is neither 1 nor 2.
 A table command takes one command-bus cycle from the payload stream.
 
 Performance counters
@@ -436,6 +451,7 @@ Clocks and resets
 ``clk`` and ``pclk`` are asynchronous to each other.
 Each reset is asserted asynchronously and is released through a two-stage synchronizer in its own clock domain.
 Both clocks must run while either reset is low.
+``pclk`` may stop while no APB access is in progress and both resets are high.
 
 .. list-table::
    :header-rows: 1

@@ -236,13 +236,26 @@ Data flow at the top
 --------------------
 
 A header is accepted only when a context of a running engine can be reserved for it.
-In the cycle of the handshake, the dispatcher picks the running engine with the fewest busy contexts, reserves that engine's lowest free context, and enters the flow in its flow table.
+In the cycle after the handshake, when the header unit passes the header on, the dispatcher reserves a context for it on the running engine with the fewest busy or reserved contexts (the lowest number on a tie).
+The engine's reserve count holds the reservation from the next edge.
+The engines considered are those whose ``RUN_EN`` bit the dispatcher saw set in the cycle before the handshake, when it decided ``hdr_ready`` from the same engines.
+The header then waits in the four-entry header queue until the flow is entered in the flow table, which happens after the headers ahead of it and once its tag is free.
+Entry takes three cycles (the probe of the flow table's tags, a cycle for the live flag, and the commit), so at most one header is entered every third cycle.
+The commit picks the engine's lowest free context and moves the reservation into the busy count.
+From the reservation until the flow's release, the engine's ``STATUS`` idle bit stays low and a table command to it is refused.
+Neither the commit nor the assign nor the walk reads ``RUN_EN``, so an accepted flow runs to its release on its engine whatever ``RUN_EN`` becomes.
+
+The dispatcher sees ``RUN_EN`` one cycle after the APB block's register.
+The count of free contexts behind ``hdr_ready`` is two cycles older than the engines that the reservation reads, and it still counts an engine that has just stopped.
+``hdr_ready`` is therefore low in the two cycles after the first cycle in which the dispatcher sees a ``RUN_EN`` bit cleared.
+
 The header unit gives the port group (the first matching range entry, else ``DEFAULT_GROUP``), and the group's root state goes to the engine in an assign command on the ``asg_`` fields.
 Because the assign has its own fields beside the command bus, a new flow takes no payload cycle.
 The engine holds the context's first visit until both its root state and its first beat have arrived.
 
 A payload beat is looked up in the flow table by its tag and forwarded as a payload command when its context has a credit and its engine a free word.
-The first beat may arrive in the cycle after its header's handshake, because the flow table is written in the handshake cycle.
+The first beat may arrive in the cycle after its header's handshake.
+A beat whose header has not yet been entered in the flow table waits at the head of the input queue until it is.
 A beat whose tag is neither live nor held by a waiting header is accepted, discarded and counted.
 A tag stays live from its header's handshake until the collector frees its context, and a header whose tag is still live waits, with every header behind it.
 
