@@ -35,8 +35,8 @@ engine-b0-finish:
 	$(ENGINE_B0_FLOW) do-6_report do-gds
 	$(MAKE) --no-print-directory engine-b0-final-report
 
-# Setup and hold in the functional mode from the B0 extraction, read at each corner. In shift mode the flow's
-# timer leaves the registers behind clock gates untimed, so that mode is judged by sign-off and the flat timing check.
+# Setup and hold in the functional mode from the B0 extraction, read at each corner. Shift mode is judged by sign-off
+# and the flat timing check.
 engine-b0-final-report:
 	$(ENGINE_B0_FLOW) REPORT_ODB=$(ENGINE_B0_RESULTS)/6_final.odb REPORT_SPEF=$(ENGINE_B0_RESULTS)/6_final.spef \
 	  REPORT_SDC=constraints/pf_engine_b0_func.sdc REPORT_CLOCK_TREE=1 REPORT_FILE=$(ENGINE_B0_REPORTS)/6_final_report.rpt \

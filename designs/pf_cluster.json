@@ -70,7 +70,8 @@
       "+test=burst",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=stop"
     ]
   },
   "spec": "doc/interface.rst",

@@ -50,7 +50,7 @@ Bench runs are named by their plusargs, and a run marked planned does not exist 
      - After ``RUN_EN[3]`` is cleared, the fewest-busy rule still sends new headers to engine 3, so it never becomes idle and its flows without credit block the payload stream.
      - high
      - Only running engines receive assigns, a stopped engine's flows run to their release, idle is defined, and software polls it before a table command.
-     - ``+test=tables`` (a table write to one engine under full traffic)
+     - ``+test=tables`` (a table write to one engine under full traffic), ``+test=stop`` (engines stopped across four handshakes and behind a header that waits for its tag)
    * - R8
      - 3% of the top is about 510 instances, but the 1,584 pass-through segments, repaired only to 160 ps in A0, can lie between 110 and 160 ps, and the spine's boundary nets leave A0 hold near zero slack.
      - high

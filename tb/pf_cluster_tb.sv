@@ -2671,6 +2671,333 @@ module pf_cluster_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Engines stopped while headers go in
+
+  localparam bit [9:0] STOP_ROOT = 10'h001;
+  localparam bit [9:0] STOP_MATCH = 10'h102;
+  localparam int STOP_WORD = 8'h80;
+  localparam bit [15:0] STOP_RULE = 16'h0300;
+  localparam bit [15:0] STOP_NEW_RULE = 16'h0777;
+  localparam bit [15:0] STOP_TAG = 16'h0042;
+
+  int stop_accepted [5];
+
+  // Every byte enters a match state whose rule list has one entry, so each byte owes one record
+  task automatic load_every_byte_tables();
+    bit [9:0] roots[$];
+    foreach (class_map[a])
+      class_map[a] = 0;
+    node_table[STOP_ROOT] = {1'b0, 1'b1, 8'd0, 1'b0, STOP_MATCH, 11'd0, 32'd0};
+    node_table[STOP_MATCH] = {1'b0, 1'b1, 8'(STOP_WORD), 1'b1, STOP_MATCH, 11'd0, 32'd0};
+    rule_list[STOP_WORD] = {15'd0, 1'b1, STOP_RULE};
+    clear_header_mirror();
+    foreach (root_of[g])
+      root_of[g] = STOP_ROOT;
+    roots.push_back(STOP_ROOT);
+    mark_used(roots);
+    match_cache.delete();
+    set_run_en(0);
+    wait_idle(8'hFF, 50);
+    load_tables(8'hFF, 1);
+    load_header_registers(1);
+    progress($sformatf("stop: every byte enters state %03h, whose rule list is word %02h (rule %04h)", STOP_MATCH, STOP_WORD, STOP_RULE));
+  endtask
+
+  function automatic pf_flow stop_flow(bit [15:0] tag, int length);
+    byte unsigned bytes[$];
+    pf_flow flow;
+    for (int i = 0; i < length; i++)
+      bytes.push_back(8'($urandom));
+    flow = new(flow_count++, tag, 8'd6, 16'd80);
+    flow.set_data(bytes);
+    return flow;
+  endfunction
+
+  function automatic bit all_finished(pf_flow flows[$]);
+    foreach (flows[i])
+      if (flows[i].accepted && !flows[i].finished())
+        return 0;
+    return 1;
+  endfunction
+
+  // Flows that were accepted before start and still owe records or beats now, by engine, with
+  // bit 8 for flows whose engine the bench does not know. Such a flow was busy throughout an
+  // access that ran from start to now.
+  function automatic bit [8:0] engines_owing(pf_flow flows[$], int engines[$], longint start);
+    bit [8:0] owing = 0;
+    foreach (flows[i])
+      if (flows[i].accepted && flows[i].accept_cycle < start && !flows[i].finished())
+        owing[engines[i] < 0 ? 8 : engines[i]] = 1;
+    return owing;
+  endfunction
+
+  // Read STATUS, whose idle bits must be low for every engine that holds an owing flow. Only the
+  // first wrong read of a poll is reported, through bad.
+  task automatic judge_status(input pf_flow flows[$], input int engines[$], input string what, output bit [31:0] status, inout bit bad);
+    longint start = cycle;
+    bit [8:0] owing;
+    reg_read(REG_STATUS, status);
+    owing = engines_owing(flows, engines, start);
+    if (bad)
+      return;
+    bad = 1;
+    if ((status[7:0] & owing[7:0]) != 0)
+      fail($sformatf("%s: STATUS %08h shows engines %02h idle while they hold flows that owe records", what, status, status[7:0] & owing[7:0]));
+    else if (owing != 0 && status[7:0] == 8'hFF)
+      fail($sformatf("%s: STATUS %08h shows every engine idle while flows owe records", what, status));
+    else
+      bad = 0;
+  endtask
+
+  // A table write to an engine that holds an owing flow must be refused. The write would change
+  // the rule word, so an engine that takes it is marked for repair.
+  task automatic judge_refusal(input pf_flow flows[$], input int engines[$], input int engine, input string what,
+                               inout bit [7:0] changed);
+    longint start = cycle;
+    bit [8:0] owing;
+    bit err;
+    tbl_set(0, 32'd1 << engine);
+    tbl_set(1, {21'd0, 3'(TABLE_RULE), 8'(STOP_WORD)});
+    tbl_set(2, {15'd0, 1'b1, STOP_NEW_RULE});
+    apb_write(REG_TBL_CMD, 1, err);
+    if (!err) begin
+      changed[engine] = 1;
+      owing = engines_owing(flows, engines, start);
+      if (owing[engine])
+        fail($sformatf("%s: table write to engine %0d accepted while it holds a flow that owes records", what, engine));
+    end
+  endtask
+
+  // Poll STATUS until the flows are released, for at most limit cycles
+  task automatic await_release(input pf_flow flows[$], input int engines[$], input int limit, input string what, output bit done);
+    longint start = cycle;
+    bit [31:0] status;
+    bit bad = 0;
+    while (!all_finished(flows) && cycle - start < limit)
+      judge_status(flows, engines, what, status, bad);
+    done = all_finished(flows);
+    if (!done) begin
+      fail($sformatf("%s: flows not walked in %0d cycles with every engine stopped (STATUS %08h)", what, limit, status));
+      foreach (flows[i])
+        if (flows[i].accepted && !flows[i].finished())
+          $display("  flow %04h: accepted at cycle %0d, %0d of %0d beats in, %0d of %0d records out", flows[i].tag,
+                   flows[i].accept_cycle, flows[i].beats_sent, flows[i].beats, flows[i].records, flows[i].records + flows[i].owed.size());
+    end
+  endtask
+
+  // Leave every engine stopped and idle with the tables as the bench holds them, then start them
+  // again and let held-back headers go in
+  task automatic stop_recover(input bit [7:0] changed, input string what);
+    if (run_en_now != 0)
+      set_run_en(0);
+    wait_idle(8'hFF, 100);
+    if (changed != 0) begin
+      table_write(changed, TABLE_RULE, STOP_WORD, {32'd0, rule_list[STOP_WORD]});
+      progress($sformatf("%s: rule word %02h written back into engines %02h", what, STOP_WORD, changed));
+    end
+    ready_held = 1;
+    hold_headers = 0;
+    set_run_en(8'hFF);
+    drain(5000, what);
+    wait_idle(8'hFF, 100);
+  endtask
+
+  // Flow A holds engine 0 with its records held back, and flow B with the same tag is accepted
+  // and waits for it. With every engine stopped, B must still be walked on the tables of its
+  // acceptance, and its engine must read busy until then. With rewrite set, software polls
+  // STATUS until every engine reads idle, writes a new rule into word STOP_WORD and starts the
+  // engines again, which must not reach B.
+  task automatic stop_with_tag_wait(input bit rewrite);
+    string what = rewrite ? "stop, reused tag, rule rewritten" : "stop, reused tag";
+    pf_flow first = stop_flow(STOP_TAG, 4);
+    pf_flow second = stop_flow(STOP_TAG, 16);
+    pf_flow flows[$] = {first, second};
+    int engines[$] = {0, 1};
+    bit [7:0] changed = 0;
+    bit [31:0] status;
+    bit bad = 0;
+    bit err;
+    bit done;
+    longint start;
+
+    ready_held = 0;
+    wait_cycles(4);
+    queue_flow(first);
+    start = cycle;
+    while (first.beats_sent < first.beats && cycle - start < 200)
+      @(posedge clk);
+    if (first.beats_sent < first.beats)
+      fatal({what, ": flow A not taken"});
+    wait_cycles(20);
+    queue_flow(second);
+    start = cycle;
+    while (second.beats_sent < second.beats && cycle - start < 200)
+      @(posedge clk);
+    if (!second.accepted)
+      fail({what, ": header B not accepted while A holds its tag"});
+    else if (second.beats_sent < second.beats)
+      fail($sformatf("%s: only %0d of B's 2 beats accepted into the input queue", what, second.beats_sent));
+    progress($sformatf("%s: A in at cycle %0d, B at cycle %0d, %0d records held back", what, first.accept_cycle, second.accept_cycle,
+                       first.owed.size() + second.owed.size()));
+
+    // A on engine 0 and B on engine 1, both busy
+    judge_status(flows, engines, {what, ", running"}, status, bad);
+    set_run_en(0);
+    bad = 0;
+    judge_status(flows, engines, {what, ", stopped"}, status, bad);
+    progress($sformatf("%s: STATUS %08h with every engine stopped and both flows held", what, status));
+    judge_refusal(flows, engines, 1, what, changed);
+    judge_refusal(flows, engines, 0, what, changed);
+
+    // records flow again
+    ready_held = 1;
+    if (!rewrite) begin
+      await_release(flows, engines, 3000, what, done);
+      if (done)
+        progress($sformatf("%s: B walked and released %0d cycles after its acceptance", what, cycle - second.accept_cycle));
+    end else begin
+      bit idle = 0;
+      bad = 0;
+      for (int i = 0; i < 200 && !idle; i++) begin
+        judge_status(flows, engines, what, status, bad);
+        idle = status[7:0] == 8'hFF;
+      end
+      if (!idle)
+        fail($sformatf("%s: engines not idle after 200 polls (STATUS %08h)", what, status));
+      progress($sformatf("%s: STATUS idle %0d cycles after B's acceptance, %0d of B's records out", what, cycle - second.accept_cycle,
+                         second.records));
+      tbl_set(0, 32'hFF);
+      tbl_set(1, {21'd0, 3'(TABLE_RULE), 8'(STOP_WORD)});
+      tbl_set(2, {15'd0, 1'b1, STOP_NEW_RULE});
+      apb_write(REG_TBL_CMD, 1, err);
+      if (err)
+        fail({what, ": table write refused with every engine stopped and idle"});
+      else
+        changed = 8'hFF;
+      set_run_en(8'hFF);
+      start = cycle;
+      while (!all_finished(flows) && cycle - start < 3000)
+        @(posedge clk);
+      if (!all_finished(flows))
+        fail($sformatf("%s: B still owes %0d of its records 3000 cycles after the engines started again", what, second.owed.size()));
+    end
+    stop_recover(changed, what);
+  endtask
+
+  // Four headers with new tags and their beats go in while RUN_EN is cleared, with the header
+  // handshakes delay cycles after the write starts. Every header that goes in must be walked
+  // with every engine stopped, and some engine must read busy until then. With the records held
+  // back no flow can be released, so the k-th header from an idle cluster takes engine k, and
+  // that engine must read busy and refuse table writes.
+  task automatic stop_during_headers(input int delay, input bit hold_records, output int count);
+    string what = $sformatf("stop, delay %0d%s", delay, hold_records ? ", records held" : "");
+    pf_flow flows[$];
+    int engines[$];
+    pf_flow taken[$];
+    bit [7:0] changed = 0;
+    bit [31:0] status;
+    bit bad = 0;
+    bit done;
+    longint start;
+    longint finish;
+    longint first_cycle = -1;
+
+    for (int i = 0; i < 4; i++) begin
+      flows.push_back(stop_flow(fresh_tag(), $urandom_range(16, 5)));
+      engines.push_back(hold_records ? i : -1);
+    end
+    wait_idle(8'hFF, 20);
+    ready_held = !hold_records;
+    hold_headers = 1;
+    foreach (flows[i])
+      queue_flow(flows[i]);
+    wait_cycles(40);
+
+    @(posedge pclk);
+    start = cycle;
+    fork
+      begin
+        set_run_en(0);
+        finish = cycle;
+      end
+      begin
+        wait_cycles(delay);
+        hold_headers = 0;
+      end
+    join
+    hold_headers = 1;
+    wait_cycles(20);
+
+    foreach (flows[i]) begin
+      if (!flows[i].accepted)
+        continue;
+      taken.push_back(flows[i]);
+      if (first_cycle < 0)
+        first_cycle = flows[i].accept_cycle;
+      if (flows[i].accept_cycle > finish)
+        fail($sformatf("%s: header %04h accepted at cycle %0d, after the write of 0 to RUN_EN completed at cycle %0d", what,
+                       flows[i].tag, flows[i].accept_cycle, finish));
+    end
+    count = taken.size();
+    stop_accepted[count]++;
+    if (taken.size() > 0)
+      progress($sformatf("%s: %0d headers in, from cycle %0d after the write began, which took %0d cycles", what, taken.size(),
+                         first_cycle - start, finish - start));
+    else
+      progress($sformatf("%s: no header in, the write took %0d cycles", what, finish - start));
+
+    // records held back: engines busy and refusing table writes
+    if (hold_records) begin
+      judge_status(flows, engines, what, status, bad);
+      foreach (taken[i])
+        judge_refusal(flows, engines, i, what, changed);
+      judge_status(flows, engines, what, status, bad);
+      ready_held = 1;
+    end
+    await_release(flows, engines, 3000, what, done);
+    stop_recover(changed, what);
+  endtask
+
+  task automatic test_stop();
+    longint start;
+    int span;
+    int count;
+    int sweeps = 0;
+    int empty_runs = 0;
+    tag_used[STOP_TAG] = 1;
+    load_every_byte_tables();
+    set_run_en(8'hFF);
+    ready_mode = READY_HELD;
+    ready_held = 1;
+    beat_order = ORDER_ROUND;
+    first_beat_delay = 0;
+    traffic_on = 1;
+
+    // cycles of a RUN_EN write, which bound the sweep
+    @(posedge pclk);
+    start = cycle;
+    set_run_en(8'hFF);
+    span = int'(cycle - start);
+    progress($sformatf("stop: a write to RUN_EN takes %0d cycles", span));
+
+    // sweep until three delays in a row let no header in
+    for (int delay = 0; delay <= span + 2 && empty_runs < 6; delay++) begin
+      stop_during_headers(delay, 0, count);
+      empty_runs = count == 0 ? empty_runs + 1 : 0;
+      stop_during_headers(delay, 1, count);
+      empty_runs = count == 0 ? empty_runs + 1 : 0;
+      sweeps += 2;
+    end
+    progress($sformatf("stop: %0d sweeps with 0, 1, 2, 3 and 4 headers in: %0d %0d %0d %0d %0d", sweeps, stop_accepted[0],
+                       stop_accepted[1], stop_accepted[2], stop_accepted[3], stop_accepted[4]));
+
+    stop_with_tag_wait(0);
+    stop_with_tag_wait(1);
+    drain(5000, "stop");
+    check_quiet("stop");
+  endtask
+
+  // ---------------------------------------------------------------
   // Main sequence
 
   initial begin
@@ -2751,6 +3078,7 @@ module pf_cluster_tb;
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
+      "stop": test_stop();
       default: fatal({"unknown test ", test_name});
     endcase
 

@@ -60,7 +60,7 @@ def main():
                         help="PATTERN:CORNER=FILE, the parasitics of every block instance that PATTERN matches")
     parser.add_argument("--mode", action="append", required=True, help="MODE=SDC")
     parser.add_argument("--scan-enable", action="append", default=[],
-                        help="MODE=PORT, a mode whose SDC holds the scan enable PORT at 1")
+                        help="MODE=PORT, a shift mode, in which every scan input must be timed")
     parser.add_argument("--corner", action="append", default=None, help="slow, fast (default both)")
     parser.add_argument("--macro", action="append", default=[], help="SRAM macro whose one typical Liberty view is read at every corner")
     parser.add_argument("--library-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
