@@ -9,6 +9,8 @@ What the ports do is specified in *Cluster interface*, and the way the block is 
 Revision A0 is built to GDS, and revision B0 is made on the same routed database, but neither is signed off (see Open items).
 The outline and pin positions on this page come from the routed top of the eighth pass (flow variant ``top10``, ``6_final.odb`` after its threshold-voltage ECO), described in *Eighth pass of the top*; the ninth to eleventh passes keep that floorplan and its pins.
 The eleventh pass (``top14``, *Eleventh pass of the top*) keeps the tenth pass's placement and clock tree and routes again, and the hand-off views of both revisions are written from it (``make cluster-views FLOW_VARIANT=top14``, ``make cluster-b0-views CLUSTER_B0_VARIANT=top14``); the clock arrivals, skew, drop and port items below are its sign-offs' (``signoff run signoff/pf_cluster.toml -D variant=top14`` and ``signoff run signoff/pf_cluster_b0.toml -D variant=top14``).
+The eleventh pass lays out the dispatcher as it was before a header reserved its context at acceptance (*Cluster interface*, Headers), under the constraints before the current ones (B0's 110 ps on data-path nets only, the reset bound ending at the synchronizers' clear pins, and shift mode holding the ``scan_en`` port).
+The ports, pins and budgets are the same in the current design, but its layout, the twelfth pass (``top15``, *Twelfth pass of the top*), has not been judged, so every figure on this page is the eleventh pass's, and views of the current design are not built yet.
 The scan chain record below is still the eighth pass's; the chains are stitched by location at placement, so their lengths may differ in later passes, while their ends and order of units stay as described (the eleventh pass's scan shift check passes on its 39,753 flops).
 Each figure on this page names the run that produced it.
 
@@ -337,7 +339,7 @@ Capture with ``test_mode`` high and ``scan_en`` low is not one of the signed-off
 Views
 -----
 
-A0 views are written from the routed databases, the engine's by ``make engine-views`` into ``build/engine/views`` and the top's by ``make cluster-views FLOW_VARIANT=NAME`` into ``build/cluster/views/NAME``, where ``NAME`` is the top's flow variant (``top14`` for ``make signoff``).
+A0 views are written from the routed databases, the engine's by ``make engine-views`` into ``build/engine/views`` and the top's by ``make cluster-views FLOW_VARIANT=NAME`` into ``build/cluster/views/NAME``, where ``NAME`` is the top's flow variant (``top15`` for ``make signoff``).
 B0 views are written by ``make engine-b0-views`` into ``build/engine_b0/views`` and ``make cluster-b0-views CLUSTER_B0_VARIANT=NAME`` into ``build/cluster_b0/views/NAME``, with the same files, B0's constraints (``pf_engine_b0_*.sdc``, ``pf_cluster_b0_*.sdc``) in place of A0's, and the top's Liberty read against the B0 engine.
 ``make signoff`` writes all four sets.
 For chip integration you need the top's set, and the engine's set only to rebuild or to time the cluster flat.

@@ -37,8 +37,17 @@ Figures through a macro rest on the SRAMs' typical-only views and are estimates.
      - 0
      - 13,632
      - ``cluster/route_top11.rst``, ``runs.rst``, ``signoff.csv``
+   * - ``pf_cluster``
+     - twelfth pass (``top15``), current RTL, in ``make signoff``: clock tree done, global route stage running
+     - -12.8
+     - -0.05
+     - +9.8
+     -
+     -
+     -
+     - ``cluster/route_top12.rst``, ``make_signoff.rst``
    * - bench
-     - eleven runs on the RTL and on both netlists, from random starts too
+     - twelve runs on the current RTL; the gate-level runs on both netlists, from random starts too, are the eleventh pass's
      - 
      - 
      - 
@@ -49,7 +58,8 @@ Figures through a macro rest on the SRAMs' typical-only views and are estimates.
 
 The RTL is frozen at commit 0457d83, and every run from the third top pass on uses it.
 A later RTL change needs a reason from a report, a review finding or a failing test, recorded with the change.
-The one change since, in commit 209b134, guards the engine's simulation-only assertions on a reset of eight cycles or more; its reason is the top's gate-level runs (0 of 22 passed on the routed third pass, 22 of 22 with the guard), and it leaves the synthesized engine unchanged.
+Commit 209b134 guards the engine's simulation-only assertions on a reset of eight cycles or more; its reason is the top's gate-level runs (0 of 22 passed on the routed third pass, 22 of 22 with the guard), and it leaves the synthesized engine unchanged.
+Commit 2165688 makes the dispatcher reserve a context at a header's acceptance; its reason is the bench's ``+test=stop``, which fails on the dispatcher before it with 143 errors (``bench.rst``), and the twelfth pass lays it out.
 
 Other records: ``engine/contexts.rst`` holds the cell count at first synthesis and the choice of 24 contexts, ``engine/b0_count.rst`` the instances that revision B0 would touch, and ``r12_spine/README.rst`` the spine's global-route check.
 

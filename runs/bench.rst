@@ -389,3 +389,25 @@ The four side-by-side pairs ran the old and new bench at the same time, and the 
 All eleven runs also passed from four starts (``+verilator+rand+reset+2`` with seeds 1 to 3, and ``+verilator+rand+reset+1``), and the flows and tables runs with ``+seed`` 1 to 8.
 The engine's three survivors are those explained above: the round-robin mask bit, the busy flag and the held ``rel_ctx``, none of which the ports can see.
 Coverage and the gate-level check were not run on the new bench.
+
+Engines stopped while headers go in
+-----------------------------------
+
+``+test=stop`` offers four headers with new tags at every delay from the start of a write of 0 to ``RUN_EN``, with ``cand_ready`` high and held low, and then stops the engines behind a header that waits for its tag (``tb/README.rst``).
+On the dispatcher before the reservation at acceptance (commit 1c69b13) it failed with 143 errors; delays 0 to 4 passed, because those headers were entered before the write landed, and every delay from 5 to 19 failed:
+
+.. code-block:: text
+
+   BENCH ERROR ... stop, delay 5              : flows not walked in 3000 cycles with every engine stopped (STATUS 000000fb)
+   BENCH ERROR ... stop, delay 5, records held: table write to engine 3 accepted while it holds a flow that owes records
+   BENCH ERROR ... stop, delay 10              : STATUS 000000ff shows every engine idle while flows owe records
+   BENCH ERROR ... stop, reused tag: STATUS 000000ff shows engines 02 idle while they hold flows that owe records
+   BENCH ERROR ... record rule 1911 flow 0042 offset 0: expected rule 768 offset 0 next, and it is owed nowhere
+
+The last line is a flow walked on a rule word that software rewrote after ``STATUS`` read idle (0x0777 for the 0x0300 of its acceptance).
+The check against headers accepted after the write has completed was seen to fail on a scratch copy of the current dispatcher with the ``RUN_EN`` gate taken out of ``hdr_ready``.
+Four set-up checks of the run have not been seen to fail: the waiting header not accepted, its beats not accepted, the engines not idle after 200 polls, and a table write refused with every engine stopped and idle.
+
+On the current dispatcher (commit 2165688), ``signoff run signoff/pf_cluster.toml --only design,bench`` passed all twelve runs (2 min 20 s with the build), the workload still at 8000 bytes per 1000 cycles; in ``+test=stop`` the header that waits for its tag read ``STATUS`` 0x0FC and was walked and released 417 cycles after its acceptance with every engine stopped.
+``--only coverage,mutants`` gave 100% of lines and 97.9% of branches, and 30 of 30 mutants caught, 20 of 20 in control logic (16 min).
+The twelve runs take 52 to 68 s in all (52 s in a CI run of commit 845c17b), over the 40 s aim, about 3 s of it ``+test=stop``.

@@ -52,9 +52,9 @@ The outputs are listed in ``checks.mk`` (``ENGINE_CONTROLS`` and ``CLUSTER_CONTR
 
 The flat timing check runs one OpenSTA session for each mode and corner.
 Each reads the level's netlist and its blocks' netlists, the level's SPEF and each block's SPEF under its instance (``read_spef -path``), and the mode's SDC with propagated clocks.
-Note that in shift mode the case analysis on ``scan_en`` is moved from the port to the SE pins of the scan flops.
-OpenSTA passes no clock edge through an ICG cell whose SE pin is held at 1, which left 912 of the engine's 3,358 register and SRAM clock pins without a clock.
-With the move, those registers are timed, and the clock gates' SE pins get a gating check from ``scan_en``.
+The shift constraints hold the SE pins of the scan flops at 1, not the ``scan_en`` port, because OpenSTA passes no clock edge through an ICG cell whose SE pin is held at 1.
+In a shift mode the check fails if any scan flop's scan input has no setup or hold path.
+On the engine's placed database of the twelfth pass's build, the constraints that held the port left 1,003 of 3,349 scan inputs untimed, and the check failed on them.
 The SRAMs are derated by 10% in every session, as the engine's SDC does, because the top's SDC does not name them.
 The clock skew check runs in the same session.
 

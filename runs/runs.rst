@@ -807,6 +807,17 @@ Record paths are relative to this folder.
      - 0
      -
      - ``cluster/route_top11.rst``
+   * - ``pf_cluster``
+     - A0
+     - Twelfth pass (``top15``), the dispatcher's reservation at acceptance, in ``make signoff``
+     - clock tree, flow's constraints, placement parasitics
+     - -12.8
+     - -0.05
+     - +9.8
+     -
+     -
+     - 85%
+     - ``cluster/route_top12.rst``
 
 The top's B0 rows come from the eighth to eleventh passes.
 The own checks of the routed levels (scan shift, control outputs, flat timing, clock skew, cell targets and the B0 count) are recorded in ``checks.rst``, and the testbench runs in ``bench.rst``.

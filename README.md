@@ -18,13 +18,15 @@ The top's other cells (clock tree, repair buffers, reset synchronizers) are mid 
 Revision A0 is measured below, and the B0 column holds the engine's B0, signed off on the tree of commit 4afd011 (`runs/engine/b0_eco.rst`), and the top's B0 on the eleventh pass, by threshold-voltage swaps, from its B0 sign-off (`runs/cluster/route_top11.rst`; not signed off).
 Engine figures come from its sign-off on the tree of commit d785831 (`runs/signoff.csv`), which passed again under the re-divided drop share (0.3%) and the outline goal on the tree of commit 89b99a3.
 Top figures come from the eleventh pass (variant `top14`): its sign-off on the scripts of commit 90b79cc for the global route stage and after (placement and clock tree the tenth pass's, on the scripts of commit b4f0cce) and the project's own checks (`runs/cluster/route_top11.rst`, `runs/checks.rst`), on the frozen RTL of commit 0457d83 and the ninth pass's synthesis and floorplan; every row of the top's column comes from it.
+That pass predates the dispatcher's reservation at acceptance (commit 2165688) and the constraints of commit ee7e058, under which B0's 110 ps bound only the nets that a clock's data path reaches, the reset bound stopped at the synchronizers' clear pins, and shift mode left the registers behind the clock gates untimed.
+The twelfth pass (variant `top15`, `runs/cluster/route_top12.rst`) lays out the current RTL under the current constraints, and has not been judged yet.
 
 | Target | Limit | Engine, A0 | Top, A0 | B0 | Run |
 |---|---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 943 ps | +34.4 ps | +4.2 ps (after the threshold-voltage ECO; -4.9 ps before it, on the flow's extraction) | +34.4 ps (engine); +4.2 ps (top) | `runs/signoff.csv`, `runs/cluster/route_top11.rst`, `runs/engine/b0_eco.rst` |
 | Hold at FF | 0 ps with 5 ps uncertainty (A0), 10 ps (B0) | +10.1 ps | +7.5 ps | +5.9 ps with 10 ps (engine); +2.5 ps with 10 ps (top) | `runs/signoff.csv`, `runs/cluster/route_top11.rst`, `runs/engine/b0_eco.rst` |
 | Router markers, shorts, drc rules | none | none | none, no short; drc: see status | as A0 | `runs/cluster/route_top11.rst` |
-| Data-net max transition | 160 ps (A0), 110 ps (B0) | passes, no net over 110 ps | 19 pins over 160 ps, worst 335.1 ps: 17 pass-through repeater inputs (hops left in the spine's halo strips, worst 276.1 ps) and two repair buffers; outputs under the limit | 105.2 ps worst (engine); 77 pins over 110 ps, worst 335.1 ps (top; 163 in the tenth pass) | `runs/engine/ir.rst`, `runs/cluster/route_top11.rst`, `runs/engine/b0_eco.rst` |
+| Data-net max transition | 160 ps (A0), 110 ps (B0) | passes, no net over 110 ps | 19 pins over 160 ps, worst 335.1 ps: 17 pass-through repeater inputs (hops left in the spine's halo strips, worst 276.1 ps) and two repair buffers; outputs under the limit | 105.2 ps worst (engine); 77 pins over 110 ps, worst 335.1 ps (top, data-path nets only; 163 in the tenth pass) | `runs/engine/ir.rst`, `runs/cluster/route_top11.rst`, `runs/engine/b0_eco.rst` |
 | Clock-pin transition at TT | 60 ps | passes | passes, 36.6 ps worst | as A0 (top) | `runs/cluster/route_top11.rst` |
 | Clock skew through the hierarchy | 100 ps | 31 ps in the engine | 80.6 ps at SS, 59.4 ps at FF (own check; 103.1 ps in the tenth pass) | 44.6 ps (engine, own check); 80.7 ps at SS (top, own check) | `runs/engine/slew_hold.rst`, `runs/checks.rst`, `runs/engine/b0_eco.rst` |
 | Hold buffers | under 8% of cell area | 3.83% | 3.53% (6,605 cells) | 3.76% (engine); 3.53% (top) | `runs/checks.rst`, `runs/engine/b0_eco.rst` |
@@ -44,10 +46,15 @@ Every run, with its stage, slack, overflow, router markers and area, is listed i
 ## Status
 
 **Not signed off.**
-The engine signs off (`SIGNOFF PASS`, every check of `signoff run signoff/pf_engine.toml`).
+The engine signs off (`SIGNOFF PASS`, every check of `signoff run signoff/pf_engine.toml`), and `make signoff` in a fresh clone rebuilt it to the same recorded figures and signed it off again under the current shift constraints (`runs/make_signoff.rst`).
 Its routed layout is 82.62 x 174.96 um, with its nine SRAM macros in two mirrored columns and a south row, and its pins on the south edge.
 
-The top's latest pass is its eleventh (variant `top14`, `runs/cluster/route_top11.rst`).
+The current RTL's top is the twelfth pass (variant `top15`, `runs/cluster/route_top12.rst`), which runs inside `make signoff` in a fresh clone (`runs/make_signoff.rst`).
+On this machine the flow's stages take about 1.9 times as long as on the one that ran the earlier passes, so the run had not finished when this was last updated: its top had reached the global route stage (repair after the route), and the engine's B0 lane was running beside it.
+At the clock tree stage the shift mode timed every register, the dispatcher's scan inputs behind clock gates among them, and met setup and hold on placement parasitics, and the reset bound, which now runs on through the synchronizers' clear and set arcs, had 24.4 ps left.
+Nothing of the twelfth pass is judged yet, so the top's figures below and in the table are those of the eleventh pass.
+
+The latest judged pass of the top is its eleventh (variant `top14`, `runs/cluster/route_top11.rst`), on the RTL before the dispatcher's change.
 It keeps the tenth pass's placement and clock tree and runs the global route stage and every later stage again.
 The global route stage now releases the pass-through nets over its slew target to its slew repair where the repair can buffer them on rows (the end segments), gives a split clock leaf's far group of registers its own buffer fed by a repeater, and the A0 VT ECO estimates the skew through the hierarchy and may balance the engines' clock buffers (it made no move in this pass, its estimate being 80.8 ps).
 Its detailed route converged with no marker in eight passes (56.5 min on 15 threads).
@@ -57,25 +64,26 @@ Still open, in `signoff/pending`:
 - 19 pins over 160 ps at SS (33 in the tenth pass): 17 pass-through repeater inputs on the 14 hops that the global route stage's extra rounds leave in the halo strips beside the spine (worst 276.1 ps), and two repair buffers' inputs, the worst a payload input's buffer that the stage's legalization drew off an engine into the far channel (335.1 ps);
 - the M4.W.3 markers inside the engines' SRAM black boxes, a tool row (`make checks-cluster-nested` stands in).
 
-`make signoff` from a clean checkout was not run on the eleventh pass's scripts: a pass and a whole `make signoff` do not fit one session side by side.
-Its lanes were shortened for it: the top's first finish is fill and extraction only (`signoff-cluster-extract`), the finish reports after the A0 and B0 VT ECOs leave out the flow's drop analysis and metrics, which nothing after them reads (`FINISH_REPORT_LIGHT=1`; sign-off analyses the drop itself), and the final reports and the B0 views run in the report lanes beside the sign-offs; on the tenth pass's database the light report took 1.5 min against 11.2.
-From this pass's stage times (engine 29 min, top synthesis and floorplan about 15, placement 14, clock tree 18, global route 107, detailed route 57, fill and extraction about 2, the A0 VT ECO with a light report about 5, the B0 VT ECO with a light report about 5, then the B0 sign-off about 60 min, beside the A0 sign-off, 54 min, and the own checks) it would take about 5.2 hours, under the 6 hour bar; that is an estimate, not a run.
+In `make signoff` the top's first finish is fill and extraction only (`signoff-cluster-extract`), the finish reports after the A0 and B0 VT ECOs leave out the flow's drop analysis and metrics, which nothing after them reads (`FINISH_REPORT_LIGHT=1`; sign-off analyses the drop itself), and the final reports and the B0 views run in the report lanes beside the sign-offs.
+After the B0 sign-off, the nested black-box check runs on B0's own DRC markers (`checks-cluster-b0-nested`).
 
 Earlier passes, each with its record in `runs/cluster/`: the tenth (`top13`) placed the hops by the global router's routing cells and routed the clock tree that this pass keeps; the ninth (`top11`) first routed without a marker, on the eighth pass's clock tree; the eighth (`top10`) first met setup and hold at sign-off after the threshold-voltage ECO but left 26 router markers; the seventh (`top9`) took the pass-through bus out of the spine, over the engines; the sixth (`top8`) was the last built whole by `make signoff` in a fresh clone (`runs/make_signoff.rst`); the fifth (`top7s`) first met the static drop.
 The closure ECO (`make cluster-eco`) and the reroute stage (`make cluster-reroute`) route on the routed database; neither is part of `make signoff` (their trials left 3,046 markers on the fourth pass and 17,769 violations after one pass on the eighth).
 
-The function checks pass at the top (eleven bench runs with 8000 bytes per 1000 cycles, gate-level 22 of 22).
+The function checks pass at the top on the current RTL: twelve bench runs with 8000 bytes per 1000 cycles, `+test=stop` among them (engines stopped across four handshakes and behind a header that waits for its tag), coverage 100% of lines and 97.9% of branches, and 30 of 30 mutants caught (`signoff run signoff/pf_cluster.toml --only design,bench,coverage,mutants`); the gate-level runs (22 of 22) are the eleventh pass's, on the RTL before the dispatcher's change.
 The project's own checks (`make checks-engine checks-cluster`) pass on the engine, and on the eleventh pass of the top every one passes in A0 and in B0: scan shift, control X, flat timing, clock skew through the hierarchy (80.6 ps at SS, 103.1 ps in the tenth pass), cell targets, B0 count (0.27%), the nested black-box check and the B0 change list (`runs/checks.rst`).
 
 Revision B0: the engine's B0 signs off (`signoff run signoff/pf_engine_b0.toml`, 28 passed; `runs/engine/b0_eco.rst`, change list `runs/engine/b0_changes.rst`).
-The top's B0 on the eleventh pass is made by threshold-voltage swaps alone (`make cluster-b0-vt CLUSTER_B0_VARIANT=top14`), 88 of 81,109 instances (0.11%), listed with their reasons in `runs/cluster/b0_changes.rst`; `signoff run signoff/pf_cluster_b0.toml -D variant=top14 --record` (60.3 min) ended `SIGNOFF OPEN` with 27 checks passed: the frozen check, setup (+4.2 ps), hold with 10 ps of uncertainty (+2.5 ps), the clock pins, routing and lvs pass, and still open, on the pending list, are 77 pins over 110 ps (163 in the tenth pass; 46 of them pass-through repeater inputs on hops and 17 end repeater inputs after a hop) and the M4.W.3 tool item.
+The top's B0 on the eleventh pass is made by threshold-voltage swaps alone (`make cluster-b0-vt CLUSTER_B0_VARIANT=top14`), 88 of 81,109 instances (0.11%), listed with their reasons in `runs/cluster/b0_changes.rst`; `signoff run signoff/pf_cluster_b0.toml -D variant=top14 --record` (60.3 min) ended `SIGNOFF OPEN` with 27 checks passed: the frozen check, setup (+4.2 ps), hold with 10 ps of uncertainty (+2.5 ps), the clock pins, routing and lvs pass, and still open, on the pending list, are 77 pins over 110 ps (163 in the tenth pass; 46 of them pass-through repeater inputs on hops and 17 end repeater inputs after a hop) and the M4.W.3 tool item. Those B0 constraints bound only the nets that a clock's data path reaches; the current ones hold the reset, `scan_en` and `test_mode` nets to 110 ps too, and no pass has been judged under them yet.
 Hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and routed database) are built for A0 by `make engine-views` and `make cluster-views FLOW_VARIANT=top14`, and for B0 by `make engine-b0-views` and `make cluster-b0-views CLUSTER_B0_VARIANT=top14`; `doc/integration.rst` describes what chip integration needs from them.
 Release 1.0 is not made, since no revision of the top signs off.
 
 **RTL freeze.**
 The RTL is frozen at commit 0457d83.
 A later RTL change needs a reason from a report, a review finding or a failing test, recorded with it.
-Since freeze, one change: the engine's simulation-only assertions check only after a reset of eight cycles or more (commit 209b134), because the top's gate-level runs, whose reset registers start at random, failed 0 of 22 on them. The synthesized engine netlist is unchanged, and the engine's sign-off passes again with it.
+Since freeze, two changes:
+- the engine's simulation-only assertions check only after a reset of eight cycles or more (commit 209b134), because the top's gate-level runs, whose reset registers start at random, failed 0 of 22 on them; the synthesized engine netlist is unchanged;
+- the dispatcher reserves a context on an engine in the cycle after a header's handshake, among the engines running when `hdr_ready` was decided, and keeps that engine busy until the flow's release (commit 2165688), because `+test=stop` failed on the old dispatcher with 143 errors: a header accepted just before `RUN_EN` was cleared, or waiting for its tag, held no context, so `STATUS` read idle, table writes were accepted, and the flow was walked on the new tables or never. The top was synthesized and laid out again for it (the twelfth pass).
 At freeze the outlines are 82.62 x 174.96 um for the engine and 380.68 x 420.52 um for the top, derived in `doc/plan.rst` (section Floorplan).
 
 ## Using the repository
@@ -93,8 +101,9 @@ Build output goes to `build/`, which you can make a link to a large disk.
 | `make cluster-place` | top synthesis, floorplan and placement |
 | `make cluster-cts cluster-grt cluster-route` | top clock tree and routing |
 | `make cluster-finish cluster-eco-vt` | the top's final report and GDS, then the timing ECO by threshold-voltage swaps on the routed database, which reports and merges it again |
-| `make cluster-reroute` | the router's last markers and the pass-through hops that left M6, routed again on the routed database (tried once, not proven) |
-| `make cluster-eco` | the older closure ECO that adds cells and routes them (not in `make signoff`) |
+| `make cluster-reroute` | the router's last markers and the pass-through hops that left M6, routed again on the routed database; tried once, on the eighth pass (scripts of commit aeb6d98), not proven, and in neither `make signoff` nor CI |
+| `make cluster-eco` | the older closure ECO that adds cells and routes them; last run on the fourth pass (commit 24a6601), and in neither `make signoff` nor CI |
+| `make cluster-b0` | the buffering B0 ECO of the top; last run on the eighth pass (scripts of commit aeb6d98), stopped with router violations, and in neither `make signoff` nor CI |
 | `make cluster-views engine-views` | hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC, routed database); `engine-b0-views` and `cluster-b0-views` for B0 |
 | `make cluster-units-picture` | the unit picture of the routed top at the head of this file (`UNITS_VARIANT` picks the variant) |
 | `make signoff` | both levels from a clean checkout to GDS, then the sign-off command at each level, the own checks, and revision B0 at each level (ECO, views, sign-off, own checks), with independent stages side by side (the top's B0 lane beside its A0 sign-off) and each stage's wall time in `build/signoff/times.log`; the top stops at `cluster-route` while router markers remain, as in its run from a fresh clone on the sixth pass (`runs/make_signoff.rst`), and after the top's finish its threshold-voltage ECO runs, while the older closure ECO is left out |
