@@ -38,10 +38,10 @@ Figures through a macro rest on the SRAMs' typical-only views and are estimates.
      - 13,632
      - ``cluster/route_top11.rst``, ``runs.rst``, ``signoff.csv``
    * - ``pf_cluster``
-     - twelfth pass (``top15``), current RTL, in ``make signoff``: clock tree done, global route stage running
-     - -12.8
-     - -0.05
-     - +9.8
+     - twelfth pass (``top15``), current RTL, in ``make signoff``: global route stage, no overflow; detailed route running
+     - +6.3
+     - 0
+     - +20.0
      -
      -
      -

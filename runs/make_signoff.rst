@@ -29,14 +29,16 @@ None of them changes an input of the flow stages, and each came in before the st
    2026-12-27 17:07:19 signoff-engine-checks started on 3 threads
    2026-12-27 17:14:49 signoff-engine-checks ended after 8 min
    2026-12-27 17:14:49 signoff-engine-extra started on 3 threads
+   2026-12-27 19:18:14 signoff-engine-extra ended after 123 min
 
 The engine's sign-off ended ``SIGNOFF PASS pf_engine: 28 passed``, with every recorded figure equal to its row in ``signoff.csv`` (setup +34.4 ps, hold +10.1 ps, 51.4 mW, 18,116 synthesized cells), so the engine built on 12 threads is the one recorded before, and the shift constraints that now time the registers behind the clock gates pass at the engine.
 Its own checks passed, the flat timing check among them, which now fails on any untimed scan input in shift mode.
+The engine's B0 lane made B0 again from that database, and ``signoff run signoff/pf_engine_b0.toml`` ended ``SIGNOFF PASS pf_engine_b0: 29 passed``, its record item within the recorded figures too; the own checks on B0 passed (scan shift through 3,349 flops, control X, flat timing in four sessions, clock skew, targets, the change list).
 
 Stage times on this machine
 ---------------------------
 
-This machine runs the flow's stages about 1.9 times slower than the one on which the earlier passes ran, with the same thread counts where they match:
+On this machine the flow's multi-threaded stages took about 1.9 times as long as on the one on which the earlier passes ran, and the top's global route stage, mostly single-threaded, 1.17 times:
 
 .. list-table::
    :header-rows: 1
@@ -66,12 +68,16 @@ This machine runs the flow's stages about 1.9 times slower than the one on which
      - 12 (earlier 15)
      - 33.7 min
      - 17.8 min
+   * - top global route stage
+     - 12 (earlier 15)
+     - 124.9 min
+     - 106.8 min (eleventh pass)
 
-The global route stage ran 106.8 min and the detailed route 56.5 min on the earlier machine (eleventh pass, 15 threads), so on this machine the top's flow alone needs about 6.5 hours, and ``make signoff`` about 8.5 hours from the top's synthesis to the B0 sign-off, with the engine's 72 min before it.
+The detailed route took 56.5 min on the earlier machine (eleventh pass, 15 threads), so on this machine the top's flow alone needs about 5 hours, and ``make signoff`` about 7 hours from the top's synthesis to the B0 sign-off, with the engine's 72 min before it.
 A run on this machine may therefore have to be stopped and resumed in the same clone to finish.
 
 Where the run stands
 --------------------
 
-When this record was last updated the top was in its global route stage and the engine's B0 lane beside it, so neither level's B0 and not the top's A0 had been judged.
+When this record was last updated the top was in its detailed route, after a global route stage without overflow (``cluster/route_top12.rst``), so the top's A0 and B0 had not been judged; both engine revisions had signed off.
 Started again in the same clone, ``make signoff`` keeps the engine's and the top's finished stages and goes on from the top's global route.

@@ -818,6 +818,17 @@ Record paths are relative to this folder.
      -
      - 85%
      - ``cluster/route_top12.rst``
+   * - ``pf_cluster``
+     - A0
+     - Twelfth pass (``top15``), in ``make signoff``
+     - global route and its repair, flow's constraints
+     - +6.3
+     - 0.0
+     - +20.0
+     - 0
+     -
+     -
+     - ``cluster/route_top12.rst``
 
 The top's B0 rows come from the eighth to eleventh passes.
 The own checks of the routed levels (scan shift, control outputs, flat timing, clock skew, cell targets and the B0 count) are recorded in ``checks.rst``, and the testbench runs in ``bench.rst``.

@@ -36,5 +36,17 @@ Global route and later
 ----------------------
 
 The global route stage started at 17:27 on 2026-12-27.
-Its global route released 107 held pass-through nets over 75 ps to the slew repair (109 in the eleventh pass) and went on to the repair.
+The stage took 124.9 min (106.8 min in the eleventh pass), and its global route ended without overflow:
+
+.. code-block:: text
+
+   global route: 1,184,528 um on 76,580 nets, total overflow 0 (M2 to M4 at 31 to 32% usage, M6 at 20%)
+   pass-through release: 107 held nets over 75 ps released to the slew repair, 101 kept held (they cross an engine)
+   repair_design (110 ps less 32%): 1,710 slew violations; 2,150 buffers in 1,357 nets, 390 cells resized (29.5 min)
+   legalize: 29 new cells over the engines drawn to their nearest edge with rows
+   repair_timing: 399 setup endpoints; 2,568 hold endpoints, 2,883 hold buffers to 20 ps (52.0 min)
+   grt_post.tcl: 529 hold endpoints, 824 hold buffers; worst slack max +6.25 ps, min +20.01 ps
+
+The eleventh pass left the stage at +26.7 ps and +19.7 ps.
+Read again on this stage's database as at the clock tree stage (placement parasitics), the reset bound from ``rst_n`` to ``u_apb/core_addr[3]`` had 98.6 ps left, where it had 24.4 ps after the clock tree, and shift mode met setup and hold (+11.4 ps at ``u_dispatch/gen_engine[7].u_table/tag[32]`` SI) with no endpoint unconstrained.
 The pass's later stages had not run when this record was last updated (see ``make_signoff.rst``).
