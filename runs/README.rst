@@ -38,7 +38,7 @@ Figures through a macro rest on the SRAMs' typical-only views and are estimates.
      - 13,632
      - ``cluster/route_top11.rst``, ``runs.rst``, ``signoff.csv``
    * - ``pf_cluster``
-     - twelfth pass (``top15``), current RTL, in ``make signoff``: global route stage, no overflow; detailed route running
+     - twelfth pass (``top15``), current RTL, in ``make signoff``: global route stage, no overflow; stopped in the detailed route after two passes (9,427 violations)
      - +6.3
      - 0
      - +20.0

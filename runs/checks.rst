@@ -54,7 +54,7 @@ The flat timing check runs one OpenSTA session for each mode and corner.
 Each reads the level's netlist and its blocks' netlists, the level's SPEF and each block's SPEF under its instance (``read_spef -path``), and the mode's SDC with propagated clocks.
 The shift constraints hold the SE pins of the scan flops at 1, not the ``scan_en`` port, because OpenSTA passes no clock edge through an ICG cell whose SE pin is held at 1.
 In a shift mode the check fails if any scan flop's scan input has no setup or hold path.
-On the engine's placed database of the twelfth pass's build, the constraints that held the port left 1,003 of 3,349 scan inputs untimed, and the check failed on them.
+On the engine's placed database of the build in ``make_signoff.rst``, the shift constraints that held the port left 1,003 of 3,349 scan inputs untimed, and the check failed on them.
 The SRAMs are derated by 10% in every session, as the engine's SDC does, because the top's SDC does not name them.
 The clock skew check runs in the same session.
 

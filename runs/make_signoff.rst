@@ -30,6 +30,7 @@ None of them changes an input of the flow stages, and each came in before the st
    2026-12-27 17:14:49 signoff-engine-checks ended after 8 min
    2026-12-27 17:14:49 signoff-engine-extra started on 3 threads
    2026-12-27 19:18:14 signoff-engine-extra ended after 123 min
+   2026-12-27 21:02:03 signoff stopped by hand in the top's detailed route (second pass), to be resumed in the same clone
 
 The engine's sign-off ended ``SIGNOFF PASS pf_engine: 28 passed``, with every recorded figure equal to its row in ``signoff.csv`` (setup +34.4 ps, hold +10.1 ps, 51.4 mW, 18,116 synthesized cells), so the engine built on 12 threads is the one recorded before, and the shift constraints that now time the registers behind the clock gates pass at the engine.
 Its own checks passed, the flat timing check among them, which now fails on any untimed scan input in shift mode.
@@ -79,5 +80,7 @@ A run on this machine may therefore have to be stopped and resumed in the same c
 Where the run stands
 --------------------
 
-When this record was last updated the top was in its detailed route, after a global route stage without overflow (``cluster/route_top12.rst``), so the top's A0 and B0 had not been judged; both engine revisions had signed off.
-Started again in the same clone, ``make signoff`` keeps the engine's and the top's finished stages and goes on from the top's global route.
+The run was stopped by hand at 21:02, 4 h 39 min after ``make signoff`` started, in the top's detailed route: its first two passes had left 37,214 and then 9,427 violations, close to the eleventh pass's 36,782 and 9,091 (``cluster/route_top12.rst``).
+So the top's A0 and B0 have not been judged in this run; both engine revisions signed off.
+Started again in the same clone, ``make signoff`` keeps the engine's and the top's finished stages and goes on from the top's detailed route, which starts again from the global route stage's database; the engine's sign-off stages run again beside it, since they are not file targets.
+From the stage times above, the rest takes about 1.5 hours of detailed route, about 15 min to finish and for the timing ECO, and about 1.5 to 2 hours for the sign-offs and the B0 lane.

@@ -829,6 +829,17 @@ Record paths are relative to this folder.
      -
      -
      - ``cluster/route_top12.rst``
+   * - ``pf_cluster``
+     - A0
+     - Twelfth pass (``top15``), passes 0 and 1, stopped with ``make signoff``
+     - detailed route, not finished
+     -
+     -
+     -
+     - 0
+     - 9,427
+     -
+     - ``cluster/route_top12.rst``
 
 The top's B0 rows come from the eighth to eleventh passes.
 The own checks of the routed levels (scan shift, control outputs, flat timing, clock skew, cell targets and the B0 count) are recorded in ``checks.rst``, and the testbench runs in ``bench.rst``.

@@ -49,4 +49,10 @@ The stage took 124.9 min (106.8 min in the eleventh pass), and its global route 
 
 The eleventh pass left the stage at +26.7 ps and +19.7 ps.
 Read again on this stage's database as at the clock tree stage (placement parasitics), the reset bound from ``rst_n`` to ``u_apb/core_addr[3]`` had 98.6 ps left, where it had 24.4 ps after the clock tree, and shift mode met setup and hold (+11.4 ps at ``u_dispatch/gen_engine[7].u_table/tag[32]`` SI) with no endpoint unconstrained.
-The pass's later stages had not run when this record was last updated (see ``make_signoff.rst``).
+Detailed route
+--------------
+
+The detailed route started at 19:45 on 12 threads.
+Its first pass ended with 37,214 violations after 39.1 min and its second with 9,427 after 41.4 min (eleventh pass: 36,782 and 9,091, and no violation after eight passes in 56.5 min on 15 threads).
+``make signoff`` was stopped at the start of the third pass (``make_signoff.rst``).
+The router writes its database only at its end, so a resumed run routes again from the global route stage's database, and the pass's finish, timing ECO, sign-offs, own checks and B0 have not run.

@@ -50,7 +50,7 @@ The engine signs off (`SIGNOFF PASS`, every check of `signoff run signoff/pf_eng
 Its routed layout is 82.62 x 174.96 um, with its nine SRAM macros in two mirrored columns and a south row, and its pins on the south edge.
 
 The current RTL's top is the twelfth pass (variant `top15`, `runs/cluster/route_top12.rst`), which runs inside `make signoff` in a fresh clone (`runs/make_signoff.rst`).
-On this machine the flow's multi-threaded stages take about 1.9 times as long as on the one that ran the earlier passes, so the run had not finished when this was last updated: both engine revisions signed off again, and the top had passed its global route stage without overflow (setup +6.3 ps, hold +20.0 ps on the flow's estimate) and was in its detailed route.
+On this machine the flow's multi-threaded stages take about 1.9 times as long as on the one that ran the earlier passes, so the run had not finished when this was last updated: both engine revisions signed off again, and the top passed its global route stage without overflow (setup +6.3 ps, hold +20.0 ps on the flow's estimate); the run was stopped by hand in the top's detailed route after two passes (37,214 and 9,427 violations, as in the eleventh pass), 4 h 39 min after it started, and is to be resumed in the same clone.
 At the clock tree stage the shift mode timed every register, the dispatcher's scan inputs behind clock gates among them, and met setup and hold on placement parasitics, and the reset bound, which now runs on through the synchronizers' clear and set arcs, had 24.4 ps left.
 Nothing of the twelfth pass is judged yet, so the top's figures below and in the table are those of the eleventh pass.
 
