@@ -154,7 +154,7 @@ cluster-b0-vt:
 	cp $(CLUSTER_B0_A0)/6_final.sdc $(CLUSTER_B0_RESULTS)/6_1_fill.sdc
 	$(CLUSTER_B0_FLOW) ECO_ODB=$(abspath $(CLUSTER_B0_START))/6_final.odb \
 	  ECO_SPEF=$(abspath $(CLUSTER_B0_START))/6_final.spef ECO_SDC=constraints/pf_cluster_b0_func.sdc \
-	  ECO_HOLD_MARGIN=$(CLUSTER_B0_HOLD_MARGIN) ECO_CLOCK_GATES=0 ECO_SKEW=0 ECO_OUT_ODB=$(abspath $(CLUSTER_B0_RESULTS))/6_1_fill.odb \
+	  ECO_HOLD_MARGIN=$(CLUSTER_B0_HOLD_MARGIN) ECO_CLOCK_GATES=0 ECO_SKEW=0 ECO_CLOCK_SLEW=0 ECO_OUT_ODB=$(abspath $(CLUSTER_B0_RESULTS))/6_1_fill.odb \
 	  RUN_SCRIPT=flow/cluster/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt run
 	$(MAKE) --no-print-directory cluster-b0-finish cluster-b0-changes
 

@@ -20,6 +20,8 @@
 # Revision B0 keeps the clock network frozen, so its run leaves the gates as they are.
 # Clock skew (ECO_SKEW = 1, A0 only): clock buffers at the ends of the skew through the hierarchy change flavour
 # (below).
+# Clock pin slew (ECO_CLOCK_SLEW, A0 only): the clock buffers that drive register clock pins over the clock pin limit
+# take SLVT (below).
 # Other sequential cells and the rest of the clock tree keep their flavours. The database is written as the fill stage's, so
 # that the finish stage extracts, reports and merges it again.
 
@@ -215,6 +217,30 @@ proc settle {batch kind margin} {
   }
   return $undone
 }
+# Swap a batch of clock buffers (a list of instance and master), time the design afresh, and undo the whole batch
+# if the design's worst hold slack at the fast corner is then under ECO_SKEW_HOLD_MARGIN ps and worse than before
+proc clock_batch {moves reason label kept} {
+  upvar #0 changes changes
+  set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set batch {}
+  foreach move $moves {
+    lassign $move inst master
+    lappend batch [list $inst [[$inst getMaster] getName]]
+    swap $inst $master $reason
+  }
+  retime
+  set hold_after [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set names [join [lmap entry $batch {[lindex $entry 0] getName}] {, }]
+  if {$hold_after < $::env(ECO_SKEW_HOLD_MARGIN) && $hold_after < $hold_before} {
+    foreach entry $batch {
+      unswap {*}$entry
+    }
+    retime
+    puts [format "%s: %s undone, worst hold %.1f ps against %.1f ps" $label $names $hold_after $hold_before]
+  } else {
+    puts "$label: $names $kept"
+  }
+}
 proc flavour_of {inst} {
   return [lindex [split [[$inst getMaster] getName] _] end]
 }
@@ -376,27 +402,54 @@ if {[info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW)} {
       puts "eco-vt skew: no move left at the estimate's ends"
       break
     }
-    set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
-    set batch {}
-    foreach move $moves {
-      lassign $move inst master
-      lappend batch [list $inst [[$inst getMaster] getName]]
-      swap $inst $master skew
-    }
-    retime
-    set hold_after [expr {[sta::worst_slack_cmd min] * 1e12}]
-    set names [join [lmap entry $batch {[lindex $entry 0] getName}] {, }]
-    if {$hold_after < $::env(ECO_SKEW_HOLD_MARGIN) && $hold_after < $hold_before} {
-      foreach entry $batch {
-        unswap {*}$entry
-      }
-      retime
-      puts [format "eco-vt skew: %s undone, worst hold %.1f ps against %.1f ps" $names $hold_after $hold_before]
-    } else {
-      puts "eco-vt skew: $names swapped"
-    }
+    clock_batch $moves skew "eco-vt skew" swapped
   }
   summary "after the skew moves"
+}
+
+# Clock pin slew (ECO_CLOCK_SLEW ps at the slow corner, 0 to leave out; A0 only, since revision B0 keeps the clock
+# network frozen): sign-off holds every register clock pin to 60 ps at the typical corner, where a clock wire's
+# slew is about a tenth under the slow corner's (twelfth pass: 60.9 ps at TT and 66.7 ps at SS at the three far
+# sinks of the collector's split leaf clkleaf_split_3, 88 um from their buffer; the next pins 50.6 and 55.2 ps), so
+# the slow corner's slew is held to the typical limit here. A clock buffer or inverter that drives a register clock
+# pin over it takes its SLVT twin, with the same footprint, pins and wires and a sharper edge into the wire (that
+# leaf: 60.9 to 59.5 ps at TT, timed on the sign-off's database and parasitics with the twin in place). The move is
+# kept only if the design's worst hold slack at the fast corner stays at least ECO_SKEW_HOLD_MARGIN ps or does not
+# get worse, as for the skew moves.
+if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) > 0} {
+  set moves {}
+  set seen {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW)} {
+      continue
+    }
+    set cell [clock_driver $pin]
+    if {$cell eq ""} {
+      puts [format "eco-vt clock slew: %s at %.1f ps, not driven by a buffer or inverter" [get_full_name $pin] $slew]
+      continue
+    }
+    puts [format "eco-vt clock slew: %s at %.1f ps, driven by %s" [get_full_name $pin] $slew [get_full_name $cell]]
+    set inst [sta_inst $cell]
+    if {[dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    set master [twin [[$inst getMaster] getName] SL]
+    if {$master ne ""} {
+      lappend moves [list $inst $master]
+    }
+  }
+  if {[llength $moves]} {
+    clock_batch $moves "clock slew" "eco-vt clock slew" "to SLVT"
+    foreach pin [all_registers -clock_pins] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $::env(ECO_CLOCK_SLEW)} {
+        puts [format "eco-vt clock slew: %s still at %.1f ps" [get_full_name $pin] $slew]
+      }
+    }
+  }
+  summary "after the clock slew moves"
 }
 
 # Setup and slew: cells to SLVT, each kept if its hold margin holds
