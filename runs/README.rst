@@ -29,25 +29,25 @@ Figures through a macro rest on the SRAMs' typical-only views and are estimates.
      - 3,064
      - ``engine/runs.rst``, ``signoff.csv``
    * - ``pf_cluster``
-     - GDS, eleventh pass (``top14``), ``SIGNOFF OPEN`` with 26 checks passed (every miss pending: 19 pins over 160 ps, the M4.W.3 tool item); B0 ``SIGNOFF OPEN`` with 27
+     - GDS, twelfth pass (``top15``), current RTL, ``make signoff`` from a fresh clone: ``SIGNOFF FAIL`` with 25 checks passed (3 clock pins at 60.9 ps at TT; pass-through slew at TT and FF, then not on the pending list; a stale record row; all now pending); B0 ``SIGNOFF FAIL`` with 26 (the same items; record within its row)
+     - +8.9
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 13,726
+     - ``cluster/route_top12.rst``, ``make_signoff.rst``, ``runs.rst``, ``signoff.csv``
+   * - ``pf_cluster``
+     - GDS, eleventh pass (``top14``), RTL before the dispatcher's change, ``SIGNOFF OPEN`` with 26 checks passed; B0 ``SIGNOFF OPEN`` with 27
      - +4.2
      - 0
      - +7.5
      - 0
      - 0
      - 13,632
-     - ``cluster/route_top11.rst``, ``runs.rst``, ``signoff.csv``
-   * - ``pf_cluster``
-     - twelfth pass (``top15``), current RTL, in ``make signoff``: global route stage, no overflow; stopped in the detailed route after two passes (9,427 violations)
-     - +6.3
-     - 0
-     - +20.0
-     -
-     -
-     -
-     - ``cluster/route_top12.rst``, ``make_signoff.rst``
+     - ``cluster/route_top11.rst``, ``runs.rst``
    * - bench
-     - twelve runs on the current RTL; the gate-level runs on both netlists, from random starts too, are the eleventh pass's
+     - twelve runs on the current RTL; the gate-level runs on the twelfth pass's netlists, from random starts too, in its sign-off
      - 
      - 
      - 

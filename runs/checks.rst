@@ -282,6 +282,34 @@ Results on the ninth pass
 * The nested black-box check passes: all 5,122 M4.W.3 markers lie within supply pins of the SRAMs inside the engines.
 * The top's B0 change list passes: 171 of 79,497 instances, 0.22% against 3%.
 
+Results on the twelfth pass
+---------------------------
+
+``make signoff`` ran the own checks of the twelfth pass (``top15``) in its own lanes, from a fresh clone, with the flow's own extraction after the threshold-voltage ECO: ``checks-cluster-scan checks-cluster-x checks-cluster-timing checks-cluster-targets`` on A0 (67 min on 2 threads, beside the sign-offs), ``checks-cluster-b0`` on B0 (71 min), and the nested black-box check on each sign-off's own DRC markers after it (``signoff-cluster-nested``, ``signoff-cluster-b0-nested``).
+Every check passes, in A0 and in B0:
+
+* The scan record traces all nine chains (13,013 scan flops of this level; eight chains through the engines, of 4,964 or 4,965 flops with the engines' own, and one of 87 top flops), and the scan shift passes (39,805 flops).
+* Control outputs pass (5 outputs, 200 cycles).
+* Flat timing passes, with every register timed in shift mode:
+
+  .. code-block:: text
+
+     A0      mode    corner                       setup                      hold
+             func    slow                  8.9 (0.0, 0)             32.1 (0.0, 0)
+             func    fast                163.0 (0.0, 0)             11.1 (0.0, 0)
+             shift   slow                712.6 (0.0, 0)             32.1 (0.0, 0)
+             shift   fast                834.7 (0.0, 0)             11.1 (0.0, 0)
+     B0      func    slow                  8.9 (0.0, 0)             27.2 (0.0, 0)
+             func    fast                163.0 (0.0, 0)              6.1 (0.0, 0)
+             shift   slow                712.6 (0.0, 0)             27.2 (0.0, 0)
+             shift   fast                834.7 (0.0, 0)              6.1 (0.0, 0)
+
+* Clock skew through the hierarchy passes: 78.9 ps at SS in A0 against 100 ps, from a collector register's clock (``u_collect/cand_data[28]``) to a header register's (``u_header/range_low[363]``), both top registers; 59.8 ps at FF; 78.9 ps at SS and 59.9 ps at FF in B0. The VT ECO's estimate on the same database read 78.9 ps and made no move.
+* Cell targets pass: hold buffers 7,167 cells, 522.5 um², 3.81% of the cell area; SLVT 4,097 of 81,942 cells, 5.00% in A0 and 4,193, 5.12% in B0.
+* The B0 count passes: 142 of 81,950 instances, 0.17% against 3% (131 nets over 110 ps, now every net, and 11 buffers at 11 hold endpoints under 10 ps).
+* The nested black-box check passes: all 5,271 M4.W.3 markers of the A0 sign-off lie within supply pins of the SRAMs inside the engines, and all 5,271 of the B0 sign-off likewise (``signoff-cluster-b0-nested``).
+* The top's B0 change list passes: 96 of 81,950 instances, 0.12% against 3%.
+
 Results on the eleventh pass
 ----------------------------
 

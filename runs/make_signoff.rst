@@ -31,6 +31,26 @@ None of them changes an input of the flow stages, and each came in before the st
    2026-12-27 17:14:49 signoff-engine-extra started on 3 threads
    2026-12-27 19:18:14 signoff-engine-extra ended after 123 min
    2026-12-27 21:02:03 signoff stopped by hand in the top's detailed route (second pass), to be resumed in the same clone
+   2026-12-27 21:32:54 signoff started for variant top15
+   2026-12-27 21:33:12 signoff-engine-flow ended after 0 min
+   2026-12-27 21:33:12 signoff-cluster-flow started on 12 threads
+   2026-12-27 21:37:52 signoff-engine-judge started on 3 threads
+   2026-12-27 22:23:36 signoff-engine-judge ended after 46 min
+   2026-12-27 22:31:14 signoff-engine-checks ended after 8 min
+   2026-12-27 23:59:53 signoff-cluster-flow ended after 147 min
+   2026-12-27 23:59:53 signoff-cluster-judge started on 6 threads
+   2026-12-28 00:26:11 signoff-engine-extra ended after 115 min
+   2026-12-28 00:26:11 signoff-cluster-b0-eco started on 6 threads
+   2026-12-28 00:39:20 signoff-cluster-b0-eco ended after 13 min
+   2026-12-28 00:39:20 signoff-cluster-b0 started on 6 threads
+   2026-12-28 00:43:00 signoff-cluster-reports ended after 17 min
+   2026-12-28 01:33:19 signoff-cluster-checks ended after 67 min
+   2026-12-28 01:50:18 signoff-cluster-b0-checks ended after 71 min
+   2026-12-28 02:06:44 signoff-cluster-judge failed after 127 min
+   2026-12-28 02:06:58 signoff-cluster-nested ended after 0 min
+   2026-12-28 02:41:50 signoff-cluster-b0-nested started on 1 thread
+   2026-12-28 02:42:00 signoff-cluster-b0-nested ended after 0 min
+   2026-12-28 02:42:00 signoff failed after 309 min
 
 The engine's sign-off ended ``SIGNOFF PASS pf_engine: 28 passed``, with every recorded figure equal to its row in ``signoff.csv`` (setup +34.4 ps, hold +10.1 ps, 51.4 mW, 18,116 synthesized cells), so the engine built on 12 threads is the one recorded before, and the shift constraints that now time the registers behind the clock gates pass at the engine.
 Its own checks passed, the flat timing check among them, which now fails on any untimed scan input in shift mode.
@@ -73,14 +93,32 @@ On this machine the flow's multi-threaded stages took about 1.9 times as long as
      - 12 (earlier 15)
      - 124.9 min
      - 106.8 min (eleventh pass)
+   * - top detailed route
+     - 12 (earlier 15)
+     - 131 min, twelve passes
+     - 56.5 min, eight passes (eleventh pass)
+   * - top fill, extraction and timing ECO
+     - 12
+     - 14 min
+     - not timed on its own
+   * - top A0 sign-off
+     - 6 (earlier 8)
+     - 127 min
+     - 54.3 min (eleventh pass)
 
-The detailed route took 56.5 min on the earlier machine (eleventh pass, 15 threads), so on this machine the top's flow alone needs about 5 hours, and ``make signoff`` about 7 hours from the top's synthesis to the B0 sign-off, with the engine's 72 min before it.
+So on this machine the top's flow alone needs about 5.5 hours, and ``make signoff`` about 8 hours from the top's synthesis to the B0 sign-off, with the engine's 72 min before it.
 A run on this machine may therefore have to be stopped and resumed in the same clone to finish.
 
-Where the run stands
---------------------
+The resumed run
+---------------
 
-The run was stopped by hand at 21:02, 4 h 39 min after ``make signoff`` started, in the top's detailed route: its first two passes had left 37,214 and then 9,427 violations, close to the eleventh pass's 36,782 and 9,091 (``cluster/route_top12.rst``).
-So the top's A0 and B0 have not been judged in this run; both engine revisions signed off.
-Started again in the same clone, ``make signoff`` keeps the engine's and the top's finished stages and goes on from the top's detailed route, which starts again from the global route stage's database; the engine's sign-off stages run again beside it, since they are not file targets.
-From the stage times above, the rest takes about 1.5 hours of detailed route, about 15 min to finish and for the timing ECO, and about 1.5 to 2 hours for the sign-offs and the B0 lane.
+The run was stopped by hand at 21:02, in the top's detailed route, and started again at 21:32 in the same clone (the stopped run's make wrote its own failure lines when its processes ended, at 21:32, and they are left out above).
+It found the engine's flow and views and the top's stages through global route up to date, routed the top again from the global route stage's database (twelve passes, 131 min, no marker; ``cluster/route_top12.rst``), and ran every later stage.
+The engine's sign-off, own checks and B0 lane ran again beside it, since they are not file targets: ``SIGNOFF PASS pf_engine: 28 passed`` and ``SIGNOFF PASS pf_engine_b0: 29 passed`` again, and every own check passed on both engine revisions.
+
+The top's A0 sign-off ended ``SIGNOFF FAIL pf_cluster (not signed off): 25 passed; failed: clocks, electrical, record; open: drc``: three register clock pins at 60.9 ps against 60 ps at TT, the pass-through repeater inputs over 160 ps at TT and FF (the pending list named only the SS items), and a record row that a separate ``--record`` run had made stale while the sign-off ran; setup (+8.9 ps) and hold (+11.1 ps), shift mode, the reset bound, routing, lvs, power and the drop passed.
+The top's B0 sign-off, beside it, ended ``SIGNOFF FAIL pf_cluster_b0 (not signed off): 26 passed; failed: clocks, electrical; open: drc, record``: the same three clock pins (the clock tree is A0's, frozen) and the slew items at TT and FF, with every net now held to 110 ps; setup (+8.9 ps), hold with 10 ps of uncertainty (+6.1 ps), the frozen check, routing, lvs, power and the drop passed, and its record item was within its pending row until the B0 figures were recorded.
+``make signoff`` therefore ended ``signoff failed``, since its judge stages fail on a sign-off that does not pass.
+The figures of both top revisions were recorded afterwards by runs of ``signoff run ... --only bench,size,placement,routing,power,slack,constrained,exceptions,record --record`` on the same databases (about 40 min each on 5 threads), and the record rows were removed.
+The own checks passed on both revisions of the top, the nested black-box check among them on A0's and on B0's own markers (all 5,271 M4.W.3 markers of A0 lie within the supply pins of the SRAMs inside the engines).
+The resumed run took 309 min, and the first start 4 h 39 min before it was stopped.

@@ -840,6 +840,39 @@ Record paths are relative to this folder.
      - 9,427
      -
      - ``cluster/route_top12.rst``
+   * - ``pf_cluster``
+     - A0
+     - Twelfth pass routed (``top15``), passes 0 to 11, ``make signoff`` resumed
+     - detailed route, flow's extraction
+     - -6.2
+     -
+     - +11.1
+     - 0
+     - 0
+     - 86%
+     - ``cluster/route_top12.rst``
+   * - ``pf_cluster``
+     - A0
+     - Twelfth pass (``top15``), threshold-voltage ECO, 78 swaps (skew estimate 78.9 ps, no move)
+     - GDS, ``SIGNOFF FAIL`` with 25 checks passed (3 clock pins at 60.9 ps at TT; pass-through slew at TT and FF, not on the pending list then; a stale record row)
+     - +8.9
+     - 0.0
+     - +11.1
+     - 0
+     - 0
+     -
+     - ``cluster/route_top12.rst``
+   * - ``pf_cluster``
+     - B0
+     - Threshold-voltage ECO (``make cluster-b0-vt``) on the twelfth pass (``top15``), 96 swaps
+     - GDS, ``SIGNOFF FAIL`` with 26 checks passed (the same clock pins at TT, and slew at TT and FF, then not on the pending list)
+     - +8.9
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     -
+     - ``cluster/route_top12.rst``
 
-The top's B0 rows come from the eighth to eleventh passes.
+The top's B0 rows come from the eighth to twelfth passes.
 The own checks of the routed levels (scan shift, control outputs, flat timing, clock skew, cell targets and the B0 count) are recorded in ``checks.rst``, and the testbench runs in ``bench.rst``.

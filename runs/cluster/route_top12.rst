@@ -52,7 +52,119 @@ Read again on this stage's database as at the clock tree stage (placement parasi
 Detailed route
 --------------
 
-The detailed route started at 19:45 on 12 threads.
-Its first pass ended with 37,214 violations after 39.1 min and its second with 9,427 after 41.4 min (eleventh pass: 36,782 and 9,091, and no violation after eight passes in 56.5 min on 15 threads).
-``make signoff`` was stopped at the start of the third pass (``make_signoff.rst``).
-The router writes its database only at its end, so a resumed run routes again from the global route stage's database, and the pass's finish, timing ECO, sign-offs, own checks and B0 have not run.
+The detailed route ran in two starts, both on 12 threads beside the engine's lanes on 3.
+The first, at 19:45 on 2026-12-27, was stopped by hand after two passes (37,214 and 9,427 violations); the router writes its database only at its end, so the second, at 21:33, started again from the global route stage's database and repeated those two passes exactly.
+It converged in twelve passes and 131 min (7,876 s; peak 28.9 GB), and ``cluster-route`` found no router marker:
+
+.. code-block:: text
+
+   37214 9427 8109 583 184 52 22 15 11 6 6 0
+
+The eleventh pass took eight passes (36,782 9,091 7,433 484 21 17 17 0) in 56.5 min on 15 threads on the earlier machine.
+
+Finish and timing ECO
+---------------------
+
+The fill and extraction stage read the routed top at 86% utilization.
+``make cluster-eco-vt`` (``6_0_eco_vt.log``):
+
+.. code-block:: text
+
+   eco-vt before: worst setup -6.2 ps, worst hold 11.1 ps, 32 pins over their slew limit
+   eco-vt: 0 clock gates to SLVT
+   eco-vt skew: round 1, estimate 78.9 ps, from u_collect/cand_data[28]$_DFF_P_/CLK (428.1 ps)
+                to u_header/range_low[363]$_DFF_P_/CLK (507.0 ps)
+   eco-vt: round 1, 7 setup endpoints under the margin, 78 cells to SLVT, 0 undone for hold
+   eco-vt after round 2: worst setup 8.9 ps, worst hold 11.1 ps, 28 pins over their slew limit
+   eco-vt: 78 swaps
+
+The skew estimate was under its 95 ps target, so the skew step made no move; the own check later measured the same 78.9 ps.
+The flow stage of ``make signoff`` (route, extraction and this ECO) took 147 min in all.
+
+Revision B0
+-----------
+
+``make cluster-b0-vt`` (13 min on 6 threads) made B0 from a copy of the A0 database, with B0's functional constraints (10 ps of hold uncertainty, 110 ps on every net) and the engines' B0 views:
+
+.. code-block:: text
+
+   eco-vt after round 2: worst setup 8.9 ps, worst hold 6.1 ps, 91 pins over their slew limit
+   eco-vt: 96 swaps
+
+All 96 are slew swaps (``b0_changes.rst``), 0.12% of 81,950 instances.
+
+Layout
+------
+
+.. image:: pf_cluster_units.png
+
+The routed top by unit, drawn from its database by ``make cluster-units-picture UNITS_VARIANT=top15`` (colours as in the project's README).
+
+Sign-off
+--------
+
+Both sign-offs ran inside ``make signoff``, each on 6 threads, the A0 one from 23:59 (127 min) and the B0 one beside it from 00:39 (123 min).
+
+A0, ``signoff run signoff/pf_cluster.toml -D variant=top15``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL pf_cluster (not signed off): 25 passed; failed: clocks, electrical, record; open: drc;
+     not applicable: lock, frozen, antenna, rebuilt, faults
+   fail clocks slew/func/TT, slew/shift/TT: 60.884 ps (at most 60), u_collect/out_engine_q[1]$_DFF_P_/CLK;
+     3 of 13025 pins over
+   fail electrical slew/func/SS, slew/shift/SS: 28 pins over; worst u_passthru/ps_rep_2_222/A 0.2657 ns (at most 0.16)
+   fail electrical slew/{func,shift}/{TT,FF}: 27 pins over; worst u_passthru/ps_rep_2_222/A 0.2626 ns at TT
+   fail record: nothing fails under the pending row pf_cluster:record: remove the row
+   open drc rule/M4.W.3: 5271 markers (tool item)
+
+What passed: setup at SS (+8.9 ps, at ``u_dispatch/gen_engine[0].u_table/look_ctx[3]`` D), hold at FF (+11.1 ps, at a scan input), shift mode (setup +712.6 ps, hold +11.1 ps, with every register timed), routing and lvs, the other drc rules, power (455.2 mW), the static drop, the bench, coverage, mutants, the gate-level runs, equivalence, crossings, constraints and exceptions.
+The reset bound held: from ``rst_n`` the worst endpoint had +114.3 ps at SS (``u_apb/cfg_wdata[30]`` D, through the core synchronizer's clear), and from ``presetn`` +318.5 ps, each against one core period.
+
+Three items failed that were not on the pending list:
+
+* The clock pins at TT: the collector's split clock leaf ``clkleaf_split_3`` (``BUFx12_ASAP7_75t_L``) stands at (252.1, 193.1) um, beside the leaf buffer that it was split from, and drives the three far registers ``u_collect/out_engine_q[1]``, ``[4]`` and ``[7]`` at about (340, 205) um, 88 um away, so their clock pins see 60.9 ps at TT and 66.7 ps at SS; the next pins are at 50.6 and 55.2 ps. The global route stage's leaf step gives a far group its own buffer at its middle only from four sinks on (``CLOCK_LEAF_REPEAT_SINKS``), and this group has three.
+* The slew items at TT and FF: the pending list named only the SS items, but the same pass-through pins are over 160 ps at the other two corners (27 pins each).
+* The record item: its pending row was read at the run's start, and a separate run (``--only bench,size,placement,routing,power,slack,constrained,exceptions,record --record``, beside the sign-off) wrote the new figures into ``runs/signoff.csv`` before the item was judged, so the item passed and its row was stale.
+
+B0, ``signoff run signoff/pf_cluster_b0.toml -D variant=top15`` (from 00:39, beside it, 123 min):
+
+.. code-block:: text
+
+   SIGNOFF FAIL pf_cluster_b0 (not signed off): 26 passed; failed: clocks, electrical; open: drc, record;
+     not applicable: lock, antenna, rebuilt, faults
+   fail clocks slew/func/TT, slew/shift/TT: 60.884 ps (at most 60), the same 3 pins
+   fail electrical slew/{func,shift}/SS: 91 pins over; worst u_passthru/ps_rep_2_222/A 0.2657 ns (at most 0.11)
+   fail electrical slew/{func,shift}/TT: 78 pins over; FF: 74 pins over
+   open drc rule/M4.W.3: 5271 markers (tool item); open record: excepted_endpoints 608, recorded as 328
+
+Setup (+8.9 ps), hold with B0's 10 ps of uncertainty (+6.1 ps at FF), the frozen check (logic, clock tree, placement, pins), routing, lvs, power (455.3 mW) and the drop passed.
+Every net is now held to 110 ps in B0.
+At SS the 91 pins over it are 67 pass-through channel repeater inputs, 15 end repeater inputs (``u_passthru/ps_end_*``, up to 118.3 ps), 4 pass-through register D pins (up to 124.3 ps), three repair buffers' inputs on the dispatcher's nets to two engines each (``wire60654/A`` 176.5 ps and ``wire60648/A`` 120.8 ps to ``cmd_bytes`` of ``u_engine_0`` and ``u_engine_4``, ``wire58833/A`` 116.2 ps to ``asg_flow[1]`` of ``u_engine_3`` and ``u_engine_7``), one payload register (``u_dispatch/beat_q[30]`` D, 113.1 ps) and one scan input (111.2 ps); no pin of the reset, ``scan_en`` or ``test_mode`` nets is among them, at any corner (read from the B0 sign-off's ``max_slew.rpt`` at SS, TT and FF).
+
+After the run, the pending list names the slew items of every corner and the clock-pin items at TT, each with the pins that it accepts, and the record rows are gone for the levels recorded.
+
+The clock-pin mend
+~~~~~~~~~~~~~~~~~~
+
+No wire can move after routing, but a faster flavour of the leaf buffer drives its wire with a sharper edge.
+Timed on the sign-off's own database and TT parasitics with ``clkleaf_split_3`` replaced by ``BUFx12_ASAP7_75t_SL``, the three pins read 59.5, 58.8 and 58.8 ps at TT (from 60.9, 60.2 and 60.2 ps), and their clock arrived 3.9 ps earlier.
+The A0 threshold-voltage ECO now has a step for it (``ECO_CLOCK_SLEW``, 60 ps at the slow corner, A0 only): a clock buffer or inverter that drives a register clock pin over that slew takes its SLVT twin, kept if hold holds.
+Run on a copy of this pass's routed top after its ECO, the step swapped ``clkleaf_split_3`` alone, the three pins went from 66.7 to 64.1 ps at SS, and setup (+8.9 ps) and hold (+11.1 ps) stayed.
+The step came after this pass's ECO and sign-off, so no sign-off has judged it yet.
+
+Own checks
+----------
+
+``make signoff`` ran the own checks on A0 (67 min on 2 threads) and on B0 (71 min), and every one passed:
+
+.. code-block:: text
+
+   scan chains: 13013 of 13013 scan flops of this level on 9 chains; scan shift: 9 chains, 39805 flops
+   control x: 5 control outputs known for 200 cycles after reset
+   flat timing (A0)   setup: func slow +8.9, shift slow +712.6   hold: func fast +11.1, shift fast +11.1
+   flat timing (B0)   hold: func fast +6.1 (10 ps uncertainty)
+   clock skew through the hierarchy: 78.9 ps at SS, 59.8 ps at FF (A0); 78.9 and 59.9 ps (B0)
+   targets: 81942 cells, hold buffers 7167 cells, 3.81% of cell area; SLVT 5.00% (A0), 5.12% (B0)
+   B0 count: 142 instances (131 nets over 110 ps, 11 buffers at 11 hold endpoints) of 81950, 0.17%
+   changes: 96 of 81950 instances are touched (0.12%)

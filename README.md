@@ -7,7 +7,7 @@ The design is SystemVerilog, built in the ASAP7 kit with OpenROAD-flow-scripts a
 
 ![Routed top by unit](runs/cluster/pf_cluster_units.png)
 
-The routed `pf_cluster` of the eleventh pass (variant `top14`, 380.68 x 420.52 um, detailed routing without a marker), drawn from its database by `flow/cluster/picture_floorplan.py` (`make cluster-units-picture UNITS_VARIANT=top14`).
+The routed `pf_cluster` of the twelfth pass (variant `top15`, 380.68 x 420.52 um, detailed routing without a marker), drawn from its database by `flow/cluster/picture_floorplan.py` (`make cluster-units-picture UNITS_VARIANT=top15`).
 The engines are light grey with their nine SRAMs each in dark grey, the north row placed R0 and the south row MX so that every engine's pins face the spine.
 In the spine the APB block is purple, the header unit green, the dispatcher blue and the collector orange, and the two pass-through register columns at the spine's ends are black, as are the pass-through bus's repeaters in the three channels between the engine columns (one per bit in each channel at the bit's height, and those of the end segments nearer the spine), whose wires run over the engines.
 The dispatcher's head logic stands in its own fence at the spine's centre (68.6 um wide), between the header unit and the west tables on one side and the collector and the east tables on the other.
@@ -15,67 +15,61 @@ The top's other cells (clock tree, repair buffers, reset synchronizers) are mid 
 
 ## Targets and results
 
-Revision A0 is measured below, and the B0 column holds the engine's B0, signed off on the tree of commit 4afd011 (`runs/engine/b0_eco.rst`), and the top's B0 on the eleventh pass, by threshold-voltage swaps, from its B0 sign-off (`runs/cluster/route_top11.rst`; not signed off).
-Engine figures come from its sign-off on the tree of commit d785831 (`runs/signoff.csv`), which passed again under the re-divided drop share (0.3%) and the outline goal on the tree of commit 89b99a3.
-Top figures come from the eleventh pass (variant `top14`): its sign-off on the scripts of commit 90b79cc for the global route stage and after (placement and clock tree the tenth pass's, on the scripts of commit b4f0cce) and the project's own checks (`runs/cluster/route_top11.rst`, `runs/checks.rst`), on the frozen RTL of commit 0457d83 and the ninth pass's synthesis and floorplan; every row of the top's column comes from it.
-That pass predates the dispatcher's reservation at acceptance (commit 2165688) and the constraints of commit ee7e058, under which B0's 110 ps bound only the nets that a clock's data path reaches, the reset bound stopped at the synchronizers' clear pins, and shift mode left the registers behind the clock gates untimed.
-The twelfth pass (variant `top15`, `runs/cluster/route_top12.rst`) lays out the current RTL under the current constraints, and has not been judged yet.
+Revision A0 is measured below, and the B0 column holds the engine's B0, signed off on the tree of commit 4afd011 (`runs/engine/b0_eco.rst`) and again in `make signoff` (`runs/make_signoff.rst`), and the top's B0 on the twelfth pass, by threshold-voltage swaps, from its B0 sign-off (`runs/cluster/route_top12.rst`; not signed off).
+Engine figures come from its sign-off on the tree of commit d785831 (`runs/signoff.csv`), which passed again under the re-divided drop share (0.3%) and the outline goal on the tree of commit 89b99a3, and again, with the same figures, in `make signoff` from a fresh clone.
+Top figures come from the twelfth pass (variant `top15`): `make signoff` from a fresh clone on the current RTL and constraints, its sign-off and the project's own checks (`runs/cluster/route_top12.rst`, `runs/make_signoff.rst`); every row of the top's column comes from it.
 
 | Target | Limit | Engine, A0 | Top, A0 | B0 | Run |
 |---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 943 ps | +34.4 ps | +4.2 ps (after the threshold-voltage ECO; -4.9 ps before it, on the flow's extraction) | +34.4 ps (engine); +4.2 ps (top) | `runs/signoff.csv`, `runs/cluster/route_top11.rst`, `runs/engine/b0_eco.rst` |
-| Hold at FF | 0 ps with 5 ps uncertainty (A0), 10 ps (B0) | +10.1 ps | +7.5 ps | +5.9 ps with 10 ps (engine); +2.5 ps with 10 ps (top) | `runs/signoff.csv`, `runs/cluster/route_top11.rst`, `runs/engine/b0_eco.rst` |
-| Router markers, shorts, drc rules | none | none | none, no short; drc: see status | as A0 | `runs/cluster/route_top11.rst` |
-| Data-net max transition | 160 ps (A0), 110 ps (B0) | passes, no net over 110 ps | 19 pins over 160 ps, worst 335.1 ps: 17 pass-through repeater inputs (hops left in the spine's halo strips, worst 276.1 ps) and two repair buffers; outputs under the limit | 105.2 ps worst (engine); 77 pins over 110 ps, worst 335.1 ps (top, data-path nets only; 163 in the tenth pass) | `runs/engine/ir.rst`, `runs/cluster/route_top11.rst`, `runs/engine/b0_eco.rst` |
-| Clock-pin transition at TT | 60 ps | passes | passes, 36.6 ps worst | as A0 (top) | `runs/cluster/route_top11.rst` |
-| Clock skew through the hierarchy | 100 ps | 31 ps in the engine | 80.6 ps at SS, 59.4 ps at FF (own check; 103.1 ps in the tenth pass) | 44.6 ps (engine, own check); 80.7 ps at SS (top, own check) | `runs/engine/slew_hold.rst`, `runs/checks.rst`, `runs/engine/b0_eco.rst` |
-| Hold buffers | under 8% of cell area | 3.83% | 3.53% (6,605 cells) | 3.76% (engine); 3.53% (top) | `runs/checks.rst`, `runs/engine/b0_eco.rst` |
-| SLVT share | at most 35% of cells | 7.99% | 4.31% | 8.05% (engine); 4.42% (top) | `runs/checks.rst`, `runs/engine/b0_eco.rst` |
+| Core clock, SS 0.63 V 100 C | 943 ps | +34.4 ps | +8.9 ps (after the threshold-voltage ECO; -6.2 ps before it, on the flow's extraction) | +34.4 ps (engine); +8.9 ps (top) | `runs/signoff.csv`, `runs/cluster/route_top12.rst`, `runs/engine/b0_eco.rst` |
+| Hold at FF | 0 ps with 5 ps uncertainty (A0), 10 ps (B0) | +10.1 ps | +11.1 ps | +5.9 ps with 10 ps (engine); +6.1 ps with 10 ps (top) | `runs/signoff.csv`, `runs/cluster/route_top12.rst`, `runs/engine/b0_eco.rst` |
+| Router markers, shorts, drc rules | none | none | none, no short; drc: M4.W.3 inside the engines' SRAM black boxes, see status | as A0 | `runs/cluster/route_top12.rst` |
+| Data-net max transition | 160 ps (A0), 110 ps (B0) | passes, no net over 110 ps | **missed**: 28 pins over 160 ps at SS (27 at TT and FF), worst 265.7 ps: 27 pass-through repeater inputs and one repair buffer's input (176.5 ps); outputs under the limit | 105.2 ps worst (engine); **missed** (top): 91 pins over 110 ps at SS (78 at TT, 74 at FF), worst 265.7 ps, every net held to 110 ps, and no pin of the reset, `scan_en` or `test_mode` nets over it | `runs/engine/ir.rst`, `runs/cluster/route_top12.rst`, `runs/engine/b0_eco.rst` |
+| Clock-pin transition at TT | 60 ps | passes | **missed**: 3 pins at 60.9 ps (the collector's split leaf), the rest at most 50.6 ps | as A0 (top, frozen clock tree) | `runs/cluster/route_top12.rst` |
+| Clock skew through the hierarchy | 100 ps | 31 ps in the engine | 78.9 ps at SS, 59.8 ps at FF (own check) | 44.6 ps (engine, own check); 78.9 ps at SS (top, own check) | `runs/engine/slew_hold.rst`, `runs/cluster/route_top12.rst`, `runs/engine/b0_eco.rst` |
+| Port register spread | 47.2 ps at SS | | 41.1 ps | | `runs/cluster/route_top12.rst` |
+| Hold buffers | under 8% of cell area | 3.83% | 3.81% (7,167 cells) | 3.76% (engine); 3.81% (top) | `runs/cluster/route_top12.rst`, `runs/engine/b0_eco.rst` |
+| SLVT share | at most 35% of cells | 7.99% | 5.00% | 8.05% (engine); 5.12% (top) | `runs/cluster/route_top12.rst`, `runs/engine/b0_eco.rst` |
 | Engine starting utilization | 53% | 53.1% | | | `runs/engine/contexts.rst` |
-| Cells | 22,000 engine and 17,000 top planned, at most 1.5 x 34,000 synthesized at the top | 18,116 synthesized | 48,023 synthesized, 81,101 logic cells routed | | `runs/signoff.csv`, `runs/cluster/route_top11.rst` |
+| Cells | 22,000 engine and 17,000 top planned, at most 1.5 x 34,000 synthesized at the top | 18,116 synthesized | 45,433 synthesized (buffers and ties aside; 48,129 in all), 81,942 cells routed | | `runs/signoff.csv`, `runs/cluster/route_top12.rst` |
 | Spine height | 55 um planned | | 60 um, global route without overflow | | `runs/cluster/route_top3.rst` |
-| B0 instances touched | at most 3% per level | 31 of 22,154 (0.14%) | 215 of 81,109 (0.27%) | 7 of 22,154 added (0.03%, engine); 88 of 81,109 swapped (0.11%, top) | `runs/engine/ir.rst`, `runs/checks.rst`, `runs/engine/b0_eco.rst`, `runs/cluster/b0_changes.rst` |
-| Static IR drop | 2% per rail, shared as 0.3% engine and 1.7% top | 0.24% | 1.61% VDD, 1.51% VSS, fed at the flip-chip bumps | 0.243% (engine) | `runs/engine/ir.rst`, `runs/cluster/route_top11.rst`, `runs/engine/b0_eco.rst` |
+| B0 instances touched | at most 3% per level | 31 of 22,154 (0.14%) | 142 of 81,950 (0.17%) | 7 of 22,154 added (0.03%, engine); 96 of 81,950 swapped (0.12%, top) | `runs/engine/ir.rst`, `runs/cluster/route_top12.rst`, `runs/engine/b0_eco.rst`, `runs/cluster/b0_changes.rst` |
+| Static IR drop | 2% per rail, shared as 0.3% engine and 1.7% top | 0.24% | 1.61% VDD, 1.51% VSS, fed at the flip-chip bumps | 0.243% (engine) | `runs/engine/ir.rst`, `runs/cluster/route_top12.rst`, `runs/engine/b0_eco.rst` |
 | Sustained walk rate | 8000 bytes per 1000 cycles | 8000 | 8000 | | `runs/signoff.csv`, `runs/bench.rst` |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 97.8% | | `runs/bench.rst` |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 97.9% | | `runs/bench.rst` |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20 | 30 of 30, 20 of 20 | | `runs/bench.rst` |
 
-SRAM timing and power rest on the kit's typical-only views, so every slack that passes through a macro, the power (51.4 mW an engine, 454.9 mW for the cluster) and the static drop are estimates.
+SRAM timing and power rest on the kit's typical-only views, so every slack that passes through a macro, the power (51.4 mW an engine, 455.2 mW for the cluster) and the static drop are estimates.
 Every run, with its stage, slack, overflow, router markers and area, is listed in `runs/runs.rst`.
 
 ## Status
 
 **Not signed off.**
-The engine signs off (`SIGNOFF PASS`, every check of `signoff run signoff/pf_engine.toml`), and `make signoff` in a fresh clone rebuilt it to the same recorded figures and signed it off again under the current shift constraints (`runs/make_signoff.rst`).
+The engine signs off (`SIGNOFF PASS`, every check of `signoff run signoff/pf_engine.toml`), and `make signoff` in a fresh clone rebuilt it to the same recorded figures and signed both its revisions off again under the current constraints (`runs/make_signoff.rst`).
 Its routed layout is 82.62 x 174.96 um, with its nine SRAM macros in two mirrored columns and a south row, and its pins on the south edge.
 
-The current RTL's top is the twelfth pass (variant `top15`, `runs/cluster/route_top12.rst`), which runs inside `make signoff` in a fresh clone (`runs/make_signoff.rst`).
-On this machine the flow's multi-threaded stages take about 1.9 times as long as on the one that ran the earlier passes, so the run had not finished when this was last updated: both engine revisions signed off again, and the top passed its global route stage without overflow (setup +6.3 ps, hold +20.0 ps on the flow's estimate); the run was stopped by hand in the top's detailed route after two passes (37,214 and 9,427 violations, as in the eleventh pass), 4 h 39 min after it started, and is to be resumed in the same clone.
-At the clock tree stage the shift mode timed every register, the dispatcher's scan inputs behind clock gates among them, and met setup and hold on placement parasitics, and the reset bound, which now runs on through the synchronizers' clear and set arcs, had 24.4 ps left.
-Nothing of the twelfth pass is judged yet, so the top's figures below and in the table are those of the eleventh pass.
-
-The latest judged pass of the top is its eleventh (variant `top14`, `runs/cluster/route_top11.rst`), on the RTL before the dispatcher's change.
-It keeps the tenth pass's placement and clock tree and runs the global route stage and every later stage again.
-The global route stage now releases the pass-through nets over its slew target to its slew repair where the repair can buffer them on rows (the end segments), gives a split clock leaf's far group of registers its own buffer fed by a repeater, and the A0 VT ECO estimates the skew through the hierarchy and may balance the engines' clock buffers (it made no move in this pass, its estimate being 80.8 ps).
-Its detailed route converged with no marker in eight passes (56.5 min on 15 threads).
-`signoff run signoff/pf_cluster.toml -D variant=top14 --record` (54.3 min on 8 threads) ended `SIGNOFF OPEN` with 26 checks passed: every miss is on the pending list.
-Routing, lvs (no short), the drc rules other than M4.W.3, setup at SS (+4.2 ps), hold at FF (+7.5 ps), the clock pins (36.6 ps worst at TT, where the tenth pass had 8 pins at 69.4 ps), the output budgets, port skew and the static drop pass, and the run recorded the top's figures in `runs/signoff.csv`.
-Still open, in `signoff/pending`:
-- 19 pins over 160 ps at SS (33 in the tenth pass): 17 pass-through repeater inputs on the 14 hops that the global route stage's extra rounds leave in the halo strips beside the spine (worst 276.1 ps), and two repair buffers' inputs, the worst a payload input's buffer that the stage's legalization drew off an engine into the far channel (335.1 ps);
-- the M4.W.3 markers inside the engines' SRAM black boxes, a tool row (`make checks-cluster-nested` stands in).
+The top's current layout is the twelfth pass (variant `top15`, `runs/cluster/route_top12.rst`): the current RTL, in which the dispatcher reserves a context at a header's acceptance, under the current constraints (B0's 110 ps on every net, the reset bound through the synchronizers' clear arcs, shift modes that time every register).
+`make signoff` built it from a fresh clone, from synthesis to both sign-offs, stopped once by hand in the detailed route and resumed in the same clone (`runs/make_signoff.rst`); the detailed route converged with no marker in twelve passes.
+`signoff run signoff/pf_cluster.toml -D variant=top15` (in `make signoff`, 127 min on 6 threads) ended `SIGNOFF FAIL` with 25 checks passed.
+Setup at SS (+8.9 ps after the threshold-voltage ECO), hold at FF (+11.1 ps), shift mode (setup +712.6 ps, hold +11.1 ps, every register timed), the reset bound (+114.3 ps from `rst_n`, through the synchronizer's clear), routing, lvs (no short), the drc rules other than M4.W.3, the output budgets, port skew, power, the static drop and the function and logic checks pass, and the run recorded the top's figures in `runs/signoff.csv` (with a separate `--only ... --record` run).
+What is open, each now in `signoff/pending` with the pins that it accepts:
+- 3 register clock pins at 60.9 ps against 60 ps at TT: the far group of the collector's split clock leaf, 88 um from its buffer. The A0 threshold-voltage ECO now gives such a leaf buffer its SLVT twin (`ECO_CLOCK_SLEW`), which a probe on this pass's sign-off database timed at 59.5 ps; no sign-off has judged that step yet;
+- 28 pins over 160 ps at SS (27 at TT and FF): 27 pass-through repeater inputs on long hops (worst 265.7 ps) and one repair buffer's input (176.5 ps); the sign-off failed these at TT and FF because the pending list then named only the SS items;
+- the M4.W.3 markers inside the engines' SRAM black boxes, a tool row: tried again with this version of the sign-off command, it still draws no black box inside a hardened engine (5,271 markers); `make checks-cluster-nested` stands in and passes on this pass's markers, in A0 and in B0.
+The sign-off's record item failed only because its pending row, read at the run's start, was made stale by the separate record run during it; the row is gone.
 
 In `make signoff` the top's first finish is fill and extraction only (`signoff-cluster-extract`), the finish reports after the A0 and B0 VT ECOs leave out the flow's drop analysis and metrics, which nothing after them reads (`FINISH_REPORT_LIGHT=1`; sign-off analyses the drop itself), and the final reports and the B0 views run in the report lanes beside the sign-offs.
 After the B0 sign-off, the nested black-box check runs on B0's own DRC markers (`checks-cluster-b0-nested`).
 
-Earlier passes, each with its record in `runs/cluster/`: the tenth (`top13`) placed the hops by the global router's routing cells and routed the clock tree that this pass keeps; the ninth (`top11`) first routed without a marker, on the eighth pass's clock tree; the eighth (`top10`) first met setup and hold at sign-off after the threshold-voltage ECO but left 26 router markers; the seventh (`top9`) took the pass-through bus out of the spine, over the engines; the sixth (`top8`) was the last built whole by `make signoff` in a fresh clone (`runs/make_signoff.rst`); the fifth (`top7s`) first met the static drop.
+Earlier passes, each with its record in `runs/cluster/`: the eleventh (`top14`) ended `SIGNOFF OPEN` on the RTL before the dispatcher's change and the constraints before the current ones; the tenth (`top13`) placed the hops by the global router's routing cells; the ninth (`top11`) first routed without a marker; the eighth (`top10`) first met setup and hold at sign-off after the threshold-voltage ECO but left 26 router markers; the seventh (`top9`) took the pass-through bus out of the spine, over the engines; the sixth (`top8`) was built whole by `make signoff` in a fresh clone; the fifth (`top7s`) first met the static drop.
 The closure ECO (`make cluster-eco`) and the reroute stage (`make cluster-reroute`) route on the routed database; neither is part of `make signoff` (their trials left 3,046 markers on the fourth pass and 17,769 violations after one pass on the eighth).
 
-The function checks pass at the top on the current RTL: twelve bench runs with 8000 bytes per 1000 cycles, `+test=stop` among them (engines stopped across four handshakes and behind a header that waits for its tag), coverage 100% of lines and 97.9% of branches, and 30 of 30 mutants caught (`signoff run signoff/pf_cluster.toml --only design,bench,coverage,mutants`); the gate-level runs (22 of 22) are the eleventh pass's, on the RTL before the dispatcher's change.
-The project's own checks (`make checks-engine checks-cluster`) pass on the engine, and on the eleventh pass of the top every one passes in A0 and in B0: scan shift, control X, flat timing, clock skew through the hierarchy (80.6 ps at SS, 103.1 ps in the tenth pass), cell targets, B0 count (0.27%), the nested black-box check and the B0 change list (`runs/checks.rst`).
+The function checks pass at the top on the current RTL: twelve bench runs with 8000 bytes per 1000 cycles, `+test=stop` among them (engines stopped across four handshakes and behind a header that waits for its tag), coverage 100% of lines and 97.9% of branches, 30 of 30 mutants caught, and the gate-level runs on the twelfth pass's netlists (all passed in its sign-off).
+The project's own checks (`make checks-engine checks-cluster`) pass on the engine, and on the twelfth pass of the top every one passes in A0 and in B0: scan shift (39,805 flops on 9 chains), control X, flat timing, clock skew through the hierarchy (78.9 ps at SS), cell targets, B0 count (0.17%), the nested black-box check and the B0 change list (`runs/cluster/route_top12.rst`).
 
-Revision B0: the engine's B0 signs off (`signoff run signoff/pf_engine_b0.toml`, 28 passed; `runs/engine/b0_eco.rst`, change list `runs/engine/b0_changes.rst`).
-The top's B0 on the eleventh pass is made by threshold-voltage swaps alone (`make cluster-b0-vt CLUSTER_B0_VARIANT=top14`), 88 of 81,109 instances (0.11%), listed with their reasons in `runs/cluster/b0_changes.rst`; `signoff run signoff/pf_cluster_b0.toml -D variant=top14 --record` (60.3 min) ended `SIGNOFF OPEN` with 27 checks passed: the frozen check, setup (+4.2 ps), hold with 10 ps of uncertainty (+2.5 ps), the clock pins, routing and lvs pass, and still open, on the pending list, are 77 pins over 110 ps (163 in the tenth pass; 46 of them pass-through repeater inputs on hops and 17 end repeater inputs after a hop) and the M4.W.3 tool item. Those B0 constraints bound only the nets that a clock's data path reaches; the current ones hold the reset, `scan_en` and `test_mode` nets to 110 ps too, and no pass has been judged under them yet.
-Hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and routed database) are built for A0 by `make engine-views` and `make cluster-views FLOW_VARIANT=top14`, and for B0 by `make engine-b0-views` and `make cluster-b0-views CLUSTER_B0_VARIANT=top14`; `doc/integration.rst` describes what chip integration needs from them.
+Revision B0: the engine's B0 signs off (`signoff run signoff/pf_engine_b0.toml`, 29 passed in `make signoff`; `runs/engine/b0_eco.rst`, change list `runs/engine/b0_changes.rst`).
+The top's B0 on the twelfth pass is made by threshold-voltage swaps alone (`make cluster-b0-vt CLUSTER_B0_VARIANT=top15`), 96 of 81,950 instances (0.12%), listed with their reasons in `runs/cluster/b0_changes.rst`; `signoff run signoff/pf_cluster_b0.toml -D variant=top15` (in `make signoff`, beside the A0 sign-off) ended `SIGNOFF FAIL` with 26 checks passed: the frozen check, setup (+8.9 ps), hold with 10 ps of uncertainty (+6.1 ps), routing, lvs, power and the drop pass; the same three clock pins fail at TT (the clock tree is A0's, frozen), and the slew items with every net now held to 110 ps (91 pins over at SS, 78 at TT, 74 at FF; none of them on the reset, `scan_en` or `test_mode` nets) failed at TT and FF, which the pending list then did not name; it now names them, with the M4.W.3 tool item, whose nested check passes on B0's own markers.
+Hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and routed database) are built for A0 by `make engine-views` and `make cluster-views FLOW_VARIANT=top15`, and for B0 by `make engine-b0-views` and `make cluster-b0-views CLUSTER_B0_VARIANT=top15`, all of which `make signoff` ran; `doc/integration.rst` describes what chip integration needs from them.
 Release 1.0 is not made, since no revision of the top signs off.
 
 **RTL freeze.**
