@@ -143,6 +143,7 @@ Every net is now held to 110 ps in B0.
 At SS the 91 pins over it are 67 pass-through channel repeater inputs, 15 end repeater inputs (``u_passthru/ps_end_*``, up to 118.3 ps), 4 pass-through register D pins (up to 124.3 ps), three repair buffers' inputs on the dispatcher's nets to two engines each (``wire60654/A`` 176.5 ps and ``wire60648/A`` 120.8 ps to ``cmd_bytes`` of ``u_engine_0`` and ``u_engine_4``, ``wire58833/A`` 116.2 ps to ``asg_flow[1]`` of ``u_engine_3`` and ``u_engine_7``), one payload register (``u_dispatch/beat_q[30]`` D, 113.1 ps) and one scan input (111.2 ps); no pin of the reset, ``scan_en`` or ``test_mode`` nets is among them, at any corner (read from the B0 sign-off's ``max_slew.rpt`` at SS, TT and FF).
 
 After the run, the pending list names the slew items of every corner and the clock-pin items at TT, each with the pins that it accepts, and the record rows are gone for the levels recorded.
+Run again on the same databases with these two checks alone (``signoff run signoff/pf_cluster.toml -D variant=top15 --only clocks,electrical``, and the same for ``pf_cluster_b0.toml``; 24 min on 6 threads each), both revisions read ``OPEN`` for clocks and for electrical, so every item that failed is now on the pending list, and no other.
 
 The clock-pin mend
 ~~~~~~~~~~~~~~~~~~
