@@ -119,6 +119,6 @@ The engine's sign-off, own checks and B0 lane ran again beside it, since they ar
 The top's A0 sign-off ended ``SIGNOFF FAIL pf_cluster (not signed off): 25 passed; failed: clocks, electrical, record; open: drc``: three register clock pins at 60.9 ps against 60 ps at TT, the pass-through repeater inputs over 160 ps at TT and FF (the pending list named only the SS items), and a record row that a separate ``--record`` run had made stale while the sign-off ran; setup (+8.9 ps) and hold (+11.1 ps), shift mode, the reset bound, routing, lvs, power and the drop passed.
 The top's B0 sign-off, beside it, ended ``SIGNOFF FAIL pf_cluster_b0 (not signed off): 26 passed; failed: clocks, electrical; open: drc, record``: the same three clock pins (the clock tree is A0's, frozen) and the slew items at TT and FF, with every net now held to 110 ps; setup (+8.9 ps), hold with 10 ps of uncertainty (+6.1 ps), the frozen check, routing, lvs, power and the drop passed, and its record item was within its pending row until the B0 figures were recorded.
 ``make signoff`` therefore ended ``signoff failed``, since its judge stages fail on a sign-off that does not pass.
-The figures of both top revisions were recorded afterwards by runs of ``signoff run ... --only bench,size,placement,routing,power,slack,constrained,exceptions,record --record`` on the same databases (about 40 min each on 5 threads), and the record rows were removed.
+The figures of both top revisions were recorded by runs of ``signoff run ... --only bench,size,placement,routing,power,slack,constrained,exceptions,record --record`` on the same databases (about 40 min each on 5 threads): the A0 one ran beside the A0 sign-off in the same clone, which made that sign-off's record row stale; the B0 one ran from a second checkout sharing the build folder, and its record was copied in once the B0 sign-off had judged its own record item. The record rows were then removed.
 The own checks passed on both revisions of the top, the nested black-box check among them on A0's and on B0's own markers (all 5,271 M4.W.3 markers of A0 lie within the supply pins of the SRAMs inside the engines).
 The resumed run took 309 min, and the first start 4 h 39 min before it was stopped.
