@@ -5,7 +5,7 @@ The engine ``pf_engine`` is hardened once and placed eight times.
 Every input is captured in a register at the boundary, and every output comes from a register, so each side of the boundary owns a fixed share of the cycle.
 None of the engine's interfaces has a ready signal: the top sends payload only against credits, and the engine sends records only against credits.
 
-The engine has one parameter, ``NUM_CONTEXTS`` (8 to 24, default 16 from ``pf_pkg``).
+The engine has one parameter, ``NUM_CONTEXTS`` (8 to 24, default 24 from ``pf_pkg``).
 Context numbers are 5 bits wide at the boundary whatever its value.
 
 Ports
