@@ -216,7 +216,7 @@ cluster-clean:
 # Sign-off from a clean checkout
 
 # The variant that signoff/pf_cluster.toml judges
-SIGNOFF_VARIANT ?= top15
+SIGNOFF_VARIANT ?= top16
 SIGNOFF_OUT = build/signoff
 SIGNOFF_TIMES = $(SIGNOFF_OUT)/times.log
 SIGNOFF_STAGES = $(SIGNOFF_OUT)/stages

@@ -5,7 +5,7 @@ patience = 4
 
 # The A0 variant (FLOW_VARIANT) that the ECO started from; -D variant=NAME picks another
 [vars]
-variant = "top15"
+variant = "top16"
 
 # The netlist stays A0's synthesized one, since B0 keeps the frozen logic
 [files]

@@ -9,9 +9,9 @@
 # east, and the next leaf on that net (the collector's cand_data registers) reached 75.3 ps of pin slew at TT.
 # In the tenth pass the copy beside the buffer drove the collector's eight out_engine_q registers over about 100 um
 # of its own wire, and they reached 69.4 ps at TT (60 ps allowed): a leaf's slew there is the wire's, not the
-# driver's, while the two far groups of two clock-gate pins each, 60 and 65 um from their buffers, passed. So when
-# the far group's middle lies more than CLOCK_LEAF_REPEAT um from the buffer and the group has at least
-# CLOCK_LEAF_REPEAT_SINKS sinks, a second copy
+# driver's: three far registers 88 um from their buffer in the twelfth pass reached 60.9 ps at TT. The number of
+# sinks hardly matters there, since a few pins load the wire far less than the wire loads itself. So when the far
+# group's middle lies more than CLOCK_LEAF_REPEAT um from the buffer, whatever its number of sinks, a second copy
 # (the repeater) stands beside the buffer on the input net and drives the long wire to the copy, which stands at
 # the far group's middle and drives only its short leaf; the registers' pins then see a short wire, and the long
 # wire's slew lands on one buffer input.
@@ -122,7 +122,7 @@ proc split_clock_leaves {span_limit} {
     set fx [clock_leaf_middle $far 0]
     set fy [clock_leaf_middle $far 1]
     set reach [expr {abs($fx - $bx) + abs($fy - $by)}]
-    if {$reach > $repeat_limit && [llength $far] >= $::env(CLOCK_LEAF_REPEAT_SINKS)} {
+    if {$reach > $repeat_limit} {
       set repeater [odb::dbInst_create $block $master "${name}_rep"]
       set repeater_net [odb::dbNet_create $block "${name}_rep_net"]
       $repeater_net setSigType CLOCK

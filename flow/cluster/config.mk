@@ -182,11 +182,11 @@ export PORT_REPEATER_CELL = BUFx4f_ASAP7_75t_R
 # Clock leaf nets whose registers spread wider than this (um) are split in two ahead of global routing
 # (clock_leaves.tcl); the eighth pass had one, of 109 um, and the next widest leaves spread 65 um at most
 export CLOCK_LEAF_SPAN = 80
-# A split leaf's far group of at least CLOCK_LEAF_REPEAT_SINKS sinks whose middle lies more than CLOCK_LEAF_REPEAT
-# um from the buffer gets its copy at its middle, fed by a repeater beside the buffer (clock_leaves.tcl); in the
-# tenth pass the collector's eight out_engine_q registers, 68 um away, reached 69.4 ps at TT on the copy's wire
+# A split leaf's far group whose middle lies more than CLOCK_LEAF_REPEAT um from the buffer, whatever its number of
+# sinks, gets its copy at its middle, fed by a repeater beside the buffer (clock_leaves.tcl); in the tenth pass the
+# collector's eight out_engine_q registers, 68 um away, reached 69.4 ps at TT on the copy's wire, and in the twelfth
+# three of them, 88 um away, 60.9 ps
 export CLOCK_LEAF_REPEAT = 40
-export CLOCK_LEAF_REPEAT_SINKS = 4
 # Engines whose clock pins arrive more than this (ps, slow corner) ahead of the latest engine's get one more buffer
 # ahead of global routing (engine_trim.tcl); the ninth pass's pins spread over 46 ps at the clock tree stage and its
 # engines' registers over 59 ps once routed, and the tenth pass's pins over 26.5 ps at the clock tree stage, where
