@@ -218,6 +218,15 @@ export PASSTHRU_RELEASE_SLEW = 75
 # ... if the repair can put its buffers within this many um of rows (passthru_release.tcl; its own legalization
 # moves a buffer 27 um at most)
 export PASSTHRU_RELEASE_REACH = 20
+# Ahead of detailed routing, the pass-through hops whose guides reach more than HOP_GUIDE_DETOUR um above or below
+# their pins' routing cells get guides along a row with free M6, within HOP_GUIDE_ROWS routing cells of their pins'
+# row (hop_guides.tcl). Read on the twelfth pass's global route, 273 of the 1,056 hops across an engine were over
+# 2 um off their rows (77 over 20 um, with up to 94 um of M2 and M4 in the halo strips), and each found such a row
+# within one routing cell of its pins.
+export PRE_DETAIL_ROUTE_TCL = $(CLUSTER_FLOW)/hop_guides.tcl
+export HOP_GUIDE_DETOUR = 2
+export HOP_GUIDE_ROWS = 8
+
 # Detailed routing stops on its own once clean. The pass cap is a guard against a run that does not converge: a
 # pass over the spine took 20 to 40 minutes on 12 threads while thousands of markers were left (sixth pass), and
 # make cluster-route fails if any marker remains. The seventh pass was still converging at its ninth pass (223,
