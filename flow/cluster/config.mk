@@ -223,9 +223,13 @@ export PASSTHRU_RELEASE_REACH = 20
 # row (hop_guides.tcl). Read on the twelfth pass's global route, 273 of the 1,056 hops across an engine were over
 # 2 um off their rows (77 over 20 um, with up to 94 um of M2 and M4 in the halo strips), and each found such a row
 # within one routing cell of its pins.
-export PRE_DETAIL_ROUTE_TCL = $(CLUSTER_FLOW)/hop_guides.tcl
+export PRE_DETAIL_ROUTE_TCL = $(CLUSTER_FLOW)/route_pre.tcl
 export HOP_GUIDE_DETOUR = 2
 export HOP_GUIDE_ROWS = 8
+# Then the clock nets with more than CLOCK_GUIDE_M2 um of M2 runs in their guides get those runs on M4
+# (clock_guides.tcl): the thirteenth pass's global route left 19 such nets, among them the collector's cand_data leaf,
+# whose 20 registers read 77 ps of pin slew at SS on its global route's parasitics
+export CLOCK_GUIDE_M2 = 30
 
 # Detailed routing stops on its own once clean. The pass cap is a guard against a run that does not converge: a
 # pass over the spine took 20 to 40 minutes on 12 threads while thousands of markers were left (sixth pass), and
