@@ -275,9 +275,10 @@ export ECO_SKEW_TARGET ?= 95
 export ECO_SKEW_ROUNDS ?= 6
 export ECO_SKEW_HOLD_MARGIN ?= 7
 export ECO_ENGINE_CLOCK_INSIDE = 169 214
-# Clock pin slew (eco_vt.tcl, A0 only): the clock buffers that drive a register clock pin over ECO_CLOCK_SLEW ps at
-# the slow corner take SLVT; sign-off's limit is 60 ps at the typical corner, whose slews lie under the slow corner's
-export ECO_CLOCK_SLEW ?= 60
+# Clock pin slew (eco_vt.tcl, A0 only): with ECO_CLOCK_SLEW ps set, the clock buffers that drive a register clock pin
+# over it at the slow corner take SLVT. It is off (0), since the clock leaf step now gives every far group its own
+# buffer; it was last run at commit 04ab986, on a copy of the twelfth pass's routed top.
+export ECO_CLOCK_SLEW ?= 0
 
 # Finishing: the engine's layout goes into the merged GDS, with the empty SRAM cells that it holds
 export ADDITIONAL_GDS = $(wildcard $(ENGINE_VIEWS)/pf_engine.gds)
