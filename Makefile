@@ -284,9 +284,12 @@ signoff-run: signoff-engine-judge signoff-engine-checks signoff-engine-extra sig
 signoff-engine-gds:
 	$(ENGINE_FLOW) finish
 
-# The top's fill and extraction only, for the VT ECO after it, which writes the final database and the merged GDS
+# The top's fill and extraction only, for the VT ECO after it, which writes the final database and the merged GDS.
+# It runs under the same test as the ECO (a routed database newer than the ECO's list of swaps): the fill step
+# starts again from the routed database, so in a resumed run it would undo the swaps that the ECO then skips.
 signoff-cluster-extract:
-	$(CLUSTER_FLOW) $(LIGHT_REPORT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	if [ ! -e $(ECO_VT_LIST) ] || [ $(CLUSTER_RESULTS)/5_route.odb -nt $(ECO_VT_LIST) ]; then \
+	  $(CLUSTER_FLOW) $(LIGHT_REPORT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report; fi
 
 # Each stage's own make runs one job at a time (-j1), since the flow's makefile races on its SDC files under a
 # parallel make. The top's flow stops at its first failure (-S): it inherits --keep-going from make signoff, and
