@@ -232,8 +232,10 @@ SIGNOFF_SIDE_THREADS ?= 3
 SIGNOFF_CHECK_THREADS ?= 2
 
 # Later stages, such as revision B0: make targets run in the order given, with NUM_CORES, ECO_THREADS and
-# CHECKS_THREADS set to the stage's threads. Engine stages run on the side threads once the engine's own checks are
-# done, beside the top's flow. The top's B0 lane runs on the judge's threads beside the A0 sign-off; the B0 final
+# CHECKS_THREADS set to the stage's threads. The engine's B0 ECO and its B0 sign-off run on the side threads as soon
+# as the engine's flow is done, beside its A0 sign-off and the top's flow, since the top's B0 ECO needs only the B0
+# engine's views and the top's B0 sign-off only the B0 engine's run; the engine's B0 own checks follow its A0 ones.
+# The top's B0 lane runs on the judge's threads beside the A0 sign-off; the B0 final
 # report and views run in the B0 checks lane, beside the B0 sign-off, and the top's last stages (none now) on the
 # top's threads once both sign-offs, the checks and the reports are done. The final reports leave the ECO stages of
 # make signoff for the report lanes, and the finish reports there are light (FINISH_REPORT_LIGHT), which shortens
@@ -242,7 +244,9 @@ SIGNOFF_CHECK_THREADS ?= 2
 # down can set them.
 # Revision B0 is made on each level's routed A0 database, judged and checked; the top's B0 reads the B0 engine's views
 # and is made by threshold-voltage swaps alone (cluster-b0-vt), since the buffering ECO could not route the top's changes.
-SIGNOFF_ENGINE_EXTRA ?= engine-b0 signoff-config-pf_engine_b0 checks-engine-b0
+SIGNOFF_ENGINE_B0 ?= engine-b0
+SIGNOFF_ENGINE_B0_JUDGE ?= signoff-config-pf_engine_b0
+SIGNOFF_ENGINE_EXTRA ?= checks-engine-b0
 SIGNOFF_CLUSTER_B0_ECO ?= cluster-b0-vt
 SIGNOFF_CLUSTER_B0 ?= signoff-cluster-b0-config
 SIGNOFF_CLUSTER_B0_CHECKS ?= checks-cluster-b0 cluster-b0-final-report cluster-b0-views
@@ -275,7 +279,7 @@ signoff:
 signoff-build: signoff-engine-flow signoff-engine-reports signoff-cluster-flow signoff-cluster-reports
 	@$(call stages_passed,$^)
 
-signoff-run: signoff-engine-judge signoff-engine-checks signoff-engine-extra signoff-cluster-judge \
+signoff-run: signoff-engine-judge signoff-engine-checks signoff-engine-b0 signoff-engine-b0-judge signoff-engine-extra signoff-cluster-judge \
   signoff-cluster-b0-eco signoff-cluster-b0 signoff-cluster-b0-checks signoff-cluster-checks signoff-cluster-nested \
   signoff-cluster-b0-nested signoff-cluster-extra
 	@$(call stages_passed,$^)
@@ -321,7 +325,24 @@ signoff-engine-checks: signoff-engine-judge
 	  || $(stage_failed)
 	@$(stage_end)
 
-signoff-engine-extra: signoff-engine-checks
+# The engine's B0 from its routed A0 database, then its B0 sign-off, on side threads of their own
+signoff-engine-b0: signoff-engine-flow
+	@$(call stage_start,on $(SIGNOFF_SIDE_THREADS) threads)
+	for target in $(SIGNOFF_ENGINE_B0); do \
+	  $(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_SIDE_THREADS) ECO_THREADS=$(SIGNOFF_SIDE_THREADS) \
+	    $$target || $(stage_stop); \
+	done
+	@$(stage_end)
+
+signoff-engine-b0-judge: signoff-engine-b0
+	@$(call stage_start,on $(SIGNOFF_SIDE_THREADS) threads)
+	for target in $(SIGNOFF_ENGINE_B0_JUDGE); do \
+	  $(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_SIDE_THREADS) $$target || $(stage_failed); \
+	done
+	@$(stage_end)
+
+# The engine's B0 own checks, after its A0 ones
+signoff-engine-extra: signoff-engine-checks signoff-engine-b0-judge
 	@$(call stage_start,on $(SIGNOFF_SIDE_THREADS) threads)
 	for target in $(SIGNOFF_ENGINE_EXTRA); do \
 	  $(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_SIDE_THREADS) ECO_THREADS=$(SIGNOFF_SIDE_THREADS) \
@@ -346,9 +367,10 @@ signoff-cluster-judge: signoff-cluster-flow signoff-engine-judge
 	  --out $(SIGNOFF_OUT)/pf_cluster || $(stage_failed)
 	@$(stage_end)
 
-# Beside it, the top's B0 lane, once the engine's B0 views exist: the B0 ECO, then the B0 sign-off beside the B0
-# own checks, final report and views
-signoff-cluster-b0-eco: signoff-cluster-flow signoff-engine-extra
+# Beside it, the top's B0 lane, once the engine's B0 views exist: the B0 ECO, then the B0 sign-off (whose levels
+# check reads the B0 engine's run) beside the B0 own checks, final report and views (which read the B0 engine's own
+# checks)
+signoff-cluster-b0-eco: signoff-cluster-flow signoff-engine-b0
 	@$(call stage_start,on $(SIGNOFF_JUDGE_THREADS) threads)
 	for target in $(SIGNOFF_CLUSTER_B0_ECO); do \
 	  $(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_JUDGE_THREADS) ECO_THREADS=$(SIGNOFF_JUDGE_THREADS) \
@@ -356,7 +378,7 @@ signoff-cluster-b0-eco: signoff-cluster-flow signoff-engine-extra
 	done
 	@$(stage_end)
 
-signoff-cluster-b0: signoff-cluster-b0-eco
+signoff-cluster-b0: signoff-cluster-b0-eco signoff-engine-b0-judge
 	@$(call stage_start,on $(SIGNOFF_JUDGE_THREADS) threads)
 	for target in $(SIGNOFF_CLUSTER_B0); do \
 	  $(MAKE) --no-print-directory -j1 NUM_CORES=$(SIGNOFF_JUDGE_THREADS) CLUSTER_B0_VARIANT=$(SIGNOFF_VARIANT) \
@@ -364,7 +386,7 @@ signoff-cluster-b0: signoff-cluster-b0-eco
 	done
 	@$(stage_end)
 
-signoff-cluster-b0-checks: signoff-cluster-b0-eco
+signoff-cluster-b0-checks: signoff-cluster-b0-eco signoff-engine-extra
 	@$(call stage_start,on $(SIGNOFF_CHECK_THREADS) threads)
 	for target in $(SIGNOFF_CLUSTER_B0_CHECKS); do \
 	  $(MAKE) --no-print-directory -j1 -k CHECKS_THREADS=$(SIGNOFF_CHECK_THREADS) ECO_THREADS=$(SIGNOFF_CHECK_THREADS) \
