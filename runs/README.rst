@@ -29,25 +29,25 @@ Figures through a macro rest on the SRAMs' typical-only views and are estimates.
      - 3,064
      - ``engine/runs.rst``, ``signoff.csv``
    * - ``pf_cluster``
-     - GDS, twelfth pass (``top15``), current RTL, ``make signoff`` from a fresh clone: ``SIGNOFF FAIL`` with 25 checks passed (3 clock pins at 60.9 ps at TT; pass-through slew at TT and FF, then not on the pending list; a stale record row; all now pending); B0 ``SIGNOFF FAIL`` with 26 (the same items; record within its row)
+     - GDS, thirteenth pass (``top16``), current RTL, in ``make signoff``: ``SIGNOFF OPEN`` with 28 checks passed (only the M4.W.3 tool item open); B0 ``SIGNOFF OPEN`` with 28 (53 pins over 110 ps at SS, pending, and the tool item)
+     - +6.1
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 13,736
+     - ``cluster/route_top13.rst``, ``make_signoff.rst``, ``runs.rst``, ``signoff.csv``
+   * - ``pf_cluster``
+     - GDS, twelfth pass (``top15``), current RTL, ``make signoff`` from a fresh clone: ``SIGNOFF FAIL`` with 25 checks passed (3 clock pins at 60.9 ps at TT; pass-through slew); B0 ``SIGNOFF FAIL`` with 26
      - +8.9
      - 0
      - +11.1
      - 0
      - 0
      - 13,726
-     - ``cluster/route_top12.rst``, ``make_signoff.rst``, ``runs.rst``, ``signoff.csv``
-   * - ``pf_cluster``
-     - GDS, eleventh pass (``top14``), RTL before the dispatcher's change, ``SIGNOFF OPEN`` with 26 checks passed; B0 ``SIGNOFF OPEN`` with 27
-     - +4.2
-     - 0
-     - +7.5
-     - 0
-     - 0
-     - 13,632
-     - ``cluster/route_top11.rst``, ``runs.rst``
+     - ``cluster/route_top12.rst``, ``runs.rst``
    * - bench
-     - twelve runs on the current RTL; the gate-level runs on the twelfth pass's netlists, from random starts too, in its sign-off
+     - twelve runs on the current RTL; the gate-level runs on the thirteenth pass's netlists, from random starts too, in its sign-off
      - 
      - 
      - 
@@ -59,7 +59,7 @@ Figures through a macro rest on the SRAMs' typical-only views and are estimates.
 The RTL is frozen at commit 0457d83, and every run from the third top pass on uses it.
 A later RTL change needs a reason from a report, a review finding or a failing test, recorded with the change.
 Commit 209b134 guards the engine's simulation-only assertions on a reset of eight cycles or more; its reason is the top's gate-level runs (0 of 22 passed on the routed third pass, 22 of 22 with the guard), and it leaves the synthesized engine unchanged.
-Commit 2165688 makes the dispatcher reserve a context at a header's acceptance; its reason is the bench's ``+test=stop``, which fails on the dispatcher before it with 143 errors (``bench.rst``), and the twelfth pass lays it out.
+Commit 2165688 makes the dispatcher reserve a context at a header's acceptance; its reason is the bench's ``+test=stop``, which fails on the dispatcher before it with 143 errors (``bench.rst``), and the twelfth and thirteenth passes lay it out.
 
 Other records: ``engine/contexts.rst`` holds the cell count at first synthesis and the choice of 24 contexts, ``engine/b0_count.rst`` the instances that revision B0 would touch, and ``r12_spine/README.rst`` the spine's global-route check.
 

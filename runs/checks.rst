@@ -282,6 +282,34 @@ Results on the ninth pass
 * The nested black-box check passes: all 5,122 M4.W.3 markers lie within supply pins of the SRAMs inside the engines.
 * The top's B0 change list passes: 171 of 79,497 instances, 0.22% against 3%.
 
+Results on the thirteenth pass
+------------------------------
+
+``make signoff`` ran the own checks of the thirteenth pass (``top16``) in its own lanes, in the clean clone at commit f7aa08c, with the flow's own extraction after the threshold-voltage ECO: ``checks-cluster-scan checks-cluster-x checks-cluster-timing checks-cluster-targets`` on A0 (63 min on 2 threads, beside the sign-offs), ``checks-cluster-b0`` on B0 (66 min), and the nested black-box check on each sign-off's own DRC markers after it (``signoff-cluster-nested``, ``signoff-cluster-b0-nested``).
+Every check passes, in A0 and in B0:
+
+* The scan record traces all nine chains (13,013 scan flops of this level), and the scan shift passes (39,805 flops).
+* Control outputs pass (5 outputs, 200 cycles).
+* Flat timing passes, with every register timed in shift mode:
+
+  .. code-block:: text
+
+     A0      mode    corner                       setup                      hold
+             func    slow                  6.1 (0.0, 0)             24.5 (0.0, 0)
+             func    fast                155.5 (0.0, 0)             11.8 (0.0, 0)
+             shift   slow                709.9 (0.0, 0)             24.5 (0.0, 0)
+             shift   fast                834.8 (0.0, 0)             11.8 (0.0, 0)
+     B0      func    slow                  6.1 (0.0, 0)             19.6 (0.0, 0)
+             func    fast                155.1 (0.0, 0)              6.8 (0.0, 0)
+             shift   slow                709.9 (0.0, 0)             19.6 (0.0, 0)
+             shift   fast                834.8 (0.0, 0)              6.8 (0.0, 0)
+
+* Clock skew through the hierarchy passes: 79.5 ps at SS in A0 against 100 ps, from a collector register's clock (``u_collect/cand_data[44]``) to a dispatcher register's (``u_dispatch/gen_engine[0].u_table/tag[302]``); 59.5 ps at FF, from the same collector register to a register inside ``u_engine_0``; 79.5 ps at SS and 59.6 ps at FF in B0. The VT ECO's estimate on the same database read 79.5 ps and made no move.
+* Cell targets pass: hold buffers 7,246 cells, 528.2 um², 3.85% of the cell area; SLVT 4,148 of 82,066 cells, 5.05% in A0 and 4,205, 5.12% in B0.
+* The B0 count passes: 79 of 82,074 instances, 0.10% against 3% (58 nets over 110 ps and 21 buffers at 21 hold endpoints under 10 ps).
+* The nested black-box check passes: all 5,219 M4.W.3 markers of the A0 sign-off lie within supply pins of the SRAMs inside the engines, and all 5,219 of the B0 sign-off likewise (``signoff-cluster-b0-nested``).
+* The top's B0 change list passes: 57 of 82,074 instances, 0.07% against 3%.
+
 Results on the twelfth pass
 ---------------------------
 

@@ -873,6 +873,50 @@ Record paths are relative to this folder.
      - 0
      -
      - ``cluster/route_top12.rst``
+   * - ``pf_cluster``
+     - A0
+     - Thirteenth pass (``top16``), the twelfth pass's clock tree, clock leaf step for every far group
+     - global route and its repair, flow's constraints
+     - +7.4
+     - 0.0
+     - +19.9
+     - 0
+     -
+     -
+     - ``cluster/route_top13.rst``
+   * - ``pf_cluster``
+     - A0
+     - Thirteenth pass routed (``top16``), hop and clock guides, passes 0 to 8
+     - detailed route, flow's extraction
+     - -13.9
+     -
+     - +12.1
+     - 0
+     - 0
+     - 86%
+     - ``cluster/route_top13.rst``
+   * - ``pf_cluster``
+     - A0
+     - Thirteenth pass (``top16``), threshold-voltage ECO, 146 swaps (skew estimate 79.5 ps, no move), in ``make signoff``
+     - GDS, ``SIGNOFF OPEN`` with 28 checks passed (only the M4.W.3 tool item open)
+     - +6.1
+     - 0.0
+     - +12.1
+     - 0
+     - 0
+     -
+     - ``cluster/route_top13.rst``
+   * - ``pf_cluster``
+     - B0
+     - Threshold-voltage ECO (``make cluster-b0-vt``) on the thirteenth pass (``top16``), 57 swaps, in ``make signoff``
+     - GDS, ``SIGNOFF OPEN`` with 28 checks passed (53 pins over 110 ps at SS and the M4.W.3 tool item, both pending)
+     - +6.1
+     - 0.0
+     - +7.1
+     - 0
+     - 0
+     -
+     - ``cluster/route_top13.rst``
 
-The top's B0 rows come from the eighth to twelfth passes.
+The top's B0 rows come from the eighth to thirteenth passes.
 The own checks of the routed levels (scan shift, control outputs, flat timing, clock skew, cell targets and the B0 count) are recorded in ``checks.rst``, and the testbench runs in ``bench.rst``.
