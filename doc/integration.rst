@@ -6,14 +6,14 @@ You place it, feed its flip-chip bumps, connect its ports and time it against it
 Headers and payload enter in the middle of the north edge, candidate records leave in the middle of the south edge, APB and test enter on the west edge, and the 528-bit packet store bus passes straight through from the west edge to the east edge.
 What the ports do is specified in *Cluster interface*, and the way the block is built behind them in *Cluster plan*.
 
-Revision A0 is built to GDS, and revision B0 is made on the same routed database, but neither is signed off (see Open items).
+Revision A0 is built to GDS, and revision B0 is made on the same routed database. Neither is signed off: A0 is open on a tool item alone, and B0 is open on the transition limit of 110 ps as well (see Open items).
 The floorplan on this page comes from the routed top of the eighth pass (flow variant ``top10``, ``6_final.odb`` after its threshold-voltage ECO), described in *Eighth pass of the top*, and every later pass keeps it.
-The abstract of the twelfth pass has the same outline and the same pin spans.
-The twelfth pass (``top15``, *Twelfth pass of the top*) lays out the current RTL, in which the dispatcher reserves a context when it accepts a header (*Cluster interface*, Headers).
+The abstract of the thirteenth pass has the same outline and the same pin spans.
+The thirteenth pass (``top16``, *Thirteenth pass of the top*) lays out the current RTL, in which the dispatcher reserves a context when it accepts a header (*Cluster interface*, Headers).
 It is built under the current constraints, which hold every net in B0 to 110 ps, bound the resets through the synchronizers' clear arcs and hold the scan flops' SE pins in shift mode.
-Its detailed route converged in 12 passes and left no marker.
-The hand-off views of both revisions are written from it (``make cluster-views FLOW_VARIANT=top15``, ``make cluster-b0-views CLUSTER_B0_VARIANT=top15``).
-The sign-off figures on this page are those of its two sign-offs, ``signoff run signoff/pf_cluster.toml -D variant=top15`` and ``signoff run signoff/pf_cluster_b0.toml -D variant=top15``, both run by ``make signoff``.
+Its detailed route converged in 9 passes and left no marker.
+The hand-off views of both revisions are written from it (``make cluster-views FLOW_VARIANT=top16``, ``make cluster-b0-views CLUSTER_B0_VARIANT=top16``).
+The sign-off figures on this page are those of its two sign-offs, ``signoff run signoff/pf_cluster.toml -D variant=top16`` and ``signoff run signoff/pf_cluster_b0.toml -D variant=top16``, both run by ``make signoff``.
 Each figure on this page names the run that produced it.
 
 Outline
@@ -112,7 +112,7 @@ Clocks and resets
 
 Setup uncertainty is 28 ps and hold uncertainty 5 ps in A0 (10 ps in B0), with 5% derates.
 The Liberty views carry the cluster's clock insertion in their arcs, so you do not add it as a latency.
-The twelfth pass's A0 sign-off (``-D variant=top15``, *Twelfth pass of the top*, section *Sign-off*) gives the mean clock arrival at the port registers as follows:
+The thirteenth pass's A0 sign-off (``-D variant=top16``, *Thirteenth pass of the top*, section *Sign-off*) gives the mean clock arrival at the port registers as follows:
 
 .. list-table::
    :header-rows: 1
@@ -123,17 +123,17 @@ The twelfth pass's A0 sign-off (``-D variant=top15``, *Twelfth pass of the top*,
      - TT
      - FF
    * - ``clk``
-     - 441.5 ps
-     - 329.6 ps
-     - 267.2 ps
+     - 441.4 ps
+     - 329.3 ps
+     - 266.5 ps
    * - ``pclk``
-     - 84.6 ps
-     - 61.4 ps
-     - 48.7 ps
+     - 83.9 ps
+     - 61.0 ps
+     - 48.4 ps
 
 The B0 sign-off on the same pass gives the same arrivals, because B0 leaves the clock tree as it is.
-In both revisions the port registers lie within 41.1 ps of the mean arrival at SS (47.2 ps allowed).
-Inside the block, the project's own clock skew check on the twelfth pass measured 78.9 ps at SS and 59.8 ps at FF through the hierarchy (59.9 ps at FF in B0), against the 100 ps limit (*Twelfth pass of the top*, section *Own checks*).
+In both revisions the port registers lie within 42.5 ps of the mean arrival at SS (47.2 ps allowed).
+Inside the block, the project's own clock skew check on the thirteenth pass measured 79.5 ps at SS and 59.5 ps at FF through the hierarchy (59.6 ps at FF in B0), against the 100 ps limit (*Thirteenth pass of the top*, section *Own checks*).
 
 Both resets are active low, asserted asynchronously and released through a two-stage synchronizer in their own domain.
 Both clocks must run while either reset is low.
@@ -155,7 +155,7 @@ Both clocks must run while either reset is low.
 
 The constraints bound each reset input to one core period (943 ps) from the port to every register that it clears, through the synchronizers' clears and their outputs, and check no hold against it.
 The bound reaches past the synchronizers only where the timer follows preset and clear arcs, which the constraints turn on for OpenSTA (``sta_preset_clear_arcs_enabled``), so set the equivalent in any other timer.
-Both sign-offs of the twelfth pass meet the bound at SS with 114.3 ps to spare from ``rst_n`` (to ``u_apb/cfg_wdata[30]`` D through the core synchronizer's clear) and 318.5 ps from ``presetn``.
+Both sign-offs of the thirteenth pass meet the bound at SS with 111.4 ps to spare from ``rst_n`` (to ``u_apb/core_addr[2]`` D, through the clears of the core synchronizer and of the APB side's synchronizer) and 315.3 ps from ``presetn``.
 In shift mode ``test_mode`` bypasses the synchronizers, and both resets must stay high while the chains shift.
 
 Port budgets
@@ -208,7 +208,7 @@ In shift mode the constraints hold the scan flops' SE pins at 1 rather than the 
 ``scan_en`` then takes the shift budget of every port, which times it into the clock gates.
 The implementation constraints time ``test_mode`` and ``scan_en`` over ten functional cycles, which is one shift cycle, so change ``scan_en`` only between shift cycles.
 
-Every port item passes in the twelfth pass's A0 sign-off (``-D variant=top15``) and in its B0 sign-off on the same pass (``signoff run signoff/pf_cluster_b0.toml -D variant=top15``), read from their timing reports at each corner:
+Every port item passes in the thirteenth pass's A0 sign-off (``-D variant=top16``) and in its B0 sign-off on the same pass (``signoff run signoff/pf_cluster_b0.toml -D variant=top16``), read from their timing reports at each corner:
 
 .. list-table::
    :header-rows: 1
@@ -219,33 +219,33 @@ Every port item passes in the twelfth pass's A0 sign-off (``-D variant=top15``) 
      - B0
      - Where
    * - Input setup, SS
-     - +18.6 ps
-     - +18.6 ps
+     - +20.2 ps
+     - +20.2 ps
      - ``pay_flow[3]`` to a flow table register of the dispatcher
    * - Output setup, SS
-     - +22.7 ps
-     - +22.7 ps
+     - +18.7 ps
+     - +18.7 ps
      - ``cand_valid``
    * - Input hold, FF
-     - +20.3 ps
-     - +15.3 ps
-     - ``apb_pwdata[30]``
+     - +19.3 ps
+     - +14.3 ps
+     - ``apb_pwdata[1]``
    * - Output hold, FF
-     - +56.1 ps
-     - +51.1 ps
+     - +54.5 ps
+     - +49.5 ps
      - ``ps_out[407]``
    * - Port registers off the mean arrival, SS
-     - 41.1 ps (at most 47.2 ps)
-     - 41.1 ps (at most 47.2 ps)
+     - 42.5 ps (at most 47.2 ps)
+     - 42.5 ps (at most 47.2 ps)
      - ``u_collect/cand_data[44]``
    * - Output transition, SS
      - none over 160 ps
      - none over 110 ps
      - every output port
 
-The top's worst setup path (+8.9 ps at SS) runs inside the block, from the collector's free context register to a dispatcher flow table register.
-The worst input path, from ``pay_flow``, has 18.6 ps to spare, so the payload source must keep within its 425 ps budget.
-The ``ps_in`` paths hold with at least 41.8 ps in A0 (36.8 ps in B0).
+The top's worst setup path (+6.1 ps at SS) runs inside the block, from the collector's free context register to a dispatcher flow table register.
+The worst input path, from ``pay_flow``, has 20.2 ps to spare, so the payload source must keep within its 425 ps budget.
+The ``ps_in`` paths hold with at least 41.1 ps in A0 (36.1 ps in B0).
 
 Power
 -----
@@ -290,7 +290,7 @@ Sign-off takes every bump point as an ideal source, so any drop in front of the 
      - 1.61% (11.3 mV)
      - 1.51% (10.6 mV)
      - 1.7%
-     - sign-off of the twelfth pass (``-D variant=top15``)
+     - sign-off of the thirteenth pass (``-D variant=top16``)
    * - Engine, from its pins
      - 0.24% (1.70 mV)
      - 0.23% (1.60 mV)
@@ -299,7 +299,7 @@ Sign-off takes every bump point as an ideal source, so any drop in front of the 
 
 The top meets its share on both rails.
 Its worst drop lies inside an engine, at the middle of its height (``u_engine_0`` for VDD, ``u_engine_7`` for VSS).
-The same sign-off estimated 455.2 mW at TT on the sustained workload, of which 411.4 mW is the eight engines at 51.4 mW each.
+The same sign-off estimated 455.1 mW at TT on the sustained workload, of which 411.4 mW is the eight engines at 51.4 mW each.
 Both the drop and the power are estimates (see Estimates).
 
 Scan
@@ -313,7 +313,7 @@ The clock gates take their test enable from ``scan_en``.
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets at 1, and run both clocks at 100 MHz.
 Every stage of an ASAP7 scan flop inverts, so a chain of odd length returns its pattern inverted.
-The chain record of the twelfth pass (``make checks-cluster-scan CLUSTER_VARIANT=top15``) gives:
+The chain record of the thirteenth pass (``make checks-cluster-scan CLUSTER_VARIANT=top16``) gives:
 
 .. list-table::
    :header-rows: 1
@@ -337,15 +337,15 @@ The chain record of the twelfth pass (``make checks-cluster-scan CLUSTER_VARIANT
      - inverted
 
 Each ``clk`` chain holds its engine's 3,349 flops.
-The scan shift check shifted a pattern through every chain of this database in Icarus and got it back intact after exactly the chain's length, 39,805 flops in all (*Twelfth pass of the top*, section *Own checks*).
-Both sign-offs of the twelfth pass time shift mode with every register constrained.
-Shift mode meets setup with 712.6 ps to spare, and hold with 11.1 ps in A0 and 6.1 ps in B0, which adds 10 ps of hold uncertainty.
+The scan shift check shifted a pattern through every chain of this database in Icarus and got it back intact after exactly the chain's length, 39,805 flops in all (*Thirteenth pass of the top*, section *Own checks*).
+Both sign-offs of the thirteenth pass time shift mode with every register constrained.
+Shift mode meets setup with 709.9 ps to spare, and hold with 12.1 ps in A0 and 7.1 ps in B0, which adds 10 ps of hold uncertainty.
 Capture with ``test_mode`` high and ``scan_en`` low is not one of the signed-off modes, so its timing has not been checked.
 
 Views
 -----
 
-A0 views are written from the routed databases, the engine's by ``make engine-views`` into ``build/engine/views`` and the top's by ``make cluster-views FLOW_VARIANT=NAME`` into ``build/cluster/views/NAME``, where ``NAME`` is the top's flow variant (``top15`` for ``make signoff``).
+A0 views are written from the routed databases, the engine's by ``make engine-views`` into ``build/engine/views`` and the top's by ``make cluster-views FLOW_VARIANT=NAME`` into ``build/cluster/views/NAME``, where ``NAME`` is the top's flow variant (``top16`` for ``make signoff``).
 B0 views are written by ``make engine-b0-views`` into ``build/engine_b0/views`` and ``make cluster-b0-views CLUSTER_B0_VARIANT=NAME`` into ``build/cluster_b0/views/NAME``.
 They hold the same files, except that B0's own functional, shift and clock constraints (``pf_engine_b0_*.sdc``, ``pf_cluster_b0_*.sdc``) replace A0's, and the top's Liberty is read against the B0 engine.
 ``make signoff`` writes all four sets.
@@ -365,13 +365,13 @@ For chip integration you need the top's set, and the engine's set only to rebuil
      - the engine's B0 ECO on the routed engine
      - built, engine B0 signed off
    * - Top, A0
-     - the twelfth pass after its threshold-voltage ECO (``make cluster-views FLOW_VARIANT=top15``, into ``build/cluster/views/top15``)
-     - built, not signed off
+     - the thirteenth pass after its threshold-voltage ECO (``make cluster-views FLOW_VARIANT=top16``, into ``build/cluster/views/top16``)
+     - built, ``SIGNOFF OPEN`` on the M4.W.3 tool item alone
    * - Top, B0
-     - the twelfth pass's B0 by threshold-voltage swaps (``make cluster-b0-views CLUSTER_B0_VARIANT=top15``, into ``build/cluster_b0/views/top15``)
-     - built, not signed off
+     - the thirteenth pass's B0 by threshold-voltage swaps (``make cluster-b0-views CLUSTER_B0_VARIANT=top16``, into ``build/cluster_b0/views/top16``)
+     - built, ``SIGNOFF OPEN`` on 53 pins over 110 ps and the M4.W.3 tool item
 
-The top's A0 database, netlist and SPEF in ``build/cluster/views/top15`` are the same files as the twelfth pass's ``6_final`` results, and the database is the one on which its sign-off ran.
+The top's A0 database, netlist and SPEF in ``build/cluster/views/top16`` are the same files as the thirteenth pass's ``6_final`` results, and the database is the one on which its sign-off ran.
 The SPEF is the flow's own extraction.
 
 .. list-table::
@@ -414,7 +414,7 @@ The kit's SRAM Liberty has one typical view for every corner.
 The following figures rest on it and are estimates:
 
 * every timing path inside an engine that passes through an SRAM, at SS and at FF (the engine's constraints derate the SRAMs by 10% each way for this reason)
-* the power of the engines (51.4 mW each, of which 44.3 mW is in the SRAMs, with the specification's assumed SRAM power added) and so the cluster's 455.2 mW in the twelfth pass's sign-off
+* the power of the engines (51.4 mW each, of which 44.3 mW is in the SRAMs, with the specification's assumed SRAM power added) and so the cluster's 455.1 mW in the thirteenth pass's sign-off
 * the static drop at both levels, which rests on that power
 
 The cluster's own port timing does not depend on the SRAM views, because every engine port is registered at the engine's boundary.
@@ -423,10 +423,9 @@ Open items
 ----------
 
 Neither revision of the top is signed off.
-The twelfth pass's A0 sign-off (``-D variant=top15``) ended ``SIGNOFF FAIL`` with 25 checks passed, and its B0 sign-off with 26 (*Twelfth pass of the top*, section *Sign-off*).
-In both, routing, lvs, setup at SS (+8.9 ps), hold at FF (+11.1 ps in A0, +6.1 ps with 10 ps of uncertainty in B0), shift mode, the port items, the reset bound, equivalence and the static drop pass, and the frozen check passes in B0.
-The record items compare a run's figures with the project's record (``runs/signoff.csv``) and say nothing about the block.
-A0's failed only because its pending row was still listed after the pass's figures had been recorded, and B0's was open under its row until B0's figures were recorded after the run; both revisions' figures are now recorded.
+The thirteenth pass's A0 sign-off (``-D variant=top16``) ended ``SIGNOFF OPEN`` with 28 checks passed and only the M4.W.3 item open, and its B0 sign-off ``SIGNOFF OPEN`` with 28 passed and the M4.W.3 and B0 transition items open (*Thirteenth pass of the top*, section *Sign-off*).
+In both, routing, lvs, setup at SS (+6.1 ps), hold at FF (+12.1 ps in A0, +7.1 ps with 10 ps of uncertainty in B0), shift mode, the clock pins (55.4 ps at most at TT), the port items, the reset bound, equivalence, the static drop and the record pass, and the frozen check passes in B0.
+In A0 no data pin is over 160 ps at any corner.
 The items that are still open and matter to integration are these:
 
 .. list-table::
@@ -437,29 +436,18 @@ The items that are still open and matter to integration are these:
      - Revision
      - Figure
      - Where
-   * - Clock pin transition, TT
-     - A0 and B0
-     - 3 register clock pins at 60.9 ps, over the 60 ps limit
-     - ``u_collect/out_engine_q[1]``, ``[4]`` and ``[7]``, the far group of the collector's split clock leaf, 88 um from its buffer ``clkleaf_split_3``
-   * - Data-net transition
-     - A0
-     - 28 pins over 160 ps at SS, 27 at TT and at FF, worst 265.7 ps
-     - 27 inputs of the pass-through bus's channel repeaters (``u_passthru/ps_rep_*``, worst ``ps_rep_2_222``) and one repair buffer's input on a dispatcher net (``wire60654``, 176.5 ps)
    * - Data-net transition
      - B0
-     - 91 pins over 110 ps at SS, 78 at TT and 74 at FF, worst 265.7 ps
-     - the same 28 pins, 40 other channel repeater inputs, 15 end repeater inputs (``u_passthru/ps_end_*``), 4 pass-through register D pins, two other repair buffers' inputs on dispatcher nets, one payload register's D pin (``u_dispatch/beat_q[30]``) and one dispatcher scan input
+     - 53 pins over 110 ps at SS, 38 at TT and 36 at FF, worst 136.3 ps at SS (137.2 ps at FF)
+     - 12 header logic inputs on one net, 6 pins of the ``scan_en`` tree (5 repair buffer inputs, up to 132.5 ps at FF, and the SE pin of a dispatcher clock gate), 2 repair buffer inputs on dispatcher nets, a collector input, 28 pass-through repeater inputs and 4 pass-through register D pins
    * - M4.W.3 markers
      - A0 and B0
-     - 5,271
+     - 5,219
      - within the SRAMs' supply pins inside the engines
 
 All of them lie inside the block, and none is at a port.
-No pin of the reset, ``scan_en`` or ``test_mode`` nets is over 110 ps in B0.
-The A0 threshold-voltage ECO now gives a clock buffer that drives a register clock pin over 60 ps at SS its SLVT twin, and on the twelfth pass it swaps ``clkleaf_split_3`` alone.
-Timed with that swap on the sign-off's database and parasitics, the worst of the three pins reads 59.5 ps at TT, but no sign-off has judged the change yet (*Twelfth pass of the top*, section *The clock-pin mend*).
-B0 is made from the A0 database with its clock tree frozen, so it carries the same buffer.
-The slow repeater inputs lie on pass-through hops that the route leaves long, and the bus's own timing passes.
+No pin of the reset or ``test_mode`` nets is over 110 ps in B0; the ``scan_en`` pins above are, so in B0 that net misses the aging guidance's transition limit inside the block, though shift mode meets its timing.
+Their drivers are SLVT already but one, so the swaps that make B0 cannot reach them; adding or sizing buffers on them needs a routed ECO.
 Sign-off leaves out black boxes only for the top's own instances, so the M4.W.3 item stays open as a tool limitation.
-The project's nested black-box check covers it instead, and in ``make signoff`` it placed all 5,271 markers of each revision on a supply pin of an SRAM inside an engine.
-The project's own checks (scan chains, scan shift, control outputs, flat timing, clock skew, cell targets, B0 count and B0 changes) all pass on the twelfth pass, in A0 and in B0 (*Twelfth pass of the top*, section *Own checks*).
+The project's nested black-box check covers it instead, and in ``make signoff`` it placed all 5,219 markers of each revision on a supply pin of an SRAM inside an engine.
+The project's own checks (scan chains, scan shift, control outputs, flat timing, clock skew, cell targets, B0 count and B0 changes) all pass on the thirteenth pass, in A0 and in B0 (*Thirteenth pass of the top*, section *Own checks*).
